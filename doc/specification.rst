@@ -298,11 +298,12 @@ The reply path counts from the cycle in which a reply is at the port.
      - Work
    * - 0
      - ``art_reply``
-     - Input register.
+     - Slot and epoch of the arriving tag compared with every entry, result
+       registered with the reply.
    * - 1
      - ``art_reply``
-     - Tag and epoch check, duplicate drop, tracker update, reply event,
-       old-value half selected.
+     - Tag check against the live entries, duplicate drop, tracker update,
+       reply event, old-value half selected.
    * - 2
      - ``art_reply``
      - Old value written to ``u_old_sram``.
@@ -322,8 +323,14 @@ the 8-cycle limit.
 The line match is a one-cycle path by construction. The entry allocated in
 the previous cycle takes part in the compare, so that back-to-back requests to
 one line are ordered. The new line (destination and fabric line address, 58
-bits) fans out to 48 comparators placed along the strip, which makes it the
-first path to watch at placement.
+bits) is registered in four copies at the end of the range table, and each
+copy feeds the comparators and line registers of twelve entries. Each entry
+works out from its own hit whether the request combines into it, chains
+behind it or waits for it, and the outcome is an OR over groups of eight
+entries. A reply's slot and epoch are compared with every entry in the cycle
+in which the reply is registered, so that the tag check in the next cycle is
+a single gate for each entry. An entry whose epoch changes between the two
+cycles has just been allocated, is not yet issued, and takes no reply.
 
 Admission
 ~~~~~~~~~

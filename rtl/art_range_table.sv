@@ -1,6 +1,8 @@
 module art_range_table
   import art_pkg::*;
-(
+#(
+  parameter int MATCH_COPIES = 4
+) (
   input  logic               clk,
   input  logic               rst_sync_n,
   input  logic               scan_en,
@@ -20,9 +22,11 @@ module art_range_table
   output logic [31:0]        reg_rdata,
   output logic               reg_hit,
 
-  output logic               xreq_valid,
-  output xreq_t              xreq,
-  output event_t             ev_request
+  output logic                                xreq_valid,
+  output xreq_t                               xreq,
+  output logic [MATCH_COPIES-1:0][LINE_W-1:0] match_line,
+  output logic [MATCH_COPIES-1:0][DEST_W-1:0] match_dest,
+  output event_t                              ev_request
 );
 
   localparam int FIELDS = 7;
@@ -270,6 +274,23 @@ module art_range_table
     xreq.be <= req_be;
     ev_request.class_code <= malformed ? EV_MALFORMED : EV_UNMAPPED;
     ev_request.info <= {10'd0, req_opcode, req_tag};
+  end
+
+  // line and destination copies
+  // each copy drives the comparators and line registers of one group of
+  // tracker entries, and is kept so that synthesis does not merge the copies
+  for (genvar c = 0; c < MATCH_COPIES; c++) begin : g_copy
+    logic [LINE_W-1:0] line_copy;
+    logic [DEST_W-1:0] dest_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      line_copy <= {node_page[1], req_addr[11:6]};
+      dest_copy <= node_dest[1];
+    end
+
+    assign match_line[c] = line_copy;
+    assign match_dest[c] = dest_copy;
   end
 
 endmodule

@@ -1,7 +1,8 @@
 module art_tracker
   import art_pkg::*;
 #(
-  parameter int TRACKER_DEPTH = 48
+  parameter int TRACKER_DEPTH = 48,
+  parameter int MATCH_COPIES = 4
 ) (
   input  logic                                     clk,
   input  logic                                     rst_sync_n,
@@ -11,7 +12,12 @@ module art_tracker
   output logic                                     accept_ok,
 
   input  logic                                     xreq_valid,
+  // line and destination come from their copies
+  // verilator lint_off UNUSEDSIGNAL
   input  xreq_t                                    xreq,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [MATCH_COPIES-1:0][LINE_W-1:0]      match_line,
+  input  logic [MATCH_COPIES-1:0][DEST_W-1:0]      match_dest,
   input  logic                                     xreq_dropped,
 
   output logic                                     wr_valid,
@@ -60,6 +66,8 @@ module art_tracker
 );
 
   localparam int DEPTH = TRACKER_DEPTH;
+  localparam int COPY_ENTRIES = (DEPTH + MATCH_COPIES - 1) / MATCH_COPIES;
+  localparam int GROUPS = (DEPTH + 7) / 8;
 
   logic [DEPTH-1:0]             entry_valid;
   logic [DEPTH-1:0]             entry_waiting;
@@ -69,21 +77,29 @@ module art_tracker
   logic [DEPTH-1:0]             entry_open;
   logic [DEPTH-1:0][SLOT_W-1:0] entry_pred;
 
-  logic [LINE_W-1:0]            new_line;
   logic                         new_error;
+  logic                         new_store;
+  logic                         new_atomic;
   logic [1:0]                   new_halves;
   logic [DEPTH-1:0]             line_hit;
-  logic                         tail_hit;
-  logic                         tail_open;
-  logic                         tail_answering;
-  logic                         do_drop;
+  logic [DEPTH-1:0]             combine_vector;
+  logic [DEPTH-1:0]             chain_vector;
+  logic [DEPTH-1:0]             wait_vector;
+  logic [DEPTH-1:0]             hold_vector;
+  (* keep *) logic [GROUPS-1:0] group_hit;
+  (* keep *) logic [GROUPS-1:0] group_combine;
+  (* keep *) logic [GROUPS-1:0] group_wait;
+  (* keep *) logic [GROUPS-1:0] group_hold;
+  (* keep *) logic [GROUPS-1:0][2:0] group_index;
   logic                         do_combine;
   logic                         do_alloc;
   logic                         alloc_wait;
+  logic                         alloc_ready;
+  logic                         alloc_open;
   logic [DEPTH-1:0]             free_first;
+  logic [DEPTH-1:0]             load_vector;
   logic [DEPTH-1:0]             alloc_vector;
-  logic [DEPTH-1:0]             chain_vector;
-  logic [DEPTH-1:0]             combine_vector;
+  logic [DEPTH-1:0]             error_vector;
   logic [SLOT_W-1:0]            free_slot;
   logic [SLOT_W-1:0]            hit_slot;
 
@@ -101,33 +117,67 @@ module art_tracker
   logic [6:0]                   reserved;
   logic [6:0]                   reserved_next;
 
-  // line match against every tail
-  assign new_line = xreq.addr[ADDR_W-1:6];
+  // request class
   assign new_error = xreq.status != HST_OK;
+  assign new_store = xreq_valid & ~xreq.atomic & ~new_error;
+  assign new_atomic = xreq_valid & xreq.atomic;
   assign new_halves = xreq.addr[5] ? 2'b10 : 2'b01;
 
+  // line match against every tail
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      line_hit[i] = entry_tail[i] & (entry_line[i] == new_line) & (entry_dest[i] == xreq.dest);
+      line_hit[i] = entry_tail[i] & (entry_line[i] == match_line[i / COPY_ENTRIES]) & (entry_dest[i] == match_dest[i / COPY_ENTRIES]);
     end
   end
 
-  assign tail_hit = |line_hit;
-  assign tail_open = |(line_hit & entry_open);
-  assign tail_answering = |(line_hit & answer);
-
   // request outcome
-  assign do_drop = xreq_valid & ~xreq.atomic & new_error;
-  assign do_combine = xreq_valid & ~xreq.atomic & ~new_error & tail_open;
-  assign do_alloc = xreq_valid & ~do_drop & ~do_combine;
-  assign alloc_wait = tail_hit & ~tail_answering & ~new_error;
+  // a line has at most one tail, so each entry works out from its own hit
+  // whether the request combines into it, chains behind it or waits for it,
+  // and the allocation only ORs these terms
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      combine_vector[i] = line_hit[i] & entry_open[i] & new_store;
+      chain_vector[i] = line_hit[i] & (new_atomic & ~new_error | new_store & ~entry_open[i]);
+      wait_vector[i] = chain_vector[i] & ~answer[i];
+      hold_vector[i] = line_hit[i] & ~answer[i] | combine_vector[i];
+    end
+  end
+
+  // results by eight entries
+  // the group ORs are kept, so that synthesis builds every wide OR as a tree
+  always_comb begin
+    group_hit = '0;
+    group_combine = '0;
+    group_wait = '0;
+    group_hold = '0;
+    group_index = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      group_hit[i / 8] = group_hit[i / 8] | line_hit[i];
+      group_combine[i / 8] = group_combine[i / 8] | combine_vector[i];
+      group_wait[i / 8] = group_wait[i / 8] | wait_vector[i];
+      group_hold[i / 8] = group_hold[i / 8] | hold_vector[i];
+      group_index[i / 8] = group_index[i / 8] | (line_hit[i] ? 3'(i % 8) : 3'd0);
+    end
+  end
+
+  assign do_combine = |group_combine;
+  assign do_alloc = new_atomic | new_store & ~do_combine;
+  assign alloc_wait = |group_wait;
+  assign alloc_ready = (new_atomic & ~new_error | new_store) & ~|group_hold;
+  assign alloc_open = new_store & ~do_combine;
+
+  always_comb begin
+    hit_slot = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      hit_slot = hit_slot | (group_hit[g] ? {3'(g), 3'd0} : '0) | {3'd0, group_index[g]};
+    end
+  end
 
   assign free_first = DEPTH'(lowest_one(64'(~entry_valid)));
   assign free_slot = slot_index(64'(free_first));
-  assign hit_slot = slot_index(64'(line_hit));
+  assign load_vector = free_first & {DEPTH{xreq_valid}};
   assign alloc_vector = free_first & {DEPTH{do_alloc}};
-  assign chain_vector = line_hit & {DEPTH{do_alloc & ~new_error}};
-  assign combine_vector = line_hit & {DEPTH{do_combine}};
+  assign error_vector = free_first & {DEPTH{new_atomic & new_error}};
 
   // entry release
   always_comb begin
@@ -144,6 +194,7 @@ module art_tracker
   assign late_free = DEPTH'(lowest_one(64'(entry_done) & ~64'(entry_atomic) & ~64'(in_issue)));
 
   // entry state
+  // a free entry holds no flag, so an allocation only sets flags
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       entry_valid <= '0;
@@ -155,37 +206,31 @@ module art_tracker
       slot_answered <= '0;
       entry_tail <= '0;
       entry_open <= '0;
+      entry_epoch <= '0;
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
+        entry_valid[i] <= entry_valid[i] & ~answer_free[i] & ~late_free[i] & ~release_vector[i] | alloc_vector[i];
+        entry_waiting[i] <= entry_waiting[i] & ~wake[i] | free_first[i] & alloc_wait;
+        entry_ready[i] <= (entry_ready[i] | wake[i]) & ~grant[i] | free_first[i] & alloc_ready;
+        entry_issued[i] <= entry_issued[i] & ~link_error & ~answer[i] | grant[i];
+        entry_replay[i] <= (entry_replay[i] | entry_issued[i] & link_error) & ~answer[i] & ~grant[i];
+        entry_done[i] <= entry_done[i] & ~late_free[i] & ~release_vector[i] | answer[i] & ~answer_free[i] | error_vector[i];
+        slot_answered[i] <= (slot_answered[i] | answered_vector[i]) & ~release_vector[i] | error_vector[i];
+        entry_tail[i] <= entry_tail[i] & ~chain_vector[i] & ~answer[i] | alloc_vector[i] & ~new_error;
+        entry_open[i] <= entry_open[i] & ~chain_vector[i] & ~grant[i] | free_first[i] & alloc_open;
         if (alloc_vector[i]) begin
-          entry_valid[i] <= 1'b1;
-          entry_waiting[i] <= alloc_wait;
-          entry_ready[i] <= ~alloc_wait & ~new_error;
-          entry_issued[i] <= 1'b0;
-          entry_replay[i] <= 1'b0;
-          entry_done[i] <= new_error;
-          slot_answered[i] <= new_error;
-          entry_tail[i] <= ~new_error;
-          entry_open[i] <= ~xreq.atomic;
-        end else begin
-          entry_valid[i] <= entry_valid[i] & ~answer_free[i] & ~late_free[i] & ~release_vector[i];
-          entry_waiting[i] <= entry_waiting[i] & ~wake[i];
-          entry_ready[i] <= (entry_ready[i] | wake[i]) & ~grant[i];
-          entry_issued[i] <= entry_issued[i] & ~link_error & ~answer[i] | grant[i];
-          entry_replay[i] <= (entry_replay[i] | entry_issued[i] & link_error) & ~answer[i] & ~grant[i];
-          entry_done[i] <= entry_done[i] & ~late_free[i] & ~release_vector[i] | answer[i] & ~answer_free[i];
-          slot_answered[i] <= (slot_answered[i] | answered_vector[i]) & ~release_vector[i];
-          entry_tail[i] <= entry_tail[i] & ~chain_vector[i] & ~answer[i];
-          entry_open[i] <= entry_open[i] & ~chain_vector[i] & ~grant[i];
+          entry_epoch[i] <= entry_epoch[i] + 1'b1;
         end
       end
     end
   end
 
   // halves and host status
+  // the first free entry takes them from every request, which is harmless
+  // because nothing reads them before the entry is allocated
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (alloc_vector[i]) begin
+      if (load_vector[i]) begin
         entry_halves[i] <= new_halves;
         slot_status[i] <= xreq.status;
       end else begin
@@ -199,10 +244,9 @@ module art_tracker
     end
   end
 
-  // allocation fields, clock gated per entry
+  // allocation fields, clock gated per entry and loaded like the halves
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic                entry_clock;
-    logic [EPOCH_W-1:0]  epoch;
     logic [LINE_W-1:0]   line;
     logic [DEST_W-1:0]   dest;
     logic [SLOT_W-1:0]   pred;
@@ -211,28 +255,19 @@ module art_tracker
 
     art_clock_gate u_gate (
       .clk         (clk),
-      .enable      (alloc_vector[i] | ~rst_sync_n),
+      .enable      (load_vector[i] | ~rst_sync_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
 
     always_ff @(posedge entry_clock) begin
-      if (!rst_sync_n) begin
-        epoch <= '0;
-      end else begin
-        epoch <= epoch + 1'b1;
-      end
-    end
-
-    always_ff @(posedge entry_clock) begin
-      line <= new_line;
-      dest <= xreq.dest;
+      line <= match_line[i / COPY_ENTRIES];
+      dest <= match_dest[i / COPY_ENTRIES];
       pred <= hit_slot;
       atomic <= xreq.atomic;
       half <= xreq.addr[4];
     end
 
-    assign entry_epoch[i] = epoch;
     assign entry_line[i] = line;
     assign entry_dest[i] = dest;
     assign entry_pred[i] = pred;
@@ -255,7 +290,7 @@ module art_tracker
     if (!rst_sync_n) begin
       wr_valid <= 1'b0;
     end else begin
-      wr_valid <= do_combine | do_alloc & ~new_error;
+      wr_valid <= new_store | new_atomic & ~new_error;
     end
   end
 
@@ -277,7 +312,7 @@ module art_tracker
     if (!rst_sync_n) begin
       ro_push <= 1'b0;
     end else begin
-      ro_push <= do_alloc & xreq.atomic;
+      ro_push <= new_atomic;
     end
   end
 

@@ -60,6 +60,7 @@ module honeydew_art
 );
 
   localparam int DEPTH = TRACKER_DEPTH;
+  localparam int MATCH_COPIES = 4;
 
   // resets
   logic rst_sync_n;
@@ -146,11 +147,15 @@ module honeydew_art
   logic        event_hit;
 
   // range table
-  logic   xreq_valid;
-  xreq_t  xreq;
-  event_t ev_request;
+  logic                                 xreq_valid;
+  xreq_t                                xreq;
+  logic [MATCH_COPIES-1:0][LINE_W-1:0]  match_line;
+  logic [MATCH_COPIES-1:0][DEST_W-1:0]  match_dest;
+  event_t                               ev_request;
 
-  art_range_table u_range_table (
+  art_range_table #(
+    .MATCH_COPIES (MATCH_COPIES)
+  ) u_range_table (
     .clk         (clk),
     .rst_sync_n  (rst_sync_n),
     .scan_en     (scan_en),
@@ -169,6 +174,8 @@ module honeydew_art
     .reg_hit     (range_hit),
     .xreq_valid  (xreq_valid),
     .xreq        (xreq),
+    .match_line  (match_line),
+    .match_dest  (match_dest),
     .ev_request  (ev_request)
   );
 
@@ -221,7 +228,8 @@ module honeydew_art
   assign xreq_dropped = ev_request.valid & ~xreq_valid;
 
   art_tracker #(
-    .TRACKER_DEPTH (DEPTH)
+    .TRACKER_DEPTH (DEPTH),
+    .MATCH_COPIES  (MATCH_COPIES)
   ) u_tracker (
     .clk             (clk),
     .rst_sync_n      (rst_sync_n),
@@ -230,6 +238,8 @@ module honeydew_art
     .accept_ok       (accept_ok),
     .xreq_valid      (xreq_valid),
     .xreq            (xreq),
+    .match_line      (match_line),
+    .match_dest      (match_dest),
     .xreq_dropped    (xreq_dropped),
     .wr_valid        (wr_valid),
     .wr_slot         (wr_slot),

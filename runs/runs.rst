@@ -60,3 +60,13 @@ reached.
      - -
      - 55,922
      - -
+   * - r06 tracker match restructured
+     - this commit
+     - placement
+     - -48.7
+     - -0.6
+     - -
+     - 54,534
+     - -
+     - 56,875
+     - 8,340 logic
