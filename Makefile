@@ -80,16 +80,23 @@ $(BUILD)/4_place.odb: $(BUILD)/4_place.inputs
 	$(call run,$(OPENROAD) flow/place.tcl,4_place)
 	touch $@
 
-# clock tree
-$(BUILD)/5_cts.inputs: $(BUILD)/4_place.odb flow/cts.tcl $(SDC) $(SETTINGS) FORCE | $(BUILD)
+# clock tree, then repair at both corners
+$(BUILD)/5_1_tree.inputs: $(BUILD)/4_place.odb flow/cts.tcl $(SDC) $(SETTINGS) FORCE | $(BUILD)
+	$(call inputs,$(shell openroad -version))
+
+$(BUILD)/5_1_tree.odb: $(BUILD)/5_1_tree.inputs
+	$(call run,$(OPENROAD) flow/cts.tcl,5_1_tree)
+	touch $@
+
+$(BUILD)/5_cts.inputs: $(BUILD)/5_1_tree.odb flow/cts_repair.tcl flow/corners.tcl $(SDC) $(SETTINGS) FORCE | $(BUILD)
 	$(call inputs,$(shell openroad -version))
 
 $(BUILD)/5_cts.odb: $(BUILD)/5_cts.inputs
-	$(call run,$(OPENROAD) flow/cts.tcl,5_cts)
+	$(call run,$(OPENROAD) flow/cts_repair.tcl,5_cts)
 	touch $@
 
 # routing
-$(BUILD)/6_groute.inputs: $(BUILD)/5_cts.odb flow/global_route.tcl $(SDC) $(SETTINGS) FORCE | $(BUILD)
+$(BUILD)/6_groute.inputs: $(BUILD)/5_cts.odb flow/global_route.tcl flow/corners.tcl $(SDC) $(SETTINGS) FORCE | $(BUILD)
 	$(call inputs,$(shell openroad -version))
 
 $(BUILD)/6_groute.odb: $(BUILD)/6_groute.inputs
@@ -104,7 +111,7 @@ $(BUILD)/7_droute.odb: $(BUILD)/7_droute.inputs
 	touch $@
 
 # fill, final database and layout
-$(BUILD)/8_final.inputs: $(BUILD)/7_droute.odb flow/final.tcl $(SDC) $(SETTINGS) FORCE | $(BUILD)
+$(BUILD)/8_final.inputs: $(BUILD)/7_droute.odb flow/final.tcl flow/corners.tcl $(SDC) $(SETTINGS) FORCE | $(BUILD)
 	$(call inputs,$(shell openroad -version))
 
 $(BUILD)/8_final.odb: $(BUILD)/8_final.inputs
@@ -113,7 +120,6 @@ $(BUILD)/8_final.odb: $(BUILD)/8_final.inputs
 
 $(BUILD)/8_final.gds: $(BUILD)/8_final.odb flow/gds.py
 	$(call run,klayout -zz -rd design=$(DESIGN) -r flow/gds.py,8_gds)
-	touch $@
 
 # placed design against its constraints, macros and supplies
 check-place: $(BUILD)/4_place.odb scripts/check_place.tcl $(SDC)
@@ -143,6 +149,8 @@ views: $(BUILD)/8_final.odb flow/views.tcl
 	for corner in slow typical fast; do \
 	    $(call run,CORNER=$$corner $(OPENROAD) flow/views.tcl,views_$$corner); \
 	done
+
+include scripts/checks.mk
 
 # landing checks
 ci:

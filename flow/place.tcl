@@ -124,7 +124,7 @@ foreach site $sites {
     lassign $site site_x site_y
     set sets_here [expr {($spare_sets + [llength $sites] - 1 - $group) / [llength $sites]}]
     set tie [odb::dbInst_create $block $tie_master spare_tie_$group]
-    set tie_net [odb::dbNet_create $block spare_tie_$group]
+    set tie_net [odb::dbNet_create $block spare_low_$group]
     [$tie findITerm [lindex $tie_low 1]] connect $tie_net
     set members [list $tie]
     for {set copy 0} {$copy < $sets_here} {incr copy} {
@@ -173,7 +173,7 @@ foreach spare $spares {
     }
 }
 foreach net [$block getNets] {
-    if {[string match spare_tie_* [$net getName]]} {
+    if {[string match spare_low_* [$net getName]]} {
         $net setDoNotTouch 1
     }
 }

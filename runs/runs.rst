@@ -61,7 +61,7 @@ reached.
      - 55,922
      - -
    * - r06 tracker match restructured
-     - this commit
+     - 0f04acf
      - placement
      - -48.7
      - -0.6

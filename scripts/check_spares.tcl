@@ -171,6 +171,78 @@ foreach inst $spares {
 }
 verdict ties [expr {[llength $loose] == 0}] "[llength $loose] spare inputs neither tied nor on the clock or chain [lrange $loose 0 4]"
 
+# spare flops on existing clock leaves and in the chains
+# Before the clock tree a spare flop hangs on the clock root. After it, its clock net must be a gate
+# output or a tree buffer's leaf that also clocks functional sinks, never a buffer of its own.
+proc functional_sinks {net} {
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match spare_* [[$iterm getInst] getName]]} {
+            incr sinks
+        }
+    }
+    return $sinks
+}
+
+set chained {}
+for {set k 0} {[$block findBTerm "scan_in\[$k\]"] ne "NULL"} {incr k} {
+    set pending [list [[$block findBTerm "scan_in\[$k\]"] getNet]]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI" && ![dict exists $chained $inst]} {
+                dict set chained $inst $k
+                lappend pending [[$inst findITerm QN] getNet]
+            } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+}
+
+set spare_flops 0
+set off_leaf {}
+set off_chain {}
+foreach inst $spares {
+    set master [$inst getMaster]
+    if {![is_flop $master]} {
+        continue
+    }
+    incr spare_flops
+    set net [[$inst findITerm CLK] getNet]
+    set leaf 0
+    if {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        set driver_master [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
+        foreach port [$net getBTerms] {
+            if {[$port getIoType] eq "INPUT"} {
+                set leaf 1
+            }
+        }
+        if {[regexp {^(ICG|BUF|CKINV|INV)} $driver_master] && [functional_sinks $net] > 0} {
+            set leaf 1
+        }
+    }
+    if {!$leaf} {
+        lappend off_leaf [$inst getName]
+    }
+    if {![dict exists $chained $inst]} {
+        lappend off_chain [$inst getName]
+    }
+}
+verdict "flop clocks" [expr {$spare_flops > 0 && [llength $off_leaf] == 0}] \
+    "[llength $off_leaf] of $spare_flops spare flops off the clock root and functional leaves [lrange $off_leaf 0 4]"
+verdict "flop chains" [expr {$spare_flops > 0 && [llength $off_chain] == 0}] \
+    "[llength $off_chain] of $spare_flops spare flops on no scan chain [lrange $off_chain 0 4]"
+
 if {$failures > 0} {
     puts "FAIL: $failures spare checks failed"
     exit 1

@@ -1,0 +1,323 @@
+source flow/settings.tcl
+set_thread_count $threads
+
+read_db $build_dir/4_place.odb
+source $platform_dir/liberty_suppressions.tcl
+foreach lib $libs(slow) {
+    read_liberty $lib
+}
+read_sdc $func_sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+source $platform_dir/setRC.tcl
+# the platform's clock wire is M2-like, and the trunk runs on M5
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+file mkdir $report_dir
+
+# SRAM clock gates off the tree
+# The tree builder would put the 28 SRAM gates on a macro tree of their own. They are left out and
+# join the register tree afterwards at a tap about 50 ps ahead of the flops, which gives the SRAM
+# inputs their hold time without a chain of buffers at each pin.
+# An SRAM clock pin loads 25 fF, which the synthesized ICGx1 drives with a 400 ps edge, so these
+# gates take the strongest ICG.
+set sram_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+set sram_gates {}
+foreach cell [get_cells -filter "ref_name == $macro_name"] {
+    foreach pin {rclk wclk} {
+        set net [[[sta::sta_to_db_inst $cell] findITerm $pin] getNet]
+        set gate [[$net getFirstOutput] getInst]
+        set clock_pin [$gate findITerm CLK]
+        lappend sram_gates $gate
+        $clock_pin disconnect
+        $gate swapMaster $sram_gate_master
+    }
+}
+puts "cts: [llength $sram_gates] SRAM clock gates held off the tree"
+
+# register trees
+repair_clock_inverters
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -sink_clustering_size 24 \
+    -sink_clustering_max_diameter 40 -balance_levels -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# latest rising arrival of clk at a pin
+proc clock_arrival {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set latest ""
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock] || $clock ne "clk"} {
+            continue
+        }
+        set time [$path arrival]
+        if {$latest eq "" || $time > $latest} {
+            set latest $time
+        }
+    }
+    $paths finish
+    return $latest
+}
+
+# flop latency on clk
+report_worst_slack -max
+set total 0.0
+set count 0
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set master [[[sta::sta_to_db_inst [$pin instance]] getMaster] getName]
+    if {[string match DFF* $master] || [string match SDF* $master]} {
+        set arrival [clock_arrival $pin]
+        if {$arrival ne ""} {
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+    }
+}
+if {$count == 0} {
+    error "no flop on clk has a propagated arrival"
+}
+set flop_latency [expr {$total / $count}]
+
+# a net fed from the clk port through tree buffers alone
+proc on_clock_trunk {net} {
+    while {$net ne "NULL"} {
+        foreach port [$net getBTerms] {
+            return [expr {[$port getName] eq "clk"}]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+# SRAM gates on early taps
+# Each gate takes the trunk buffer whose arrival, plus the gate's own delay and about 1.4 ps for
+# each micron of wire to the gate, comes nearest to sram_lead ahead of the mean flop.
+set sram_lead 50e-12
+set gate_delay 40e-12
+set wire_delay 1.4e-12
+set gate_target [expr {$flop_latency - $sram_lead}]
+set taps {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || ![on_clock_trunk $net]} {
+        continue
+    }
+    set arrival [clock_arrival [get_pins [$inst getName]/Y]]
+    if {$arrival eq "" || $arrival + $gate_delay > $gate_target} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    lappend taps [list $net $x $y $arrival]
+}
+if {[llength $taps] == 0} {
+    error "no trunk buffer arrives early enough for the SRAM clock gates"
+}
+set tap_loads {}
+foreach gate $sram_gates {
+    lassign [$gate getLocation] gate_x gate_y
+    set best ""
+    foreach tap $taps {
+        lassign $tap net x y arrival
+        set distance [expr {double(abs($x - $gate_x) + abs($y - $gate_y)) / $dbu}]
+        set error [expr {abs($arrival + $gate_delay + $wire_delay * $distance - $gate_target)}]
+        if {$best eq "" || $error < [lindex $best 1]} {
+            set best [list $net $error $distance $arrival]
+        }
+    }
+    lassign $best net error distance arrival
+    [$gate findITerm CLK] connect $net
+    dict incr tap_loads [$net getName]
+    puts [format "cts: %s on %s, %.1f um away, tap at %.1f ps" [$gate getName] [$net getName] \
+        $distance [expr {$arrival * 1e12}]]
+}
+puts [format "cts: mean flop latency %.1f ps, %d SRAM gates on %d taps" [expr {$flop_latency * 1e12}] \
+    [llength $sram_gates] [dict size $tap_loads]]
+estimate_parasitics -placement
+report_worst_slack -max
+foreach gate $sram_gates {
+    set arrival [clock_arrival [get_pins [$gate getName]/GCLK]]
+    if {$arrival eq ""} {
+        error "[$gate getName] has no clock arrival"
+    }
+    puts [format "cts: %s/GCLK at %.1f ps, %.1f ps ahead of the mean flop" [$gate getName] \
+        [expr {$arrival * 1e12}] [expr {($flop_latency - $arrival) * 1e12}]]
+}
+
+# scan chains by clock leaf
+# Stitched by location alone, neighbours in a chain often sit on different gated branches, whose
+# skew then needs a delay cell on most shift paths. Each chain is reordered so that flops on one
+# leaf net follow each other, and a flop that feeds the next one's D input, such as a
+# synchronizer's first stage, keeps its follower.
+proc scan_source {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach port [$net getBTerms] {
+            return [list port [$port getName]]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isSequential]} {
+            return [list flop $inst]
+        }
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+set successor {}
+set heads {}
+foreach inst [$block getInsts] {
+    set scan_pin [$inst findITerm SI]
+    if {$scan_pin eq "NULL" || [$scan_pin getNet] eq "NULL"} {
+        continue
+    }
+    lassign [scan_source $scan_pin] kind source
+    switch $kind {
+        port {dict set heads $source $inst}
+        flop {dict set successor $source $inst}
+        default {error "scan input of [$inst getName] is driven by neither a flop nor a scan port"}
+    }
+}
+
+set chain_count [llength [dict keys $heads]]
+set chains {}
+for {set k 0} {$k < $chain_count} {incr k} {
+    set flop [dict get $heads "scan_in\[$k\]"]
+    set chain {}
+    while {1} {
+        lappend chain $flop
+        if {![dict exists $successor $flop]} {
+            break
+        }
+        set flop [dict get $successor $flop]
+    }
+    lappend chains $chain
+}
+
+proc leaf_changes {chain} {
+    set changes 0
+    set previous ""
+    foreach flop $chain {
+        set net [[$flop findITerm CLK] getNet]
+        if {$previous ne "" && $net ne $previous} {
+            incr changes
+        }
+        set previous $net
+    }
+    return $changes
+}
+
+set new_chains {}
+foreach chain $chains {
+    # a flop whose functional output feeds the next flop's D stays ahead of it
+    set units {}
+    for {set i 0} {$i < [llength $chain]} {incr i} {
+        set flop [lindex $chain $i]
+        set unit [list $flop]
+        while {$i + 1 < [llength $chain]} {
+            set next [lindex $chain [expr {$i + 1}]]
+            lassign [scan_source [$next findITerm D]] kind source
+            if {$kind ne "flop" || $source ne [lindex $unit end]} {
+                break
+            }
+            lappend unit $next
+            incr i
+        }
+        lappend units $unit
+    }
+    set groups {}
+    foreach unit $units {
+        dict lappend groups [[[lindex $unit 0] findITerm CLK] getNet] $unit
+    }
+    set keyed {}
+    dict for {net group} $groups {
+        set sum_x 0.0
+        foreach unit $group {
+            set sum_x [expr {$sum_x + [lindex [[lindex $unit 0] getLocation] 0]}]
+        }
+        lappend keyed [list [expr {$sum_x / [llength $group]}] $group]
+    }
+    set new_chain {}
+    set upward 1
+    foreach entry [lsort -real -index 0 $keyed] {
+        set ordered {}
+        foreach unit [lindex $entry 1] {
+            lappend ordered [list [lindex [[lindex $unit 0] getLocation] 1] $unit]
+        }
+        set ordered [lsort -integer -index 0 [expr {$upward ? "-increasing" : "-decreasing"}] $ordered]
+        foreach item $ordered {
+            lappend new_chain {*}[lindex $item 1]
+        }
+        set upward [expr {!$upward}]
+    }
+    lappend new_chains $new_chain
+}
+
+# restitch
+foreach chain $chains {
+    foreach flop $chain {
+        [$flop findITerm SI] disconnect
+    }
+}
+for {set k 0} {$k < $chain_count} {incr k} {
+    [$block findBTerm "scan_out\[$k\]"] disconnect
+}
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || [llength [$output getBTerms]] > 0 || [llength [$output getITerms]] > 1} {
+            continue
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        set removed 1
+    }
+}
+for {set k 0} {$k < $chain_count} {incr k} {
+    set chain [lindex $new_chains $k]
+    set net [[$block findBTerm "scan_in\[$k\]"] getNet]
+    foreach flop $chain {
+        [$flop findITerm SI] connect $net
+        set net [[$flop findITerm QN] getNet]
+    }
+    [$block findBTerm "scan_out\[$k\]"] connect $net
+    puts [format "scan: chain %d, %d flops, leaf changes %d before and %d after" $k [llength $chain] \
+        [leaf_changes [lindex $chains $k]] [leaf_changes $chain]]
+}
+
+# legalize the tree
+estimate_parasitics -placement
+detailed_placement
+check_placement
+global_connect
+
+# reports
+estimate_parasitics -placement
+report_clock_skew > $report_dir/5_1_tree_skew.rpt
+report_worst_slack -max
+report_worst_slack -min
+write_db $build_dir/5_1_tree.odb

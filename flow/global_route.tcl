@@ -1,0 +1,61 @@
+source flow/settings.tcl
+set_thread_count $threads
+
+source $platform_dir/liberty_suppressions.tcl
+read_db $build_dir/5_cts.odb
+source flow/corners.tcl
+estimate_parasitics -placement
+read_sdc $func_sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set_dont_use $dont_use
+unset_dont_use $hold_cells
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+file mkdir $report_dir
+
+# global route
+# M6 is derated less than the other layers, since it has no cell pins and few vias, and over the
+# SRAM rows it is the only horizontal layer.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+set_global_routing_layer_adjustment M6 0.10
+tee -file $report_dir/6_groute.rpt [list global_route -verbose -congestion_iterations 50 \
+    -congestion_report_file $report_dir/6_groute_congestion.drc]
+
+# repair on routed parasitics
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/6_groute_incremental.drc
+check_placement
+global_connect
+
+# reports
+estimate_parasitics -global_routing
+report_design_area
+set timing_report $report_dir/6_groute_timing.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_worst_slack -max > $timing_report
+report_worst_slack -min >> $timing_report
+report_tns >> $timing_report
+report_checks -path_delay max -group_path_count 10 -format end >> $timing_report
+report_checks -path_delay min -group_path_count 10 -format end >> $timing_report
+write_db $build_dir/6_groute.odb
+
+# congestion map
+if {![info exists ::env(QT_QPA_PLATFORM)]} {
+    set ::env(QT_QPA_PLATFORM) offscreen
+}
+set die [$block getDieArea]
+set die_um [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+gui::set_heatmap Routing rebuild
+save_image -area $die_um -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {{Heat Maps/Routing Congestion} true} $report_dir/6_groute_congestion.png
