@@ -230,7 +230,9 @@ Fabric request and credit (east, ``clk``)
      - out
      - 1
      - A flit is sent in this cycle. There is no ready. Every other
-       ``fab_req_*`` output holds its value while this is 0.
+       ``fab_req_*`` output holds its value while this is 0, except in the
+       cycle in which a link error takes effect, when the fields of the
+       flushed flit may appear with this at 0.
    * - ``fab_req_opcode``
      - out
      - 4
@@ -564,8 +566,12 @@ Requests are selected in this order:
 2. A request that is passed over because the count does not cover it holds
    back every request of its class (reissue or new) with fewer flits until it
    has been sent. The hold may last one cycle after that.
-3. Otherwise requests to different lines are selected round-robin, and their
-   order on the fabric is free.
+3. Otherwise, when a one-flit and a two-flit request of one class can both be
+   selected, the class takes the other flit count than at its previous
+   select, starting with one flit after a core reset. A request can be
+   selected when it is ready, its class's credit test covers it and rule 2
+   does not hold it back. Requests of one flit count are selected
+   round-robin, and their order on the fabric is free.
 
 In A0 a new request may use the last credit. In B0 a new request is selected
 only if it leaves at least two credits for reissues, so a one-flit request

@@ -958,16 +958,24 @@ Clock structure
 ---------------
 
 The ``clk`` tree starts at the west pin and runs as a trunk along the strip
-with balanced leaves. The SRAM clock pins hang on an early tap of the register
-tree, not on a tree of their own. This takes about 1,700 SRAM inputs out of
-the reach of the register tree's skew, so that the HB delay cells can cover
-their 50 ps hold without five buffers each.
+with balanced leaves, built on M5-like wire with ``BUFx4`` to ``BUFx12`` LVT
+buffers. The SRAM clock pins hang on an early tap of the register tree, not on
+a tree of their own. The 28 SRAM clock gates are held off the tree while it is
+built. Each then takes the trunk buffer whose arrival, plus the gate's delay
+and its wire, comes nearest to 50 ps ahead of the mean flop latency. This
+takes about 1,700 SRAM inputs out of the reach of the register tree's skew,
+so that the HB delay cells can cover their 50 ps hold without five buffers
+each. An SRAM clock pin loads 25 fF, which an ``ICGx1`` drives with an edge of
+about 400 ps at the slow corner, so the SRAM gates are ``ICGx8DC``.
 
 Clock gates are ``ICGx1`` cells behind ``art_clock_gate``, with ``scan_en`` on
 the test enable. There is one per tracker entry (48), one per range and field
 of the range table (112) and one per SRAM clock pin (28), and there are two in
 the host input and 51 in the reply order. The ``ring_clk`` tree stays at the
 west end, under the ring node.
+
+Timing is repaired after the tree at the slow and fast corners together, with
+the HB delay cells allowed for hold and a hold margin of 10 ps.
 
 Scan
 ----
@@ -979,6 +987,11 @@ take the ``clk`` flops in seven slices from west to east, each snaking through
 bands of ten rows, and chain 7 takes the ``ring_clk`` flops. No chain mixes
 clocks, and a synchronizer's first stage is always followed by its own second
 stage, so no chain ends on it.
+
+Once the tree is built, each chain is reordered so that flops on one leaf net
+follow each other. Neighbours on different gated branches see the skew between
+the branches, and the order by location alone needed a delay cell on most
+shift paths. A flop that feeds the next flop's D input keeps that follower.
 
 .. list-table:: Chains (r02)
    :header-rows: 1

@@ -133,6 +133,8 @@ module honeydew_art_tb;
   longint traced_cycles [$];
   longint link_port_edge = -1000;
   int reply_taken_count;
+  logic [367:0] fab_fields_previous;
+  bit fab_fields_known;
 
   // latency watches
   operation issue_watch [$];
@@ -203,6 +205,7 @@ module honeydew_art_tb;
     bit link_valid;
     logic [1:0] link_code;
     bit reply_original;
+    logic [367:0] fab_fields;
 
     if (cycle > CYCLE_LIMIT) fail("watchdog: cycle limit reached");
     if (partner.error != "") fail(partner.error);
@@ -228,6 +231,17 @@ module honeydew_art_tb;
       if (host_rsp_valid !== 1'b0) fail("host_rsp_valid is not 0 in core reset");
     end
     if (!in_reset) check_ready();
+
+    // fabric request fields hold while no flit is sent, and those with a reset are 0 in core reset. A flit
+    // flushed by a link error still loads the fields two edges after the error is at the port, with
+    // fab_req_valid at 0, so that edge is left out.
+    fab_fields = {fab_req_opcode, fab_req_retry, fab_req_tag, fab_req_dest, fab_req_addr, fab_req_size, fab_req_data, fab_req_be, fab_req_last};
+    if (core_reset_edges >= 2 && {fab_req_opcode, fab_req_retry, fab_req_tag, fab_req_size, fab_req_be, fab_req_last} !== '0)
+      fail("fabric request fields with a reset are not 0 in core reset");
+    if (!in_reset && fab_fields_known && fab_req_valid === 1'b0 && fab_fields !== fab_fields_previous && cycle != link_port_edge + 2)
+      fail($sformatf("fabric request fields changed while fab_req_valid is 0 (bits %h)", fab_fields ^ fab_fields_previous));
+    fab_fields_previous = fab_fields;
+    fab_fields_known = !in_reset;
 
     // host request
     accepted = !in_reset && host_req_valid && host_req_ready;
@@ -1361,37 +1375,57 @@ module honeydew_art_tb;
     finish_credit_case();
   endtask
 
-  // twenty lines wake one per cycle with two-flit stores while the host adds more on new lines, so two-flit
-  // requests queue up with credits to spare; an atomic woken after them must still get its turn
-  task automatic turn_case();
+  // twenty lines wake one per cycle while the host adds more requests on new lines, so that requests of one
+  // flit count queue up with credits to spare; a request of the other flit count woken after them must still
+  // get its turn. The queue holds two-flit stores when the woken request is an atomic, and atomics when it is
+  // a two-flit store.
+  task automatic turn_case(bit woken_store);
+    localparam int TURN_CYCLES = 12;
     operation predecessor;
-    operation atomic;
+    operation woken;
     longint start;
+    int page;
+    string woken_kind;
+    string stream_kind;
+    page = woken_store ? 80 : 79;
+    woken_kind = woken_store ? "two-flit store" : "atomic";
+    stream_kind = woken_store ? "atomics" : "two-flit stores";
     credit_reset(40);
     partner.hold_replies = 1;
-    for (int i = 0; i <= 20; i++) host_send(stimulus.random_atomic(stimulus.host_address(0, 79, i, 0)));
+    for (int i = 0; i <= 20; i++) host_send(stimulus.random_atomic(stimulus.host_address(0, page, i, 0)));
     wait_accepted(0);
     predecessor = last_accepted;
-    two_flit_store(stimulus.host_address(0, 79, 21, 0));
+    if (!woken_store) begin
+      two_flit_store(stimulus.host_address(0, page, 21, 0));
+      wait_accepted(0);
+      wait_sent(last_accepted);
+    end
+    for (int i = 0; i < 20; i++) begin
+      if (woken_store) host_send(stimulus.random_atomic(stimulus.host_address(0, page, i, 0)));
+      else two_flit_store(stimulus.host_address(0, page, i, 0));
+    end
+    if (woken_store) two_flit_store(stimulus.host_address(0, page, 20, 0));
+    else host_send(stimulus.random_atomic(stimulus.host_address(0, page, 20, 0)));
     wait_accepted(0);
-    wait_sent(last_accepted);
-    for (int i = 0; i < 20; i++) two_flit_store(stimulus.host_address(0, 79, i, 0));
-    host_send(stimulus.random_atomic(stimulus.host_address(0, 79, 20, 0)));
-    wait_accepted(0);
-    atomic = last_accepted;
+    woken = last_accepted;
     wait_cycles(20);
-    for (int i = 0; i < 200; i++) two_flit_store(stimulus.host_address(0, 81 + i / 64, i % 64, 0));
+    for (int i = 0; i < 200; i++) begin
+      if (woken_store) host_send(stimulus.random_atomic(stimulus.host_address(0, 85 + i / 64, i % 64, 0)));
+      else two_flit_store(stimulus.host_address(0, 81 + i / 64, i % 64, 0));
+    end
     partner.hold_replies = 0;
     partner.release_all(cycle);
     start = cycle;
     while (!predecessor.answered) begin
-      if (cycle - start > 200) fail("bench: the atomic's line is not answered");
+      if (cycle - start > 200) fail("bench: the woken request's line is not answered");
       @(negedge clk);
     end
-    while (!atomic.issued) begin
-      // a round over every tracker entry, at two cycles a store, and the pipeline fit well inside
-      if (cycle > predecessor.answer_cycle + 3 * DEPTH)
-        fail($sformatf("atomic woken at cycle %0d is passed over for %0d cycles while two-flit stores go", predecessor.answer_cycle, 3 * DEPTH));
+    // the flit counts take turns, so the woken request is selected at the first or second select after its
+    // wake-up and leaves four cycles later, about eight cycles after the answer; twelve leave some margin
+    while (!woken.issued) begin
+      if (cycle > predecessor.answer_cycle + TURN_CYCLES)
+        fail($sformatf("%s woken at cycle %0d is passed over for %0d cycles while %s go", woken_kind, predecessor.answer_cycle,
+                       TURN_CYCLES, stream_kind));
       @(negedge clk);
     end
     wait_idle();
@@ -1485,8 +1519,9 @@ module honeydew_art_tb;
     end
     progress("reissue against one credit at a time done");
 
-    turn_case();
-    progress("atomic woken into a stream of two-flit stores done");
+    turn_case(0);
+    turn_case(1);
+    progress("requests woken into a stream of the other flit count done");
 
     // slow credit return with mixed one- and two-flit requests
     credit_reset(4);
@@ -1937,6 +1972,52 @@ module honeydew_art_tb;
     if (new_tag[5:0] != old_tag[5:0]) progress($sformatf("round %0d: the new request took slot %0d, not %0d", round, new_tag[5:0], old_tag[5:0]));
   endtask
 
+  // every slot but the last four is filled while no credit is held, a set bit of the layout giving the slot a
+  // two-flit store and a clear bit an atomic, so that both classes of new request and of reissue have gaps
+  // between their candidates in each group of eight. Round 0 follows the pointers out of reset, and later
+  // rounds use random layouts with some atomics waiting behind the line of an earlier slot.
+  task automatic mixed_backlog_case(int round);
+    logic [7:0] layout [6] = '{8'h81, 8'h7E, 8'h81, 8'h03, 8'hFC, 8'h09};
+    logic [51:0] line_addr;
+    int slots;
+    int waiting;
+    int lines [$];
+    longint start;
+    credit_reset(0);
+    partner.hold_replies = 1;
+    slots = DEPTH - 4;
+    waiting = 0;
+    lines.delete();
+    for (int slot = 0; slot < slots; slot++) begin
+      if (round != 0 && slot % 8 == 0) layout[slot / 8] = 8'($urandom);
+      if (round != 0 && slot > 0 && $urandom_range(5, 0) == 0) begin
+        line_addr = stimulus.host_address(0, 18, lines[$urandom_range(lines.size() - 1, 0)], 0);
+        host_send(stimulus.random_atomic(line_addr));
+        waiting++;
+        continue;
+      end
+      line_addr = stimulus.host_address(0, 18, slot, 0);
+      lines.push_back(slot);
+      if (layout[slot / 8][slot % 8]) two_flit_store(line_addr);
+      else host_send(stimulus.random_atomic(line_addr));
+    end
+    wait_accepted(0);
+    wait_cycles(20);
+
+    partner.grant(partner.total_credits, cycle);
+    start = cycle;
+    while (partner.outstanding.size() < slots - waiting) begin
+      if (cycle - start > 2000) fail($sformatf("%0d of %0d ready tracker entries sent", partner.outstanding.size(), slots - waiting));
+      @(negedge clk);
+    end
+    wait_cycles(4);
+    partner.hold_replies = 0;
+    link_error_at(cycle + 2, 2'(round));
+    wait_idle();
+    reg_check(ADDRESS_STATUS);
+    drain_events();
+  endtask
+
   task automatic test_link();
     longint edge_index;
     logic [51:0] line_addr;
@@ -1946,6 +2027,10 @@ module honeydew_art_tb;
     partner.retrain_cycles = 10;
     power_on_reset();
     setup_ranges(0);
+
+    // one- and two-flit requests mixed within each group of eight slots
+    for (int round = 0; round < 4; round++) mixed_backlog_case(round);
+    progress("mixed one- and two-flit backlog done");
 
     // a link error with every slot holding a two-flit store, then with every slot holding an atomic; the first
     // select after reset meets all of them at once
