@@ -137,8 +137,16 @@ check-spares: $(BUILD)/4_place.odb scripts/check_spares.tcl
 	tail -n 1 $(LOGS)/check_spares.log
 
 # sign-off
+# every check runs, and the target fails if any of them failed
 signoff: final
-	$(SIGNOFF)
+	status=0; \
+	$(MAKE) scan-flush || status=1; \
+	$(MAKE) check-cells || status=1; \
+	$(MAKE) xprop-sim || status=1; \
+	CHECK_DESIGN=$(BUILD)/8_final.odb $(OPENROAD) scripts/check_spares.tcl > $(LOGS)/check_spares_final.log 2>&1 || status=1; \
+	tail -n 1 $(LOGS)/check_spares_final.log; \
+	$(SIGNOFF) || status=1; \
+	exit $$status
 
 # protocol models, outside CI
 model:

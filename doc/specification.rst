@@ -610,31 +610,27 @@ Outline
 ~~~~~~~
 
 The floorplan sizes the core from the synthesized netlist with its scan
-flops. The 7,830 um2 of cells with 2.5% added for spares and the
-14 × 8.36 × 28 = 3,277 um2 of macros, at 52% utilization, give 21,737 um2. At
-4:1 on the row and site grid this is 273 rows of 0.27 um and 5,461 sites of
+flops. The 7,984 um2 of cells with 2.5% added for spares and the
+14 × 8.36 × 28 = 3,277 um2 of macros, at 52% utilization, give 22,040 um2. At
+4:1 on the row and site grid this is 275 rows of 0.27 um and 5,497 sites of
 0.054 um.
 
-.. list-table:: Outline (r02)
+.. list-table:: Outline (r07, RTL 0f04acf)
    :header-rows: 1
    :widths: 50 50
 
    * - Quantity
      - Value
    * - Core width
-     - 294.894 um
+     - 296.838 um
    * - Core height
-     - 73.710 um
+     - 74.250 um
    * - Core area
-     - 21,737 um2
+     - 22,040 um2
    * - Aspect ratio
      - 4.00
-   * - Utilization at start, spares included
-     - 52.5%
-   * - Cell density in the area left by the macros
-     - 44%
    * - Die
-     - 299.214 by 78.030 um
+     - 301.158 by 78.570 um
 
 The core sits 2.16 um inside the die on every side, which keeps it on the row
 and track grids and leaves room for the pins on the die edge. The outline
@@ -705,10 +701,15 @@ which legalization may still use for repair buffers and spares.
      - R0
      - issue logic
 
-A row is 7 × 8.36 + 3 × 8 + 3 × 2 = 88.52 um long and spans x = 158.4 to
-246.9 um, which leaves 17% of the core width east of it for the issue unit,
-the reply check and the fabric registers. The two rows take 56 um of the core
-height and leave a band of 17.70 um between them for the SRAM interface logic.
+A row is 7 × 8.36 + 3 × 8 + 3 × 2 = 88.52 um long and spans x = 186.7 to
+275.3 um, which leaves 8% of the core width (23.7 um) east of it for the issue
+unit, the reply check and the fabric registers. The west end then holds the
+host input, reply order, registers, event record, ring node, range table and
+tracker at the placement density of 0.70. With a sixth of the core east of the
+block, the tracker spilled into the band and the east end, and about 2,600
+nets crossed the SRAM columns against some 1,900 horizontal tracks (runs,
+r07). The two rows take 56 um of the core height and leave a band of 18.22 um
+between them for the SRAM interface logic.
 
 A facing pair brings up to 416 signal pins into its channel, and every one of
 them leaves the channel vertically toward the band. The vertical layers M3,

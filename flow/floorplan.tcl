@@ -88,13 +88,15 @@ source $platform_dir/openRoad/make_tracks.tcl
 # srams
 # columns run west to east: old values, operands, then the combining buffer next to issue.
 # Even columns face west (R0) and odd columns east (MY), so pairs share a pin channel and
-# back-to-back neighbours keep a small gap. About a sixth of the core stays east of the
-# block for issue, reply and the fabric registers.
+# back-to-back neighbours keep a small gap. Only 8% of the core stays east of the block, for
+# issue, reply and the fabric registers. With a sixth there, the tracker overflowed the full west
+# end into the band and the east, and 2,600 nets crossed the SRAM columns against about 1,900
+# horizontal tracks.
 set channel_width 8.0
 set back_gap 2.0
 set columns 7
 set block_width [expr {$columns * $macro_width + 3 * $channel_width + 3 * $back_gap}]
-set east_share 0.17
+set east_share 0.08
 set block_lx [expr {$core_ux - $east_share * $core_width - $block_width}]
 set block_lx [expr {$core_lx + round(($block_lx - $core_lx) / $site_width) * $site_width}]
 

@@ -70,3 +70,13 @@ reached.
      - -
      - 56,875
      - 8,340 logic
+   * - r07 SRAM block moved east
+     - 0f04acf
+     - placement
+     - +5.8
+     - 0.0
+     - -
+     - 100
+     - -
+     - 55,812
+     - 8,241 logic
