@@ -162,7 +162,7 @@ include scripts/checks.mk
 
 # landing checks
 ci:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/ci/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/ci/function
 	$(MAKE) place
 	$(MAKE) check-place
 	$(SIGNOFF) --early $(BUILD)/4_place.odb --out build/ci/early

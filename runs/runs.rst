@@ -80,3 +80,13 @@ reached.
      - -
      - 55,812
      - 8,241 logic
+   * - r08 first clock tree and hold repair
+     - 9935b95
+     - clock tree
+     - -3.6
+     - 0.0
+     - +3.3
+     - not converged
+     - -
+     - 60,577
+     - 12,527 with taps

@@ -134,8 +134,24 @@ foreach lib $libs(typical) {
 puts $models "write_verilog -noattr $work_dir/cells.v"
 close $models
 set kit_models [glob $platform_dir/verilog/stdcell/asap7sc7p5t_SEQ_RVT_*.v]
+
+# the kit has Verilog for RVT cells only, so a clock gate of another flavour maps onto its RVT twin
+set gate_masters {}
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match ICG* $name] && ![string match *_R $name]} {
+        dict set gate_masters $name 1
+    }
+}
+set wrappers [open $work_dir/gate_flavours.v w]
+foreach name [dict keys $gate_masters] {
+    regsub {_[A-Z]+$} $name _R twin
+    puts $wrappers "module $name (output GCLK, input ENA, input SE, input CLK);\n  $twin twin (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));\nendmodule"
+}
+close $wrappers
+
 set model_list [open $work_dir/models.f w]
-puts $model_list "$work_dir/cells.v\n$kit_models"
+puts $model_list "$work_dir/cells.v\n$work_dir/gate_flavours.v\n$kit_models"
 close $model_list
 
 # RVT flops would take the kit's model, whose outputs change in the same step as the clock

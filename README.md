@@ -9,44 +9,48 @@ unanswered request with its original tag. The block is one flat level in
 ASAP7 with 14 SRAMs (`fakeregfile_64x64`), clocked at 900 MHz, with a 200 MHz
 register ring. B0 is a metal-only change of A0.
 
-![placed A0 layout](runs/r03_place.png)
+![placed A0 layout](runs/r07_place.png)
 
 **Status: not signed off.** The full-size design (all units, all 14 SRAMs,
-depth 48) is placed on its designed floorplan, and the bench passes every run.
-Open: setup at placement (-73.9 ps at best, -155.5 ps on the CI run, against
--55 ps at this stage), global-route overflow over the SRAM rows, the instance count, and the mutant score (25 of
-30, 26 needed). The clock tree, routing, GDS, the sign-off checks after
-placement and B0 have not been built. The open items and their figures are
-listed in `signoff/pending`.
+depth 48) is placed on its designed floorplan with setup met at placement,
+and its clock tree is built and repaired at the slow and fast corners. The
+bench passes every run, and the mutant and coverage checks pass. Open: the
+global route after the clock tree has not yet reached zero overflow, so
+detailed routing, fill, GDS and every sign-off check on the final layout have
+not run; the scan flush fails on one chain of the clock-tree database; the
+instance count is 26% above plan; B0 is not built. RTL freeze is not declared.
+The open items and their figures are listed in `signoff/pending`.
 
 ## Targets and measured results
 
 Figures come from the runs named in the last column, on the commit given there
-(see `runs/runs.rst`). Power and IR figures rest on the typical-only SRAM view
-and are estimates.
+(see `runs/runs.rst`). Slack figures before routing use placement parasitics.
+Power and IR figures rest on the typical-only SRAM view and are estimates.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 (-55 ps at placement) | WNS -73.9 ps, TNS -20.7 ns at placement (r03); -155.5 ps on the CI run of e2ebf42 (r05) | r03 (RTL 68f6f6b, flow a979bc6), r05 | open |
-| Hold at FF, 8 ps | >= 0 | not run (no clock tree) | | open |
-| Ring clock | 5.0 ns | +2,200 ps at placement | r02, 68f6f6b | met at placement |
-| Port budgets (host 445 ps, fabric 555 ps, ring 2.25 ns, scan 40%) | in the SDC | `signoff --early`: sdc, constrained, exceptions pass | r02, 68f6f6b | met in constraints |
-| SLVT share | <= 25% of cells | 14.6% at synthesis | r02, 68f6f6b | met at synthesis |
-| Starting utilization, spares included | 52% | 52.5% | r03 (RTL 68f6f6b, flow a979bc6) | met |
-| Outline | about 4:1 | 294.894 x 73.710 um core, 4.00:1 | r03 (RTL 68f6f6b, flow a979bc6) | met |
-| Spares | 2-3% of cell area, every site within 20 um | 2.52%, farthest site 15.8 um | r03 (RTL 68f6f6b, flow a979bc6) | met at placement |
-| Placed instances | about 48,000 | 55,508 before the clock tree | r03 (RTL 68f6f6b, flow a979bc6) | open |
-| Global-route overflow | 0 | 8,537 (r03); 33,239 on the CI run of e2ebf42 (r05), 10 rounds each | r03 (RTL 68f6f6b, flow a979bc6), r05 | open |
+| Core clock, setup at SS, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 (-55 ps at placement) | +5.8 ps at placement; -3.6 ps, TNS -3.6 ps after the clock tree and repair | r07, r08 (9935b95) | met at placement, open after the tree |
+| Hold, SS and FF together, 8 ps uncertainty | >= 0 | +3.3 ps after the clock tree and repair (10 ps margin asked, 2,733 HB cells) | r08 (9935b95) | met before routing |
+| Ring clock | 5.0 ns | +2,265 ps at placement | r07 (9935b95) | met at placement |
+| Port budgets (host 445 ps, fabric 555 ps, ring 2.25 ns, scan 40%) | in the SDC | `signoff --early`: sdc, constrained, exceptions pass | CI run of 9935b95 | met in constraints |
+| SLVT share | <= 25% of cells | 9.1% after the clock tree (`make check-cells`) | r08 (9935b95) | met before routing |
+| Starting utilization, spares included | 52% | 51.5% from the clock-tree database (`make check-cells`) | r08 (9935b95) | met |
+| Outline | about 4:1 | 296.838 x 74.250 um core, 4.00:1 | r07 (9935b95) | met |
+| Spares | 2-3% of cell area, every site within 20 um, flops on clock leaves and in the chains | 2.33%, farthest site 16.5 um, all 130 spare flops on leaves and chains (`check_spares.tcl`) | r08 (9935b95) | met before routing |
+| Placed instances | about 48,000 | 55,812 before the tree, 60,577 after the tree and hold repair | r07, r08 (9935b95) | open |
+| Global-route overflow | 0 | 100 at placement (10 rounds); after the tree not converged | r07, r08 (9935b95) | open |
+| Scan flush, eight chains | every chain shifts | chains 0 and 2 to 7 pass, chain 1 shows unknown values in 146 of 257 cycles (`make scan-flush` on the clock-tree database) | r08 (9935b95) | open |
+| Four-state simulation after reset | no control output unknown | 19 outputs known over 4,184 clk cycles (`make xprop-sim`) | 9935b95 | met |
 | Static IR drop | <= 2.5% per rail, 2 mW per SRAM added | 1.43% VDD, 1.03% VSS (estimate: typical SRAM view, 7 mW per SRAM, activity 0.2, no clock tree) | OpenROAD analyze_power_grid on the r02 grid | not signed off |
-| Accepts per 100 cycles | >= 99 | 100 | bench run test=workload, ce1e5b5 | met |
-| Atomics per fabric round trip | >= 43 | 48 | bench run test=workload, ce1e5b5 | met |
-| Host accept to fabric request, fabric reply to host reply | <= 8 cycles | asserted in every bench run (7 and 5 cycles) | bench, ce1e5b5 | met |
-| Sign-off (`signoff run`) | SIGNOFF PASS | lock, design, bench pass; mutants 25 of 30 and 17 of 20; early run on the placed database passes sdc, constrained, exceptions, taps | CI, ce1e5b5 | open |
+| Accepts per 100 cycles | >= 99 | 100 | bench run test=workload, 135bab9 | met |
+| Atomics per fabric round trip | >= 43 | 48 | bench run test=workload, 135bab9 | met |
+| Host accept to fabric request, fabric reply to host reply | <= 8 cycles | asserted in every bench run (7 and 5 cycles) | bench, 135bab9 | met |
+| Sign-off (`signoff run`) | SIGNOFF PASS | lock, design, bench and mutants (27 of 30, 19 of 20) pass in the CI run of 9935b95; coverage (100% lines, 99.6% branches) passes on the same RTL and bench (135bab9) and joins CI after it; the early run on the placed database passes placement, constrained, exceptions and sdc | CI run of 9935b95, coverage 135bab9 | open |
 | B0 changes and XOR against A0 | clean | not built | | open |
 
 ## Building and testing
 
-The test command is `make ci`: the bench and mutants through `signoff`, the
+The test command is `make ci`: the bench, coverage and mutants through `signoff`, the
 flow through placement with checks of constraints, floorplan, scan and
 spares, and `signoff run --early` on the placed database. `.ci/run` installs
 what it needs and runs it.
@@ -54,14 +58,16 @@ what it needs and runs it.
 | Target | What it does |
 |---|---|
 | `make ci` | the test command (about 20 minutes at 8 threads) |
-| `make synth`, `floorplan`, `pdn`, `place` | one flow stage each, into `build/honeydew_art/`; a stage reruns only when its inputs' content changes |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `final` | the flow stages, into `build/honeydew_art/`; a stage reruns only when its inputs' content changes |
 | `make check-place`, `check-floorplan`, `check-spares` | the project's own checks of the placed design |
+| `make scan-flush`, `check-cells`, `xprop-sim` | the project's own checks of the final layout and RTL, each with a `-selftest` target that must see it fail on a bad input |
 | `make model` | the Murphi protocol models (about ten minutes; needs `rumur`) |
-| `make signoff` | the sign-off run on the final layout (the stages after placement are not written yet, so it cannot run) |
+| `make signoff` | the project's checks and the sign-off run on the final layout |
+| `make views` | the hand-off views (Liberty at three corners, LEF, netlist, SPEF, SDC, GDS) |
 
 Tools: the machine's `signoff` command is the project's sign-off and is
 needed for `make ci` and `make signoff`. The flow uses Yosys (with
-`read_slang`), OpenROAD, Verilator, KLayout and the ASAP7 platform under
+`read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout and the ASAP7 platform under
 `$FLOW_HOME/platforms/asap7`, read in place. The protocol models use Rumur.
 
 ## Contents
@@ -81,5 +87,4 @@ needed for `make ci` and `make signoff`. The flow uses Yosys (with
 
 The block is one flat level, so there is no flat timing across levels to
 check. The figures of the table above come from the commit named in each row;
-the README itself is at a later commit whose RTL is the same apart from kept
-net names for B0.
+the RTL has not changed since 0f04acf.
