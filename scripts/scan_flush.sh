@@ -46,6 +46,9 @@ broken=$(awk '$2 <= 0 {printf "%s%s", sep, $1; sep = ", "}' "$work/chains.txt")
 clashes=$(grep -c . "$work/clashes.txt")
 [[ $clashes -eq 0 ]] ||
     problems+=("$clashes nets share an instance's name ($(head -n 2 "$work/clashes.txt" | paste -sd ' '))")
+port_clashes=$(grep -c . "$work/port_clashes.txt")
+[[ $port_clashes -eq 0 ]] ||
+    problems+=("$port_clashes nets named like a port they are not on ($(head -n 2 "$work/port_clashes.txt" | paste -sd ' '))")
 zero_delay=$(grep -c . "$work/rvt_flops.txt")
 [[ $zero_delay -eq 0 ]] || problems+=("$zero_delay RVT flops have only the kit's racing model")
 

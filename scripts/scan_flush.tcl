@@ -109,6 +109,39 @@ puts $clash_file [join $clashes \n]
 close $clash_file
 puts "scan flush: [llength $clashes] nets named like an instance [lrange $clashes 0 3]"
 
+# nets named like a port they are not on
+# Verilog takes such a net for the port itself, so the written netlist shorts it to the port and the
+# simulation sees two drivers. A restitch that moves a scan output off a net with functional loads
+# leaves one behind. These nets are renamed in this session too, and the check still fails.
+set port_nets {}
+foreach port [$block getBTerms] {
+    dict set port_nets [$port getName] [$port getNet]
+    if {[regexp {^(.+)\[[0-9]+\]$} [$port getName] -> bus]} {
+        dict set port_nets $bus NULL
+    }
+}
+set shorted {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $port_nets $name] && [dict get $port_nets $name] ne $net} {
+        lappend shorted $net
+    }
+}
+set shorted_names {}
+foreach net $shorted {
+    set name [$net getName]
+    lappend shorted_names $name
+    set new_name "[regsub -all {[][]} $name _]net"
+    while {[$block findNet $new_name] ne "NULL"} {
+        append new_name _
+    }
+    $net rename $new_name
+}
+set shorted_file [open $work_dir/port_clashes.txt w]
+puts $shorted_file [join $shorted_names \n]
+close $shorted_file
+puts "scan flush: [llength $shorted_names] nets named like a port they are not on [join [lrange $shorted_names 0 3]]"
+
 # gate-level netlist without physical cells
 set physical {}
 foreach inst [$block getInsts] {
