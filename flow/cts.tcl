@@ -38,6 +38,106 @@ foreach cell [get_cells -filter "ref_name == $macro_name"] {
 }
 puts "cts: [llength $sram_gates] SRAM clock gates held off the tree"
 
+# clock gate copies
+# A tracker entry's gate clocks about 130 flops spread over the entry's fields. The tree under it
+# was three levels deep, so those flops ran 55 to 80 ps behind the ungated ones and each enable
+# lost about 180 ps. Each gate is copied until every copy clocks about one leaf of flops, placed
+# at the centre of its own flops.
+set leaf_size 24
+set copies 0
+set sram_gate_names {}
+foreach gate $sram_gates {
+    lappend sram_gate_names [$gate getName]
+}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $sram_gate_names} {
+        continue
+    }
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list $x $y $iterm]
+        }
+    }
+    set count [expr {max(1, round(double([llength $sinks]) / $leaf_size))}]
+    if {$count < 2} {
+        continue
+    }
+
+    # groups by k-means from slices along x
+    set sinks [lsort -integer -index 0 $sinks]
+    set centres {}
+    for {set k 0} {$k < $count} {incr k} {
+        lassign [lindex $sinks [expr {int(($k + 0.5) * [llength $sinks] / $count)}]] x y
+        lappend centres [list $x $y]
+    }
+    for {set round 0} {$round < 8} {incr round} {
+        set members [lrepeat $count {}]
+        foreach sink $sinks {
+            lassign $sink x y
+            set best 0
+            set best_distance ""
+            for {set k 0} {$k < $count} {incr k} {
+                lassign [lindex $centres $k] centre_x centre_y
+                set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+                if {$best_distance eq "" || $distance < $best_distance} {
+                    set best $k
+                    set best_distance $distance
+                }
+            }
+            lset members $best [concat [lindex $members $best] [list $sink]]
+        }
+        for {set k 0} {$k < $count} {incr k} {
+            set group [lindex $members $k]
+            if {[llength $group] == 0} {
+                continue
+            }
+            set sum_x 0
+            set sum_y 0
+            foreach sink $group {
+                incr sum_x [lindex $sink 0]
+                incr sum_y [lindex $sink 1]
+            }
+            lset centres $k [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+        }
+    }
+
+    # the first group stays on the gate, the others get copies
+    for {set k 0} {$k < $count} {incr k} {
+        set group [lindex $members $k]
+        if {[llength $group] == 0} {
+            continue
+        }
+        lassign [lindex $centres $k] centre_x centre_y
+        if {$k == 0} {
+            set gate $inst
+        } else {
+            set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$k"]
+            foreach pin {CLK ENA SE} {
+                set net [[$inst findITerm $pin] getNet]
+                if {$net ne "NULL"} {
+                    [$gate findITerm $pin] connect $net
+                }
+            }
+            set net [odb::dbNet_create $block "[$gated_net getName]_copy$k"]
+            $net setSigType CLOCK
+            [$gate findITerm GCLK] connect $net
+            foreach sink $group {
+                set iterm [lindex $sink 2]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr copies
+        }
+        $gate setLocation $centre_x $centre_y
+        $gate setPlacementStatus PLACED
+    }
+}
+puts "cts: $copies clock gate copies"
+detailed_placement
+
 # register trees
 repair_clock_inverters
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
@@ -278,8 +378,15 @@ foreach chain $chains {
         [$flop findITerm SI] disconnect
     }
 }
+# A scan output net with functional loads stays behind when its port moves, still under the port's
+# name, and a written netlist would short it to the port. It is renamed before the port leaves.
 for {set k 0} {$k < $chain_count} {incr k} {
-    [$block findBTerm "scan_out\[$k\]"] disconnect
+    set port [$block findBTerm "scan_out\[$k\]"]
+    set net [$port getNet]
+    $port disconnect
+    if {$net ne "NULL" && [$net getName] eq [$port getName]} {
+        $net rename "scan_out_${k}_functional"
+    }
 }
 set removed 1
 while {$removed} {

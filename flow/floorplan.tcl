@@ -217,5 +217,26 @@ foreach {x interfaces} [list [expr {$pin_length / 2}] $west_edge [expr {$die_ux 
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# band mouth
+# The band in front of the old-value column and the first operand column serves no SRAM pin, and
+# cells there added about 200 nets to the 1,750 that crossed the block's west edge, where M6
+# over the rows and the band's own tracks give about 1,600. It is kept free for routing. Its taps
+# move to its east edge, where the band's cells start again.
+set mouth_ux [lindex $channels 0]
+create_blockage -region [list $block_lx [expr {$south_y + $macro_height}] $mouth_ux $north_y]
+set tap_x [expr {round($core_lx * $dbu) + int(ceil(($mouth_ux - $core_lx) / $site_width)) * round($site_width * $dbu)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tap_cell} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] > round($block_lx * $dbu) && [$box xMin] < round($mouth_ux * $dbu) &&
+        [$box yMin] >= round(($south_y + $macro_height) * $dbu) && [$box yMax] <= round($north_y * $dbu)} {
+        $inst setPlacementStatus PLACED
+        $inst setLocation $tap_x [$box yMin]
+        $inst setPlacementStatus LOCKED
+    }
+}
+
 report_design_area
 write_db $build_dir/2_floorplan.odb

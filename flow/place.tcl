@@ -71,14 +71,14 @@ foreach cell [get_cells -filter "ref_name == $macro_name"] {
     dict lappend macro_rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
 }
 set sites {}
-set sram_rows {}
+set keepouts {}
 set channel_min [expr {int(4.0 * $dbu)}]
 dict for {row_ly row_macros} $macro_rows {
     set row_macros [lsort -integer -index 0 $row_macros]
     set row_uy [lindex $row_macros 0 2]
     set row_lx [lindex $row_macros 0 0]
     set row_ux [lindex $row_macros end 1]
-    lappend sram_rows [list $row_lx $row_ly $row_ux $row_uy]
+    lappend keepouts [list $row_lx $row_ly $row_ux $row_uy]
     for {set i 1} {$i < [llength $row_macros]} {incr i} {
         set west_ux [lindex $row_macros [expr {$i - 1}] 1]
         set east_lx [lindex $row_macros $i 0]
@@ -88,20 +88,28 @@ dict for {row_ly row_macros} $macro_rows {
     }
 }
 
+# hard blockages keep routing space, so no group goes there
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        set box [$blockage getBBox]
+        lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
 set columns [expr {int(ceil($core_width / ($spare_pitch * $dbu)))}]
 set rows [expr {int(ceil($core_height / ($spare_pitch * $dbu)))}]
 for {set i 0} {$i < $columns} {incr i} {
     for {set j 0} {$j < $rows} {incr j} {
         set x [expr {$core_lx + int(($i + 0.5) * $core_width / $columns)}]
         set y [expr {$core_ly + int(($j + 0.5) * $core_height / $rows)}]
-        set on_sram 0
-        foreach row $sram_rows {
+        set kept_out 0
+        foreach row $keepouts {
             lassign $row lx ly ux uy
             if {$x >= $lx && $x <= $ux && $y >= $ly && $y <= $uy} {
-                set on_sram 1
+                set kept_out 1
             }
         }
-        if {!$on_sram} {
+        if {!$kept_out} {
             lappend sites [list $x $y]
         }
     }
@@ -374,10 +382,10 @@ set supplies_hidden [list -display_option {Nets/Power false} -display_option {Ne
 save_image -area $die_um -width 2400 {*}$supplies_hidden $report_dir/4_place.png
 
 # congestion on a throwaway global route
-# M6 is derated less than the other layers, since it has no cell pins and few vias, and over the
-# SRAM rows it is the only horizontal layer.
+# M6 is not derated, since it has no cell pins and few vias, and over the SRAM rows it is the
+# only horizontal layer. At 0.10 the crossing over the old-value column overflowed by about 130.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M6 0.0
 # the clock nets have no tree yet and are left out. Ten rip-up rounds bound the run time, so
 # the overflow reads somewhat above what a full global route would leave.
 tee -file $report_dir/4_place_congestion.rpt [list global_route -allow_congestion -verbose \
