@@ -88,23 +88,31 @@ dict for {row_ly row_macros} $macro_rows {
     }
 }
 
-# hard blockages keep routing space, so no group goes there
+# hard blockages keep routing space, so a group there moves just past their east edge
+set blockages {}
 foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} {
         set box [$blockage getBBox]
-        lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
 
 set columns [expr {int(ceil($core_width / ($spare_pitch * $dbu)))}]
 set rows [expr {int(ceil($core_height / ($spare_pitch * $dbu)))}]
+set group_width [expr {int(3.0 * $dbu)}]
 for {set i 0} {$i < $columns} {incr i} {
     for {set j 0} {$j < $rows} {incr j} {
         set x [expr {$core_lx + int(($i + 0.5) * $core_width / $columns)}]
         set y [expr {$core_ly + int(($j + 0.5) * $core_height / $rows)}]
+        foreach box $blockages {
+            lassign $box lx ly ux uy
+            if {$x >= $lx && $x <= $ux && $y >= $ly && $y <= $uy} {
+                set x [expr {$ux + $group_width}]
+            }
+        }
         set kept_out 0
-        foreach row $keepouts {
-            lassign $row lx ly ux uy
+        foreach box $keepouts {
+            lassign $box lx ly ux uy
             if {$x >= $lx && $x <= $ux && $y >= $ly && $y <= $uy} {
                 set kept_out 1
             }
@@ -125,7 +133,6 @@ set spare_sets [expr {round($spare_share * $placed_area / $set_area)}]
 set clock_net [[$block findBTerm clk] getNet]
 set scan_enable [$block findNet scan_en]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set group_width [expr {int(3.0 * $dbu)}]
 set spares {}
 set group 0
 foreach site $sites {
