@@ -9,8 +9,7 @@ if {![grt::have_routes]} {
 
 # detailed route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -output_drc $report_dir/7_droute_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $report_dir/7_droute_drc.rpt -droute_end_iter 64 -verbose 1
 # ASAP7's technology LEF has no antenna rules, so this reads zero and no diode is inserted
 check_antennas -report_file $report_dir/7_droute_antenna.rpt
 
