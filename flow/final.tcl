@@ -9,7 +9,15 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # fill and supplies
-filler_placement $fill_cells
+# Each gap takes fillers of its neighbours' implant, so every Vt flavour of the fill cells is offered.
+set fillers {}
+foreach cell $fill_cells {
+    regsub {_ASAP7_75t_[A-Z]+$} $cell {} base
+    foreach flavour {R L SL} {
+        lappend fillers ${base}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fillers
 global_connect
 check_placement
 
@@ -17,7 +25,7 @@ check_placement
 # written ahead of extraction, which drops the router's patches
 write_db $build_dir/8_final.odb
 write_def $build_dir/8_final.def
-write_verilog -remove_cells [list $tap_cell {*}$fill_cells] $build_dir/8_final.v
+write_verilog -remove_cells [list $tap_cell {*}$fillers] $build_dir/8_final.v
 
 # extracted timing at both corners
 define_process_corner -ext_model_index 0 X

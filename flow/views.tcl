@@ -28,7 +28,12 @@ eval [join $sdc_text "\n"]
 write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
 if {$corner eq "typical"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
-    write_verilog -remove_cells [list $tap_cell {*}$fill_cells] $views_dir/$design.v
+    set fillers {}
+    foreach cell $fill_cells {
+        regsub {_ASAP7_75t_[A-Z]+$} $cell {} base
+        lappend fillers ${base}_ASAP7_75t_R ${base}_ASAP7_75t_L ${base}_ASAP7_75t_SL
+    }
+    write_verilog -remove_cells [list $tap_cell {*}$fillers] $views_dir/$design.v
     write_sdc -no_timestamp $views_dir/$design.sdc
     file copy -force $build_dir/8_final.spef $views_dir/$design.spef
     file copy -force $build_dir/8_final.gds $views_dir/$design.gds
