@@ -110,8 +110,10 @@ yet, its figure misses the target, or the case has no fix.
      - medium
      - SRAM clocks come from an early tap and HB delay cells are allowed.
        Depth is confirmed after the first hold repair.
-     - run r02 places 55,919 instances before the clock tree, above the
-       48,000 planned. Hold repair is not yet run.
+     - run r08 repairs hold after the tree with 2,733 HB cells and 60,577
+       instances in all, and run r11 after the gate copies with 60,316. The
+       SRAM inputs hold with the early tap, but the count stays 26% above the
+       48,000 planned, mainly because the logic is larger than estimated.
      - open
    * - R12
      - Only M6 crosses the macro rows east to west, and it has fewer usable
@@ -119,10 +121,11 @@ yet, its figure misses the target, or the case has no fix.
      - medium
      - No M6 strap over the SRAM rows, and the band's M4 and M6 carry the
        rest. Judged at global route.
-     - run r02 leaves a global-route overflow of 47,066. Run r03, with each
-       pair of combining SRAMs facing across one channel, leaves 8,537,
-       mostly over the SRAM rows.
-     - open
+     - run r02 leaves a global-route overflow of 47,066 and r08 does not
+       converge after the tree. With the band mouth kept free of cells and
+       M6 not derated (r09), the route after the tree of run r11 converges
+       with no overflow.
+     - closed
    * - R13
      - Sites at the outer ends of the SRAM pin channels are out of reach of
        spare groups on a 28 um grid.

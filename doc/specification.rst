@@ -677,27 +677,27 @@ which legalization may still use for repair buffers and spares.
      - channel, 8 um
    * - 2
      - ``u_opnd_sram[2]``
-     - ``u_comb_sram[0]``
+     - ``u_comb_sram[8]``
      - R0
      - gap, 2 um
    * - 3
+     - ``u_comb_sram[0]``
      - ``u_comb_sram[1]``
-     - ``u_comb_sram[2]``
      - MY
      - channel, 8 um
    * - 4
-     - ``u_comb_sram[3]``
      - ``u_comb_sram[4]``
+     - ``u_comb_sram[5]``
      - R0
      - gap, 2 um
    * - 5
-     - ``u_comb_sram[5]``
-     - ``u_comb_sram[6]``
+     - ``u_comb_sram[2]``
+     - ``u_comb_sram[3]``
      - MY
      - channel, 8 um
    * - 6
+     - ``u_comb_sram[6]``
      - ``u_comb_sram[7]``
-     - ``u_comb_sram[8]``
      - R0
      - issue logic
 
@@ -709,7 +709,14 @@ tracker at the placement density of 0.70. With a sixth of the core east of the
 block, the tracker spilled into the band and the east end, and about 2,600
 nets crossed the SRAM columns against some 1,900 horizontal tracks (runs,
 r07). The two rows take 56 um of the core height and leave a band of 18.22 um
-between them for the SRAM interface logic.
+between them for the SRAM interface logic. Combining lanes k and k + 4 take the
+same host data lane and share their 64 write data nets, so each such pair
+faces across one pin channel.
+
+The band in front of columns 0 and 1, from the block's west edge to the first
+pin channel, serves no SRAM pin and is kept free of cells by a hard placement
+blockage. Cells placed there added about 200 nets to those crossing the old-value
+column (runs, r09). Its tap cells stand at its east edge.
 
 A facing pair brings up to 416 signal pins into its channel, and every one of
 them leaves the channel vertically toward the band. The vertical layers M3,
@@ -853,9 +860,10 @@ of 47,066 on M2, M4 and M6 in the band and the pin channels, at a total use of
 44% (r02). Most of it lies over the SRAM rows, where wires pass over the
 macros on M6. With each pair of combining SRAMs (lanes k and k + 4, which share
 their write data) facing across one pin channel, and placement without
-routability inflation, the overflow falls to 8,537 (r03). The remaining
-crossing traffic, mainly the issue unit's read of the tracker's line and
-destination fields, is still open (design review, R12).
+routability inflation, the overflow falls to 8,537 (r03). After the clock tree,
+1,746 nets crossed the old-value column against about 1,600 usable tracks, and
+the global route did not converge (r08). With the band mouth kept free and M6
+routed at its full capacity, it converges with no overflow (r09, r11).
 
 Power grid
 ----------
@@ -972,7 +980,12 @@ about 400 ps at the slow corner, so the SRAM gates are ``ICGx8DC``.
 Clock gates are ``ICGx1`` cells behind ``art_clock_gate``, with ``scan_en`` on
 the test enable. There is one per tracker entry (48), one per range and field
 of the range table (112) and one per SRAM clock pin (28), and there are two in
-the host input and 51 in the reply order. The ``ring_clk`` tree stays at the
+the host input and 51 in the reply order. Before the tree is built, every gate
+that clocks more than about one leaf of flops is copied, on the same enable,
+test enable and clock, until each copy clocks a group of about 24 flops, and
+each copy is placed at the centre of its group. The tracker entries' gates
+clocked about 130 flops each, and the three-level trees under them ran their
+flops late and took about 180 ps from every enable path (runs, r10). The ``ring_clk`` tree stays at the
 west end, under the ring node.
 
 Timing is repaired after the tree at the slow and fast corners together, with

@@ -3,9 +3,12 @@ Runs
 
 Each row is one run of the flow on the full design at ``TRACKER_DEPTH`` 48.
 Slack is setup at the slow corner (SS, 5% OCV, 30 ps uncertainty) in the
-``func`` mode, from ``estimate_parasitics -placement``. Overflow is the
-global-route overflow of the placed design. A dash means the stage was not
-reached.
+``func`` mode at the last stage reached, with placement parasitics up to the
+clock tree, global-route parasitics after the global route, and extracted
+parasitics after detailed routing. Hold is the worse of the slow and fast
+corners. Overflow is that of the last global route. A trial run was made in
+a separate build folder with the change that the next commit holds. A dash
+means the stage was not reached or the figure was not taken.
 
 .. list-table::
    :header-rows: 1
@@ -90,3 +93,33 @@ reached.
      - -
      - 60,577
      - 12,527 with taps
+   * - r09 band mouth and M6 (trial)
+     - 0f04acf
+     - global route
+     - -156.0
+     - -7.7
+     - -11.2
+     - 0
+     - -
+     - -
+     - -
+   * - r10 clock gate copies (trial)
+     - 0f04acf
+     - clock tree
+     - -0.04
+     - -
+     - +7.3
+     - -
+     - -
+     - 60,338
+     - -
+   * - r11 first full pass (global route)
+     - 0f04acf
+     - detailed route started
+     - -53.6
+     - -5.24
+     - -16.7
+     - 0
+     - -
+     - 61,283
+     - 12,636 with taps
