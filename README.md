@@ -9,43 +9,46 @@ unanswered request with its original tag. The block is one flat level in
 ASAP7 with 14 SRAMs (`fakeregfile_64x64`), clocked at 900 MHz, with a 200 MHz
 register ring. B0 is a metal-only change of A0.
 
-![placed A0 layout](runs/r07_place.png)
+![placed A0 layout](runs/r11_place.png)
 
 **Status: not signed off.** The full-size design (all units, all 14 SRAMs,
-depth 48) is placed on its designed floorplan with setup met at placement,
-and its clock tree is built and repaired at the slow and fast corners. The
-bench passes every run, and the mutant and coverage checks pass. Open: the
-global route after the clock tree has not yet reached zero overflow, so
-detailed routing, fill, GDS and every sign-off check on the final layout have
-not run; the scan flush fails on one chain of the clock-tree database; the
-instance count is 26% above plan; B0 is not built. RTL freeze is not declared.
-The open items and their figures are listed in `signoff/pending`.
+depth 48) is placed on its designed floorplan, its clock trees are built and
+repaired at the slow and fast corners, and its global route converges with no
+overflow (run r11, commit 651dea7). Setup misses by 53.6 ps and hold by
+16.7 ps on global-route parasitics. Detailed routing has started and had not
+finished when these figures were taken, so fill, GDS, the project's checks on
+the final layout and every sign-off check after placement other than the
+function group have not run yet, and RTL freeze is not declared. The bench,
+coverage and mutant checks pass. The instance count is 28% above plan, and B0
+is not built. The open items and their figures are listed in
+`signoff/pending`.
 
 ## Targets and measured results
 
 Figures come from the runs named in the last column, on the commit given there
-(see `runs/runs.rst`). Slack figures before routing use placement parasitics.
-Power and IR figures rest on the typical-only SRAM view and are estimates.
+(see `runs/runs.rst`). Slack figures before routing use placement or
+global-route parasitics, as stated. Power and IR figures rest on the
+typical-only SRAM view and are estimates.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 (-55 ps at placement) | +5.8 ps at placement; -3.6 ps, TNS -3.6 ps after the clock tree and repair | r07, r08 (9935b95) | met at placement, open after the tree |
-| Hold, SS and FF together, 8 ps uncertainty | >= 0 | +3.3 ps after the clock tree and repair (10 ps margin asked, 2,733 HB cells) | r08 (9935b95) | met before routing |
-| Ring clock | 5.0 ns | +2,265 ps at placement | r07 (9935b95) | met at placement |
-| Port budgets (host 445 ps, fabric 555 ps, ring 2.25 ns, scan 40%) | in the SDC | `signoff --early`: sdc, constrained, exceptions pass | CI run of 9935b95 | met in constraints |
-| SLVT share | <= 25% of cells | 9.1% after the clock tree (`make check-cells`) | r08 (9935b95) | met before routing |
-| Starting utilization, spares included | 52% | 51.5% from the clock-tree database (`make check-cells`) | r08 (9935b95) | met |
-| Outline | about 4:1 | 296.838 x 74.250 um core, 4.00:1 | r07 (9935b95) | met |
-| Spares | 2-3% of cell area, every site within 20 um, flops on clock leaves and in the chains | 2.33%, farthest site 16.5 um, all 130 spare flops on leaves and chains (`check_spares.tcl`) | r08 (9935b95) | met before routing |
-| Placed instances | about 48,000 | 55,812 before the tree, 60,577 after the tree and hold repair | r07, r08 (9935b95) | open |
-| Global-route overflow | 0 | 100 at placement (10 rounds); after the tree not converged | r07, r08 (9935b95) | open |
-| Scan flush, eight chains | every chain shifts | chains 0 and 2 to 7 pass, chain 1 shows unknown values in 146 of 257 cycles (`make scan-flush` on the clock-tree database) | r08 (9935b95) | open |
-| Four-state simulation after reset | no control output unknown | 19 outputs known over 4,184 clk cycles (`make xprop-sim`) | 9935b95 | met |
+| Core clock, setup at SS, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 (-55 ps at placement) | -87.1 ps at placement; -4.3 ps after the clock tree and repair; -53.6 ps, TNS -5.24 ns after the global route and its repair | r11 (651dea7) | open |
+| Hold, SS and FF together, 8 ps uncertainty | >= 0 | +9.2 ps after the clock tree; -16.7 ps after the global route | r11 (651dea7) | open |
+| Ring clock | 5.0 ns | setup +2,211 ps, hold +8.8 ps after the global route | r11 (651dea7) | met before routing |
+| Port budgets (host 445 ps, fabric 555 ps, ring 2.25 ns, scan 40%) | in the SDC | `signoff --early`: sdc, constrained, exceptions pass | CI run of 7ffebd9 | met in constraints |
+| SLVT share | <= 25% of cells | 9.8% after the global route (`check_cells.tcl`) | r11 (651dea7) | met before routing |
+| Starting utilization, spares included | 52% | 51.6% (`check_cells.tcl`) | r11 (651dea7) | met |
+| Outline | about 4:1 | 296.838 x 74.250 um core, 4.00:1 | r11 (651dea7) | met |
+| Spares | 2-3% of cell area, every site within 20 um, flops on clock leaves and in the chains | 2.52%, farthest site 16.5 um, all 130 spare flops on leaves and chains (`check_spares.tcl`) | r11 (651dea7) | met before routing |
+| Placed instances | about 48,000 | 55,954 before the tree, 60,316 after it, 61,283 after the global route | r11 (651dea7) | open |
+| Global-route overflow | 0 | 0 after the clock tree (16 rounds) | r11 (651dea7) | met |
+| Scan flush, eight chains | every chain shifts | all eight chains pass on the global-route database (`scan_flush.sh`) | r11 (651dea7) | met before routing |
+| Four-state simulation after reset | no control output unknown | 19 outputs known over 4,184 clk cycles (`make xprop-sim`) | 9935b95, RTL unchanged since | met |
 | Static IR drop | <= 2.5% per rail, 2 mW per SRAM added | 1.43% VDD, 1.03% VSS (estimate: typical SRAM view, 7 mW per SRAM, activity 0.2, no clock tree) | OpenROAD analyze_power_grid on the r02 grid | not signed off |
-| Accepts per 100 cycles | >= 99 | 100 | bench run test=workload, 135bab9 | met |
-| Atomics per fabric round trip | >= 43 | 48 | bench run test=workload, 135bab9 | met |
+| Accepts per 100 cycles | >= 99 | 100 | `signoff --only ...,bench` on da9bcc0 | met |
+| Atomics per fabric round trip | >= 43 | 48 | `signoff --only ...,bench` on da9bcc0 | met |
 | Host accept to fabric request, fabric reply to host reply | <= 8 cycles | asserted in every bench run (7 and 5 cycles) | bench, 135bab9 | met |
-| Sign-off (`signoff run`) | SIGNOFF PASS | lock, design, bench and mutants (27 of 30, 19 of 20) pass in the CI run of 9935b95; coverage (100% lines, 99.6% branches) passes on the same RTL and bench (135bab9) and joins CI after it; the early run on the placed database passes placement, constrained, exceptions and sdc | CI run of 9935b95, coverage 135bab9 | open |
+| Sign-off (`signoff run`) | SIGNOFF PASS | lock, design, bench, coverage, mutants and size pass (run on da9bcc0, figures in `runs/signoff.csv`); the early run on the placed database passes placement, constrained, exceptions and sdc (CI run of 7ffebd9); nothing after placement has run | da9bcc0, 7ffebd9 | open |
 | B0 changes and XOR against A0 | clean | not built | | open |
 
 ## Building and testing
@@ -87,4 +90,5 @@ needed for `make ci` and `make signoff`. The flow uses Yosys (with
 
 The block is one flat level, so there is no flat timing across levels to
 check. The figures of the table above come from the commit named in each row;
-the RTL has not changed since 0f04acf.
+the RTL has not changed since 0f04acf. `runs/signoff.csv` is written by
+`signoff run --record`.
