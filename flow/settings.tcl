@@ -57,8 +57,8 @@ set abc_driver BUFx2_ASAP7_75t_L
 set abc_load_ff 3.898
 set clock_period_ps 1111
 set slvt_share_max 0.25
-set keep_nets {drop_pulse status_sel status_w1c irq_or credit_after}
-set keep_registers {credit_ok_new_1 credit_ok_new_2}
+set keep_nets {drop_pulse status_sel status_w1c irq_or credit_after event_rdata}
+set keep_registers {credit_ok_new_1 credit_ok_new_2 credit_ok_replay_1 credit_ok_replay_2}
 
 # constraints
 set func_sdc sdc/func.sdc
