@@ -75,5 +75,15 @@ The project's checks on the global-route database::
 The scan flush, which failed on chain 1 in r08, passes now that the old scan
 output net is renamed before the restitch.
 
-Detailed routing took 54 minutes for its first pass and left 74,173
-violations to the later passes.
+The congestion map of the global route (``r11_groute_congestion.png``) is
+darkest over the tracker, west of the SRAM block, where the entries' match
+and update logic sits at the placement density of 0.70.
+
+Detailed routing at 8 threads is slow on this layout::
+
+    [INFO DRT-0199]   Number of violations = 74173.     (first pass, 54 min)
+    [INFO DRT-0199]   Number of violations = 39744.     (second pass, 75 min)
+
+The third pass had started when these figures were taken. Fill, GDS, the
+final extraction and the sign-off run on the layout have therefore not run.
+Nothing after the global route in this record has been checked.
