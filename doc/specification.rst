@@ -1083,19 +1083,26 @@ moving or resizing a cell.
    * - Replay credit reserve
      - The D inputs of the two ``credit_ok_new_*`` flops change from at
        least 1 and 2 credits to at least 3 and 4.
-     - ``credit_ok_new_1``, ``credit_ok_new_2``, ``credit_after[5:0]``
+     - ``credit_ok_new_1``, ``credit_ok_new_2``, ``credit_ok_replay_1``,
+       ``credit_ok_replay_2``, ``credit_after[5:0]``
    * - Sticky drop flag
      - ``EVENT_STATUS`` bit 3 reads 0 in A0. In B0 a spare flop holds the
        flag, set by a drop, cleared by a write of 1 and ORed into the
        interrupt source.
-     - ``drop_pulse``, ``status_w1c``, ``status_sel``, ``irq_or``
+     - ``drop_pulse``, ``status_w1c``, ``status_sel``, ``irq_or``,
+       ``event_rdata``
 
 ``credit_after`` is the count after the cycle's charges and returns, from
 which all four credit tests are formed. ``status_sel`` is the ``EVENT_STATUS``
 address decode, from which B0 forms the read data of the flag. Every net in
 the table must carry a keep attribute in A0. ``drop_pulse`` is one bit,
 although up to three events can be dropped in one cycle, because the flag only
-needs to know that one was.
+needs to know that one was. The replay tests have the same D logic as the
+new-request tests in A0, and synthesis merges equal flops, so the replay flops
+are kept too. Otherwise B0's new thresholds would reach the replays.
+
+A drop in the cycle of a clear leaves the flag set. The credit tests map onto
+about 10 spare gates, and the flag onto one spare flop and about 8 gates.
 
 B0's RTL is a patch in ``eco/`` applied to a copy of A0's RTL. The ECO script
 reconnects spares on A0's routed database, routes on M2 to M7 only, and is
