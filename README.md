@@ -19,8 +19,10 @@ overflow (run r11, commit 651dea7). Setup misses by 53.6 ps and hold by
 finished when these figures were taken, so fill, GDS, the project's checks on
 the final layout and every sign-off check after placement other than the
 function group have not run yet, and RTL freeze is not declared. The bench,
-coverage and mutant checks pass. The instance count is 28% above plan, and B0
-is not built. The open items and their figures are listed in
+coverage and mutant checks pass. The instance count is 28% above plan. B0's RTL
+patch is written, but its ECO on the routed layout is not built, and synthesis
+now keeps two more flops for it, so the next build reruns the flow from
+synthesis. The open items and their figures are listed in
 `signoff/pending`.
 
 ## Targets and measured results
@@ -49,7 +51,7 @@ typical-only SRAM view and are estimates.
 | Atomics per fabric round trip | >= 43 | 48 | `signoff --only ...,bench` on da9bcc0 | met |
 | Host accept to fabric request, fabric reply to host reply | <= 8 cycles | asserted in every bench run (7 and 5 cycles) | bench, 135bab9 | met |
 | Sign-off (`signoff run`) | SIGNOFF PASS | lock, design, bench, coverage, mutants and size pass (run on da9bcc0, figures in `runs/signoff.csv`); the early run on the placed database passes placement, constrained, exceptions and sdc (CI run of 7ffebd9); nothing after placement has run | da9bcc0, 7ffebd9 | open |
-| B0 changes and XOR against A0 | clean | not built | | open |
+| B0 changes and XOR against A0 | each change within 30 spare gates, XOR clean | RTL patch `eco/b0_rtl.patch` maps to about 10 gates and to one flop and 8 gates; the ECO script, its sign-off and the XOR are not built | 958a64f | open |
 
 ## Building and testing
 
@@ -65,6 +67,7 @@ what it needs and runs it.
 | `make check-place`, `check-floorplan`, `check-spares` | the project's own checks of the placed design |
 | `make scan-flush`, `check-cells`, `xprop-sim` | the project's own checks of the final layout and RTL, each with a `-selftest` target that must see it fail on a bad input |
 | `make model` | the Murphi protocol models (about ten minutes; needs `rumur`) |
+| `eco/apply_b0.sh` | B0's RTL, the patch applied to a copy of A0's RTL |
 | `make signoff` | the project's checks and the sign-off run on the final layout |
 | `make views` | the hand-off views (Liberty at three corners, LEF, netlist, SPEF, SDC, GDS) |
 
@@ -86,6 +89,7 @@ needed for `make ci` and `make signoff`. The flow uses Yosys (with
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, integration notes and design review |
+| `eco/` | the B0 RTL patch |
 | `runs/` | the run table and a record of each deciding run |
 
 The block is one flat level, so there is no flat timing across levels to
