@@ -123,3 +123,13 @@ means the stage was not reached or the figure was not taken.
      - -
      - 61,283
      - 12,636 with taps
+   * - r12 B0 flops kept (CI run)
+     - 0f04acf
+     - placement
+     - +24.5
+     - 0.0
+     - -
+     - 0
+     - -
+     - 55,377
+     - 8,197 logic

@@ -1,0 +1,41 @@
+r12 Placement with the B0 flops kept
+====================================
+
+Commit 4e95f6c keeps ``credit_ok_replay_1``, ``credit_ok_replay_2`` and
+``event_rdata`` through synthesis for the B0 change, so the whole flow reran
+from synthesis. The CI run of dbb1692 built it from a fresh clone at 8
+threads::
+
+    floorplan: cells 8004.2 um2, macros 3277.1 um2, core 297.378 x 74.250 um (22080.3 um2)
+    spares: 33 groups, 1839 cells, 206.5 um2 (2.52% of 8197.3 um2)
+    place: 55377 instances after spares and repair (53508 before spares)
+    worst slack max 24.48
+    Total          3231261       1015891           31.44%             0 /  0 /  0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r11 (651dea7)
+     - r12 (dbb1692)
+   * - Synthesized cells
+     - 49,399
+     - 49,671
+   * - Core
+     - 296.838 x 74.250 um
+     - 297.378 x 74.250 um
+   * - Instances after placement
+     - 55,954
+     - 55,377
+   * - Setup WNS at placement (ps)
+     - -87.1
+     - +24.5
+   * - Route usage and overflow at placement
+     - 36.75%, 0
+     - 31.44%, 0
+
+The netlist differs by two flops and a kept bus, yet placement moved by
+111 ps and the route demand fell by 14%. The placed result of this flow is
+that sensitive to small netlist changes, as in r05, so each figure holds only
+for its own commit. The clock tree and routing of r12 had not finished when
+this record was written.
