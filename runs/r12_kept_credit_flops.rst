@@ -37,5 +37,12 @@ threads::
 The netlist differs by two flops and a kept bus, yet placement moved by
 111 ps and the route demand fell by 14%. The placed result of this flow is
 that sensitive to small netlist changes, as in r05, so each figure holds only
-for its own commit. The clock tree and routing of r12 had not finished when
-this record was written.
+for its own commit. The clock tree and its repair at both corners, in the main build from the
+same placed database::
+
+    cts: 59935 instances after repair (57601 before)
+    worst slack max 0.08
+    worst slack min 0.65
+
+The global and detailed route of r12 had not finished when this record was
+written.
