@@ -44,5 +44,36 @@ same placed database::
     worst slack max 0.08
     worst slack min 0.65
 
-The global and detailed route of r12 had not finished when this record was
-written.
+The global route then converged in 1 min 45 s, against 6 min 14 s in r11::
+
+    Total          3230765       1182273           36.59%             0 /  0 /  0
+    worst slack max -9.22
+    worst slack min -10.77
+    tns max -22.05
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the global route and its repair
+     - r11
+     - r12
+   * - Setup WNS, slow corner (ps)
+     - -53.6
+     - -9.2
+   * - Setup TNS (ns)
+     - -5.24
+     - -0.02
+   * - Hold WNS (ps)
+     - -16.7
+     - -10.8
+   * - Instances
+     - 61,283
+     - 60,190
+   * - SLVT share
+     - 9.8%
+     - 8.9%
+
+The two worst setup endpoints are the read gate enables of the old-value
+SRAMs, whose gates sit on an early tap, and the worst hold endpoints are a
+match destination register and an event request register. Detailed routing
+of r12 had started and had not finished when this record was written.

@@ -123,13 +123,13 @@ means the stage was not reached or the figure was not taken.
      - -
      - 61,283
      - 12,636 with taps
-   * - r12 B0 flops kept (CI run)
+   * - r12 B0 flops kept
      - 0f04acf
-     - placement
-     - +24.5
-     - 0.0
-     - -
+     - detailed route started
+     - -9.2
+     - -0.02
+     - -10.8
      - 0
      - -
-     - 55,377
-     - 8,197 logic
+     - 60,190
+     - 12,518 with taps
