@@ -44,7 +44,8 @@ same placed database::
     worst slack max 0.08
     worst slack min 0.65
 
-The global route then converged in 1 min 45 s, against 6 min 14 s in r11::
+The global route then converged in 1 min 45 s, against 6 min 14 s in r11
+(congestion map ``r12_groute_congestion.png``)::
 
     Total          3230765       1182273           36.59%             0 /  0 /  0
     worst slack max -9.22

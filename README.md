@@ -9,20 +9,19 @@ unanswered request with its original tag. The block is one flat level in
 ASAP7 with 14 SRAMs (`fakeregfile_64x64`), clocked at 900 MHz, with a 200 MHz
 register ring. B0 is a metal-only change of A0.
 
-![placed A0 layout](runs/r11_place.png)
+![placed A0 layout](runs/r12_place.png)
 
 **Status: not signed off.** The full-size design (all units, all 14 SRAMs,
 depth 48) is placed on its designed floorplan, its clock trees are built and
 repaired at the slow and fast corners, and its global route converges with no
-overflow (run r11, commit 651dea7). Setup misses by 53.6 ps and hold by
-16.7 ps on global-route parasitics. Detailed routing has started and had not
-finished when these figures were taken, so fill, GDS, the project's checks on
+overflow (run r12, commit dbb1692). Setup misses by 9.2 ps (TNS 22 ps) and
+hold by 10.8 ps on global-route parasitics. Detailed routing has started and
+had not finished when these figures were taken, so fill, GDS, the project's checks on
 the final layout and every sign-off check after placement other than the
 function group have not run yet, and RTL freeze is not declared. The bench,
-coverage and mutant checks pass. The instance count is 28% above plan. B0's RTL
+coverage and mutant checks pass. The instance count is 25% above plan. B0's RTL
 patch is written, but its ECO on the routed layout is not built, and synthesis
-now keeps two more flops for it. That netlist places with setup met
-(+24.5 ps, run r12), and its clock tree and routing are still to run. The open items and their figures are listed in
+now keeps two more flops for it (run r12). The open items and their figures are listed in
 `signoff/pending`.
 
 ## Targets and measured results
@@ -34,16 +33,16 @@ typical-only SRAM view and are estimates.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 (-55 ps at placement) | -87.1 ps at placement; -4.3 ps after the clock tree and repair; -53.6 ps, TNS -5.24 ns after the global route and its repair (r11). +24.5 ps at placement with the B0 flops kept (r12) | r11 (651dea7), r12 (dbb1692) | open |
-| Hold, SS and FF together, 8 ps uncertainty | >= 0 | +9.2 ps after the clock tree; -16.7 ps after the global route | r11 (651dea7) | open |
+| Core clock, setup at SS, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 (-55 ps at placement) | +24.5 ps at placement; +0.08 ps after the clock tree and repair; -9.2 ps, TNS -0.02 ns after the global route and its repair | r12 (dbb1692) | open |
+| Hold, SS and FF together, 8 ps uncertainty | >= 0 | +0.65 ps after the clock tree; -10.8 ps after the global route | r12 (dbb1692) | open |
 | Ring clock | 5.0 ns | setup +2,211 ps, hold +8.8 ps after the global route | r11 (651dea7) | met before routing |
 | Port budgets (host 445 ps, fabric 555 ps, ring 2.25 ns, scan 40%) | in the SDC | `signoff --early`: sdc, constrained, exceptions pass | CI run of 7ffebd9 | met in constraints |
-| SLVT share | <= 25% of cells | 9.8% after the global route (`check_cells.tcl`) | r11 (651dea7) | met before routing |
-| Starting utilization, spares included | 52% | 51.6% (`check_cells.tcl`) | r11 (651dea7) | met |
-| Outline | about 4:1 | 296.838 x 74.250 um core, 4.00:1 | r11 (651dea7) | met |
+| SLVT share | <= 25% of cells | 8.9% after the global route (`check_cells.tcl`) | r12 (dbb1692) | met before routing |
+| Starting utilization, spares included | 52% | 51.6% (`check_cells.tcl`) | r12 (dbb1692) | met |
+| Outline | about 4:1 | 297.378 x 74.250 um core, 4.01:1 | r12 (dbb1692) | met |
 | Spares | 2-3% of cell area, every site within 20 um, flops on clock leaves and in the chains | 2.52%, farthest site 16.5 um, all 130 spare flops on leaves and chains (`check_spares.tcl`) | r11 (651dea7) | met before routing |
-| Placed instances | about 48,000 | 55,954 before the tree, 60,316 after it, 61,283 after the global route (r11); 55,377 at placement (r12) | r11 (651dea7), r12 (dbb1692) | open |
-| Global-route overflow | 0 | 0 after the clock tree (16 rounds) | r11 (651dea7) | met |
+| Placed instances | about 48,000 | 55,377 before the tree, 59,935 after it, 60,190 after the global route | r12 (dbb1692) | open |
+| Global-route overflow | 0 | 0 after the clock tree | r12 (dbb1692) | met |
 | Scan flush, eight chains | every chain shifts | all eight chains pass on the global-route database (`scan_flush.sh`) | r11 (651dea7) | met before routing |
 | Four-state simulation after reset | no control output unknown | 19 outputs known over 4,184 clk cycles (`make xprop-sim`) | 9935b95, RTL unchanged since | met |
 | Static IR drop | <= 2.5% per rail, 2 mW per SRAM added | 1.43% VDD, 1.03% VSS (estimate: typical SRAM view, 7 mW per SRAM, activity 0.2, no clock tree) | OpenROAD analyze_power_grid on the r02 grid | not signed off |
