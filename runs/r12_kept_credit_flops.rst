@@ -76,5 +76,14 @@ The global route then converged in 1 min 45 s, against 6 min 14 s in r11
 
 The two worst setup endpoints are the read gate enables of the old-value
 SRAMs, whose gates sit on an early tap, and the worst hold endpoints are a
-match destination register and an event request register. Detailed routing
-of r12 had started and had not finished when this record was written.
+match destination register and an event request register.
+
+Detailed routing at 8 threads left fewer violations after its first pass than
+in r11, in less time::
+
+    [INFO DRT-0199]   Number of violations = 59648.
+    [INFO DRT-0267] cpu time = 05:56:36, elapsed time = 00:45:52, memory = 22171.96 (MB), peak = 23698.51 (MB)
+
+In r11 the first pass took 54 minutes and left 74,173. The later passes had
+not finished when this record was written, so fill, GDS, extraction and the
+sign-off run on the layout have not run for r12 either.
