@@ -41,6 +41,7 @@ package art_fabric_model;
     bit keep_held;
     bit auto_return = 1;
     int owed;
+    int new_reserve;
 
     int balance;
     longint credit_due [$];
@@ -115,6 +116,14 @@ package art_fabric_model;
       if (!pre_error(now)) begin
         if (balance <= 0) begin
           error = $sformatf("flit sent without a credit: %s", flit_text(flit));
+          return;
+        end
+
+        // the count at the port never falls below the count that the select tested, so a new request must leave the
+        // reserve here too
+        if (!first_waiting && !flit.retry && balance < (flit.last ? 1 : 2) + new_reserve) begin
+          error = $sformatf("new request sent on %0d credits, leaving fewer than %0d for reissues: %s", balance, new_reserve,
+                            flit_text(flit));
           return;
         end
         balance--;

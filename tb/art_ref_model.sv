@@ -284,6 +284,8 @@ package art_ref_model;
     bit first_known;
     event_entry first;
     bit drop_flag;
+    bit drop_known;
+    longint drop_clear_high;
     bit queue_ambiguous;
     longint last_key;
     int open_count;
@@ -308,6 +310,8 @@ package art_ref_model;
       first_known = 1;
       first = null;
       drop_flag = 0;
+      drop_known = 1;
+      drop_clear_high = -1000;
       queue_ambiguous = 0;
       last_key = -1000;
       open_count = 0;
@@ -357,6 +361,7 @@ package art_ref_model;
           entry.dropped = 1;
           counters[COUNTER_DROP]++;
           drop_flag = 1;
+          if (entry.key - tolerance > drop_clear_high) drop_known = 1;
           foreach (queue[i]) if (overlap(queue[i], entry)) queue_ambiguous = 1;
         end
         if (first_known && !first_valid) begin
@@ -913,15 +918,18 @@ package art_ref_model;
         if (core_idle && data != {16'd0, 8'(credits), 8'd0})
           return $sformatf("STATUS reads %08h when idle, expected %08h (credits held %0d)", data, {16'd0, 8'(credits), 8'd0}, credits);
       end else if (address == ADDRESS_EVENT_STATUS) begin
+        logic [3:0] known;
         if (data[31:4] != '0 || (!events.revision_b0 && data[3])) return $sformatf("EVENT_STATUS reads %08h, unused bits set", data);
-        if (quiet && events.first_known && data[3:0] != events.status_word()[3:0])
-          return $sformatf("EVENT_STATUS reads %08h, expected %08h", data, events.status_word());
-        if (quiet && !events.first_known) begin
-          if (data[2:1] != events.status_word()[2:1]) return $sformatf("EVENT_STATUS reads %08h, expected queue bits %08h", data, events.status_word());
-          if (!data[0]) begin
-            events.first_valid = 0;
-            events.first_known = 1;
-          end
+        known = {events.drop_known, 2'b11, events.first_known};
+        if (quiet && ((data[3:0] ^ events.status_word()[3:0]) & known) != '0)
+          return $sformatf("EVENT_STATUS reads %08h, expected %08h (known bits %04b)", data, events.status_word(), known);
+        if (quiet && !events.first_known && !data[0]) begin
+          events.first_valid = 0;
+          events.first_known = 1;
+        end
+        if (quiet && !events.drop_known) begin
+          events.drop_flag = data[3];
+          events.drop_known = 1;
         end
       end else if (address == ADDRESS_FIRST_ERROR) begin
         if (quiet && events.first_known) begin
@@ -1047,7 +1055,15 @@ package art_ref_model;
           if (quiet) events.first_valid = 0;
           else events.first_known = 0;
         end
-        if (data[3] && events.revision_b0) events.drop_flag = quiet ? 0 : events.drop_flag;
+        // a drop near the clear may be recorded before or after it
+        if (data[3] && events.revision_b0) begin
+          if (quiet) begin
+            events.drop_flag = 0;
+          end else begin
+            events.drop_known = 0;
+            events.drop_clear_high = high;
+          end
+        end
       end else if (address >= ADDRESS_COUNT_BASE && address <= 12'h034) begin
         int index;
         index = ((address - ADDRESS_COUNT_BASE) >> 2) + 1;

@@ -589,7 +589,7 @@ module honeydew_art_tb;
     bit expected;
     bit certain;
     expected = reference.irq_enable && reference.events.irq_source();
-    certain = reference.irq_known && reference.events.first_known && !ring_access_active
+    certain = reference.irq_known && reference.events.first_known && reference.events.drop_known && !ring_access_active
               && reference.events.empty_pending() && reference.events.open_count == 0 && cycle - reference.events.last_key > 4 && rst_n && core_reset_edges == 0
               && cycle > core_release_edge + 8 && ring_reset_edges == 0 && ring_cycle > ring_release_edge + 3;
     if (!certain || expected != irq_expected || !irq_certain) begin
@@ -1240,8 +1240,8 @@ module honeydew_art_tb;
     reg_check(ADDRESS_STATUS);
   endtask
 
-  // a low-half store on two credits, and a link error offset cycles after its acceptance that the partner
-  // follows with gap silent cycles
+  // a low-half store on two credits above the reserve, and a link error offset cycles after its acceptance that
+  // the partner follows with gap silent cycles
   task automatic refund_case(int offset, int gap, bit from_reset, int index);
     logic [51:0] line_addr;
     logic [31:0] enables;
@@ -1257,23 +1257,23 @@ module honeydew_art_tb;
     flit_t later [$];
     wait_idle();
     if (from_reset) begin
-      partner.total_credits = 2;
+      partner.total_credits = 2 + reserve();
       core_reset(64);
       wait_cycles(60);
       setup_ranges(0);
     end else begin
-      credit_reset(2);
+      credit_reset(2 + reserve());
     end
     partner.auto_return = 0;
     wait_cycles(8);
-    if (partner.balance != 2) fail($sformatf("bench: %0d credits held before the refund case", partner.balance));
+    if (partner.balance != 2 + reserve()) fail($sformatf("bench: %0d credits held before the refund case", partner.balance));
 
     line_addr = stimulus.host_address(0, 71, index, 0);
     enables = stimulus.random_enables();
     accept_edge = cycle + 4;
     error_edge = accept_edge + offset;
     return_edge = error_edge + gap;
-    partner.regrant_credits = 2;
+    partner.regrant_credits = 2 + reserve();
     partner.retrain_cycles = gap;
     link_error_at(error_edge, 2'd2);
     start_trace();
@@ -1316,9 +1316,9 @@ module honeydew_art_tb;
     reg_check(ADDRESS_STATUS);
   endtask
 
-  // a two-flit store on two credits, and a link error distance cycles after its first flit as round 0 found
-  // it; the partner then returns one credit whenever the count is 0, or after 24 quiet cycles, and an atomic
-  // to another line is offered at each return
+  // a two-flit store on two credits above the reserve, and a link error distance cycles after its first flit as
+  // round 0 found it; the partner then returns one credit whenever the count is 0, or after 24 quiet cycles, and
+  // an atomic to another line is offered at each return
   task automatic replay_starvation_case(int round, int distance, inout int calibration);
     logic [51:0] store_line;
     logic [51:0] atomic_line;
@@ -1338,8 +1338,7 @@ module honeydew_art_tb;
 
     start_trace();
     grant_edge = cycle + 4;
-    partner.credit_due.push_back(grant_edge - 1);
-    partner.credit_due.push_back(grant_edge);
+    for (int i = 1 + reserve(); i >= 0; i--) partner.credit_due.push_back(grant_edge - i);
     if (round == 0) begin
       wait_traced(1);
       calibration = int'(traced_cycles[0] - grant_edge);
@@ -1442,9 +1441,9 @@ module honeydew_art_tb;
     setup_ranges(0);
     index = 0;
 
-    // new requests at 0 to 4 credits
+    // new requests at 0 to 4 credits above the reserve
     for (int scenario = 0; scenario < 5; scenario++) begin
-      for (int credits = 0; credits <= 4; credits++) begin
+      for (int credits = 0; credits <= 4 + reserve(); credits++) begin
         credit_reset(0);
         partner.auto_return = 0;
         new_scenario(scenario, index++);
@@ -1454,11 +1453,11 @@ module honeydew_art_tb;
         finish_credit_case();
       end
     end
-    progress("new requests at 0 to 4 credits done");
+    progress($sformatf("new requests at 0 to %0d credits done", 4 + reserve()));
 
-    // reissues at 0 to 4 credits, with a new request waiting behind them
+    // reissues at 0 to 4 credits above the reserve, with a new request waiting behind them
     for (int scenario = 0; scenario < 4; scenario++) begin
-      for (int credits = 0; credits <= 4; credits++) begin
+      for (int credits = 0; credits <= 4 + reserve(); credits++) begin
         credit_reset((scenario >= 2) ? 0 : 8);
         partner.hold_replies = 1;
         new_scenario(scenario, index++);
@@ -1478,10 +1477,10 @@ module honeydew_art_tb;
         finish_credit_case();
       end
     end
-    progress("reissues at 0 to 4 credits done");
+    progress($sformatf("reissues at 0 to %0d credits done", 4 + reserve()));
 
-    // two half-line stores back to back at 1, 2 and 3 credits
-    for (int credits = 1; credits <= 3; credits++) begin
+    // two half-line stores back to back, below and at the two credits that an open store needs above the reserve
+    for (int credits = 1; credits <= 3 + reserve(); credits++) begin
       for (int gap = 0; gap <= 3; gap++) begin
         logic [51:0] line_addr;
         credit_reset(credits);
@@ -1495,14 +1494,14 @@ module honeydew_art_tb;
         if (accepted_log[accepted_log.size() - 2].accept_cycle != edge_index || last_accepted.accept_cycle != edge_index + 1 + gap)
           fail("bench: half stores not taken in the planned cycles");
         wait_cycles(40);
-        if (credits == 1 && flit_count != flits_before) fail("an open store was sent on one credit");
-        if (credits >= 2 && flit_count == flits_before) fail($sformatf("no flit for two half stores at %0d credits", credits));
+        if (credits < 2 + reserve() && flit_count != flits_before) fail($sformatf("an open store was sent on %0d credits", credits));
+        if (credits >= 2 + reserve() && flit_count == flits_before) fail($sformatf("no flit for two half stores at %0d credits", credits));
         finish_credit_case();
       end
     end
-    progress("half-line stores at 1 to 3 credits done");
+    progress($sformatf("half-line stores at 1 to %0d credits done", 3 + reserve()));
 
-    // a link error against the refund of an open store, from a core reset with two credits
+    // a link error against the refund of an open store, from a core reset with two credits above the reserve
     for (int round = 0; round < 26; round++) begin
       refund_case(round % 13, (round < 13) ? 20 : 110, round < 13, round);
     end
@@ -1738,6 +1737,8 @@ module honeydew_art_tb;
     int link_reply;
     int reply_request;
     int link_request;
+    int sweep_kept;
+    int sweep_cleared;
     longint target;
     partner.total_credits = 16;
     partner.round_trip = 14;
@@ -1888,6 +1889,48 @@ module honeydew_art_tb;
     drain_events();
     progress("clear races done");
 
+    // a clear of both sticky bits against one event at a full queue, in each cycle around the write, twice
+    // The event sets the first error and the drop flag in the same cycle and each set wins over its clear, so
+    // after the race the two bits must agree whatever the distance. The second pass meets the ring clock at
+    // other phases. A0 has no flag.
+    wait_idle();
+    drain_events();
+    for (int i = 0; i < 8; i++) fire_event(SOURCE_REQUEST, cycle + 4 + 3 * i, i);
+    wait_idle();
+    sweep_kept = 0;
+    sweep_cleared = 0;
+    for (int round = 0; round < 26; round++) begin
+      int offset = round % 13;
+      logic [1:0] sweep_status;
+      logic [31:0] sweep_data;
+      longint sweep_low;
+      longint sweep_high;
+      longint start_edge;
+      fork
+        ring_transfer(1, ADDRESS_EVENT_STATUS, 32'h9, 1, sweep_status, sweep_data, sweep_low, sweep_high);
+        begin
+          start_edge = ring_send_edge;
+          while (ring_send_edge == start_edge) @(negedge clk);
+          wait_cycles(offset);
+          host_send(stimulus.make_store(stimulus.host_address(7, 5, offset, 0), '1, stimulus.random_data()));
+        end
+      join
+      wait_idle();
+      reg_read(ADDRESS_EVENT_STATUS, data);
+      if (data[2:1] !== 2'b11) fail($sformatf("EVENT_STATUS reads %08h, the queue is no longer full", data));
+      if (data[3] !== (revision_b0 && data[0]))
+        fail($sformatf("EVENT_STATUS reads %08h after its clear met a drop %0d cycles after the write was sent", data, offset));
+      if (data[0]) sweep_kept++;
+      else sweep_cleared++;
+    end
+    if (sweep_kept == 0 || sweep_cleared == 0)
+      fail($sformatf("bench: the clear sweep kept %0d and cleared %0d, so it missed the write", sweep_kept, sweep_cleared));
+    check_event_registers();
+    drain_events();
+    reg_write(ADDRESS_EVENT_STATUS, 32'h9);
+    check_event_registers();
+    progress($sformatf("sticky bits against a drop done, %0d kept and %0d cleared", sweep_kept, sweep_cleared));
+
     range_arithmetic();
     check_event_registers();
     drain_events();
@@ -1948,7 +1991,7 @@ module honeydew_art_tb;
     if (host_reply_count != replies_before + 1) fail($sformatf("%0d host replies to one atomic answered late", host_reply_count - replies_before));
 
     // the slot again at once; the reissue's own reply comes while the new request is outstanding
-    partner.credit_due.push_back(cycle + 1);
+    for (int i = 0; i <= reserve(); i++) partner.credit_due.push_back(cycle + 1);
     send_and_wait(stimulus.random_atomic(stimulus.host_address(0, 15, round + 32, 0)));
     second = last_accepted;
     wait_sent(second);
@@ -2301,9 +2344,24 @@ module honeydew_art_tb;
     wait_ring_cycles(8);
     if (ring_irq !== 1'b1) fail("ring_irq is 0 with an event queued");
     drain_events();
-    reg_write(ADDRESS_EVENT_STATUS, 32'h1);
+    reg_write(ADDRESS_EVENT_STATUS, 32'h9);
     wait_ring_cycles(8);
     if (ring_irq !== 1'b0) fail("ring_irq is 1 with the record empty");
+
+    // in B0 the drop flag alone holds the interrupt until it is cleared
+    for (int i = 0; i <= 8; i++) host_send(stimulus.random_store(stimulus.host_address(7, 0, i, 0)));
+    wait_idle();
+    drain_events();
+    reg_write(ADDRESS_EVENT_STATUS, 32'h1);
+    wait_ring_cycles(8);
+    reg_read(ADDRESS_EVENT_STATUS, data);
+    if (data !== (revision_b0 ? 32'h8 : 32'h0) || ring_irq !== revision_b0)
+      fail($sformatf("EVENT_STATUS reads %08h and ring_irq is %0d after a drop and a first-error clear", data, ring_irq));
+    reg_write(ADDRESS_EVENT_STATUS, 32'h8);
+    wait_ring_cycles(8);
+    reg_read(ADDRESS_EVENT_STATUS, data);
+    if (data !== 32'h0 || ring_irq !== 1'b0)
+      fail($sformatf("EVENT_STATUS reads %08h and ring_irq is %0d after a drop-flag clear", data, ring_irq));
     host_send(stimulus.random_atomic(stimulus.host_address(5, 0, 0, 0)));
     wait_idle();
     wait_ring_cycles(8);
@@ -2601,6 +2659,7 @@ module honeydew_art_tb;
     void'($value$plusargs("test=%s", test_name));
     revision_b0 = $test$plusargs("revision_b0");
     reference.events.revision_b0 = revision_b0;
+    partner.new_reserve = reserve();
     void'($urandom(seed));
     if (!(test_name inside {"workload", "ordering", "credits", "atomics", "errors", "link", "ring", "resets", "random"}))
       fail("unknown test");
