@@ -19,7 +19,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SETTINGS := flow/settings.tcl
 SDC := sdc/func.sdc sdc/shift.sdc
 
-.PHONY: all synth floorplan pdn place cts route final signoff model views ci check-place check-floorplan check-spares clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco final b0-rtl signoff model views ci check-place check-floorplan check-spares clean FORCE
 
 all: final
 
@@ -29,6 +29,7 @@ pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/7_droute.odb
+eco: $(BUILD)/7_eco.odb
 final: $(BUILD)/8_final.odb $(BUILD)/8_final.gds
 
 # stage inputs by content
@@ -110,8 +111,16 @@ $(BUILD)/7_droute.odb: $(BUILD)/7_droute.inputs
 	$(call run,$(OPENROAD) flow/detail_route.tcl,7_droute)
 	touch $@
 
+# timing repair on the routed layout
+$(BUILD)/7_eco.inputs: $(BUILD)/7_droute.odb flow/eco.tcl flow/corners.tcl $(SDC) $(SETTINGS) FORCE | $(BUILD)
+	$(call inputs,$(shell openroad -version))
+
+$(BUILD)/7_eco.odb: $(BUILD)/7_eco.inputs
+	$(call run,$(OPENROAD) flow/eco.tcl,7_eco)
+	touch $@
+
 # fill, final database and layout
-$(BUILD)/8_final.inputs: $(BUILD)/7_droute.odb flow/final.tcl flow/corners.tcl $(SDC) $(SETTINGS) FORCE | $(BUILD)
+$(BUILD)/8_final.inputs: $(BUILD)/7_eco.odb flow/final.tcl flow/corners.tcl $(SDC) $(SETTINGS) FORCE | $(BUILD)
 	$(call inputs,$(shell openroad -version))
 
 $(BUILD)/8_final.odb: $(BUILD)/8_final.inputs
@@ -151,6 +160,13 @@ signoff: final
 # protocol models, outside CI
 model:
 	$(MAKE) -C verif/murphi model
+
+# B0 sources, design file and netlist
+B0_BUILD := build/$(DESIGN)_b0
+
+b0-rtl: eco/b0_rtl.patch eco/apply_b0.sh eco/b0_design.py $(RTL) design.json
+	eco/apply_b0.sh $(B0_BUILD)/rtl
+	python3 eco/b0_design.py $(B0_BUILD)/rtl $(B0_BUILD)/design.json
 
 # hand-off views
 views: $(BUILD)/8_final.odb flow/views.tcl

@@ -2,9 +2,12 @@ include = "signoff/honeydew_art.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+layout = "8_final"
+
 [files]
 synth = "build/honeydew_art/1_synth.v"
-odb = "build/honeydew_art/8_final.odb"
+odb = "build/honeydew_art/$layout.odb"
 gds = "build/honeydew_art/8_final.gds"
 
 [[mode]]
@@ -58,3 +61,10 @@ scheme = "reset"
 modes = ["func"]
 from = ["rst_n", "ring_rst_n"]
 reason = "asynchronous resets, asserted at once and released through art_reset_sync in their own domain"
+
+# floorplan of the frozen RTL
+# Cell area with spares (8,004 um2 and 2.5%) and the 14 SRAMs (3,277 um2) over 52% utilization
+# give a core of 297.378 x 74.250 um; the die adds 2.16 um on each side.
+[[goal]]
+figure = "die_area_um2"
+max = 23705

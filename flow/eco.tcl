@@ -1,0 +1,189 @@
+source flow/settings.tcl
+set_thread_count $threads
+
+source $platform_dir/liberty_suppressions.tcl
+read_db $build_dir/7_droute.odb
+source flow/corners.tcl
+file mkdir $report_dir
+set block [ord::get_db_block]
+
+# extracted timing at both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/7_eco_start.spef
+read_spef -corner slow $build_dir/7_eco_start.spef
+read_spef -corner fast $build_dir/7_eco_start.spef
+read_sdc $func_sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_dont_use $dont_use
+unset_dont_use $hold_cells
+set timing_report $report_dir/7_eco_timing.rpt
+puts "eco: before the repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_worst_slack -max > $timing_report
+report_worst_slack -min >> $timing_report
+report_tns >> $timing_report
+report_checks -path_delay max -group_path_count 10 -format end >> $timing_report
+report_checks -path_delay min -group_path_count 10 -format end >> $timing_report
+
+# cells before the repair
+proc cell_states {block} {
+    set states {}
+    foreach inst [$block getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $states
+}
+set before [cell_states $block]
+
+global_route -start_incremental
+
+# chain ends on a synchronizer first stage
+# The leaf ordering after the tree keeps a flop ahead of the one that its output feeds only
+# through buffers, so a first stage whose second stage takes it through an inverter can end a
+# chain, which the crossing rule forbids. Its second stage is moved from its place in the chain
+# to behind it.
+proc functional_follower {flop} {
+    set nets [list [[$flop findITerm QN] getNet]]
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                set pin [[$iterm getMTerm] getName]
+                if {[$master isSequential] && $pin eq "D"} {
+                    return $inst
+                }
+                if {[regexp {^(BUF|INV|HB)} [$master getName]] && $pin eq "A"} {
+                    lappend next [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    return ""
+}
+
+proc scan_follower {net} {
+    set nets [list $net]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set pin [[$iterm getMTerm] getName]
+                if {$pin eq "SI"} {
+                    return $iterm
+                }
+                if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && $pin eq "A"} {
+                    lappend next [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    return ""
+}
+
+set rewired {}
+foreach scan_out [$block getBTerms] {
+    if {![string match scan_out* [$scan_out getName]]} {
+        continue
+    }
+    set end_net [$scan_out getNet]
+    set last [[$end_net getFirstOutput] getInst]
+    if {![string match *first_stage* [$last getName]]} {
+        continue
+    }
+    set second [functional_follower $last]
+    if {$second eq ""} {
+        error "eco: [$last getName] ends [$scan_out getName] and has no second stage"
+    }
+    set second_in [$second findITerm SI]
+    set before_net [$second_in getNet]
+    set after_pin [scan_follower [[$second findITerm QN] getNet]]
+    if {$after_pin eq ""} {
+        error "eco: no scan successor of [$second getName]"
+    }
+    set after_net [$after_pin getNet]
+    $after_pin disconnect
+    $after_pin connect $before_net
+    $second_in disconnect
+    $second_in connect $end_net
+    $scan_out disconnect
+    $scan_out connect $after_net
+    foreach net [list $end_net $before_net $after_net] {
+        dict set rewired [$net getName] $net
+    }
+    puts "eco: [$scan_out getName] ends on [$second getName] behind [$last getName]"
+}
+
+# repair on the routed layout
+# Unchanged cells are locked through legalization, so only new and resized cells move.
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 5
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]] &&
+        [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# wires of every net on a new, resized or moved cell are rerouted
+set after [cell_states $block]
+set touched $rewired
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [expr {[dict size $after] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
+global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.drc
+global_connect
+
+# detailed route of the touched nets
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+detailed_route -output_drc $report_dir/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+set violations [detailed_route_num_drvs]
+puts "eco: $violations violations after the last iteration"
+write_db $build_dir/7_eco.odb
+
+# extracted timing after the repair
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/7_eco.spef
+read_spef -corner slow $build_dir/7_eco.spef
+read_spef -corner fast $build_dir/7_eco.spef
+puts "eco: after the repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_worst_slack -max >> $timing_report
+report_worst_slack -min >> $timing_report
+report_tns >> $timing_report
+report_checks -path_delay max -group_path_count 10 -format end >> $timing_report
+report_checks -path_delay min -group_path_count 10 -format end >> $timing_report
+report_design_area
