@@ -1703,11 +1703,16 @@ module honeydew_art_tb;
     logic [39:0] base;
     logic [39:0] limit;
     logic [39:0] span;
+    logic [39:0] member;
+    logic [39:0] low_mask;
+    logic [39:0] page;
     ring_background_percent = 0;
+    // each range in its own sixteenth of the page space, because a range that
+    // lies inside a lower one never uses its own adder
     for (int n = 0; n < 16; n++) begin
-      span = (40'd1 << $urandom_range(36, 24)) | 40'($urandom);
-      base = {$urandom, $urandom};
-      if (base > ~span) base = ~span;
+      span = (40'd1 << $urandom_range(35, 24)) | 40'($urandom);
+      base = {4'(n), 36'({$urandom, $urandom})};
+      if (base[35:0] > ~span[35:0]) base[35:0] = ~span[35:0];
       settings.push_back(range_setting(n, base, base + span, {$urandom, $urandom}, {1'b0, 11'($urandom)}, 1));
     end
     program_ranges(settings);
@@ -1721,6 +1726,15 @@ module honeydew_art_tb;
         end
       end
       for (int i = 0; i < 32; i++) pages.push_back(settings[n].base + 40'({$urandom, $urandom} % (settings[n].limit - settings[n].base + 1)));
+
+      // low bits that cancel the offset, so that the sum carries from the
+      // offset's lowest set bit into bit k
+      member = pages[pages.size() - 1];
+      for (int k = 1; k < 40; k++) begin
+        low_mask = (40'd1 << k) - 40'd1;
+        page = (member & ~low_mask) | (-settings[n].offset & low_mask);
+        if (page >= settings[n].base && page <= settings[n].limit) pages.push_back(page);
+      end
       foreach (pages[i]) host_send(stimulus.random_atomic({pages[i], 6'($urandom), 6'd0}));
       wait_accepted(64);
     end
