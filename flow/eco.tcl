@@ -7,37 +7,10 @@ source flow/corners.tcl
 file mkdir $report_dir
 set block [ord::get_db_block]
 
-# extracted timing at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/7_eco_start.spef
-read_spef -corner slow $build_dir/7_eco_start.spef
-read_spef -corner fast $build_dir/7_eco_start.spef
-read_sdc $func_sdc
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_dont_use $dont_use
-unset_dont_use $hold_cells
-set timing_report $report_dir/7_eco_timing.rpt
-puts "eco: before the repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_worst_slack -max > $timing_report
-report_worst_slack -min >> $timing_report
-report_tns >> $timing_report
-report_checks -path_delay max -group_path_count 10 -format end >> $timing_report
-report_checks -path_delay min -group_path_count 10 -format end >> $timing_report
-
-# cells before the repair
-proc cell_states {block} {
-    set states {}
-    foreach inst [$block getInsts] {
-        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    return $states
-}
-set before [cell_states $block]
-
+# routing changes are tracked from here
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+set_global_routing_layer_adjustment M6 0.0
 global_route -start_incremental
 
 # chain ends on a synchronizer first stage
@@ -121,6 +94,37 @@ foreach scan_out [$block getBTerms] {
     puts "eco: [$scan_out getName] ends on [$second getName] behind [$last getName]"
 }
 
+# extracted timing at both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/7_eco_start.spef
+read_spef -corner slow $build_dir/7_eco_start.spef
+read_spef -corner fast $build_dir/7_eco_start.spef
+read_sdc $func_sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_dont_use $dont_use
+unset_dont_use $hold_cells
+set timing_report $report_dir/7_eco_timing.rpt
+puts "eco: before the repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_worst_slack -max > $timing_report
+report_worst_slack -min >> $timing_report
+report_tns >> $timing_report
+report_checks -path_delay max -group_path_count 10 -format end >> $timing_report
+report_checks -path_delay min -group_path_count 10 -format end >> $timing_report
+
+# cells before the repair
+proc cell_states {block} {
+    set states {}
+    foreach inst [$block getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $states
+}
+set before [cell_states $block]
+
 # repair on the routed layout
 # Unchanged cells are locked through legalization, so only new and resized cells move.
 repair_design
@@ -162,11 +166,10 @@ dict for {name net} $touched {
     }
 }
 puts "eco: [expr {[dict size $after] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.drc
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/7_eco_congestion.drc
 global_connect
 
 # detailed route of the touched nets
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 detailed_route -output_drc $report_dir/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
 puts "eco: $violations violations after the last iteration"

@@ -62,11 +62,12 @@ what it needs and runs it.
 | Target | What it does |
 |---|---|
 | `make ci` | the test command (about 20 minutes at 8 threads) |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `final` | the flow stages, into `build/honeydew_art/`; a stage reruns only when its inputs' content changes |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final` | the flow stages, into `build/honeydew_art/`; a stage reruns only when its inputs' content changes. `eco` repairs timing on the routed layout and reroutes only the nets it touches |
 | `make check-place`, `check-floorplan`, `check-spares` | the project's own checks of the placed design |
 | `make scan-flush`, `check-cells`, `xprop-sim` | the project's own checks of the final layout and RTL, each with a `-selftest` target that must see it fail on a bad input |
 | `make model` | the Murphi protocol models (about ten minutes; needs `rumur`) |
-| `eco/apply_b0.sh` | B0's RTL, the patch applied to a copy of A0's RTL |
+| `make b0-rtl` | B0's RTL (`eco/apply_b0.sh`, the patch applied to a copy of A0's RTL) and a design file that runs the bench in its B0 mode |
+| `eco/b0_eco.tcl` | the B0 metal-only change on A0's final database, by rewiring spare cells |
 | `make signoff` | the project's checks and the sign-off run on the final layout |
 | `make views` | the hand-off views (Liberty at three corners, LEF, netlist, SPEF, SDC, GDS) |
 
@@ -88,7 +89,7 @@ needed for `make ci` and `make signoff`. The flow uses Yosys (with
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, integration notes and design review |
-| `eco/` | the B0 RTL patch |
+| `eco/` | the B0 RTL patch and its ECO script |
 | `runs/` | the run table and a record of each deciding run |
 
 The block is one flat level, so there is no flat timing across levels to
