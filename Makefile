@@ -10,7 +10,8 @@ LOGS := $(BUILD)/logs
 
 THREADS ?= 8
 TRACKER_DEPTH ?= 48
-export THREADS TRACKER_DEPTH
+DROUTE_END_ITER ?= 64
+export THREADS TRACKER_DEPTH DROUTE_END_ITER
 
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 SIGNOFF := signoff run $(CONFIG) -j $(THREADS)
@@ -105,7 +106,7 @@ $(BUILD)/6_groute.odb: $(BUILD)/6_groute.inputs
 	touch $@
 
 $(BUILD)/7_droute.inputs: $(BUILD)/6_groute.odb flow/detail_route.tcl $(SETTINGS) FORCE | $(BUILD)
-	$(call inputs,$(shell openroad -version))
+	$(call inputs,$(shell openroad -version) passes $(DROUTE_END_ITER))
 
 $(BUILD)/7_droute.odb: $(BUILD)/7_droute.inputs
 	$(call run,$(OPENROAD) flow/detail_route.tcl,7_droute)
@@ -113,7 +114,7 @@ $(BUILD)/7_droute.odb: $(BUILD)/7_droute.inputs
 
 # timing repair on the routed layout
 $(BUILD)/7_eco.inputs: $(BUILD)/7_droute.odb flow/eco.tcl flow/corners.tcl $(SDC) $(SETTINGS) FORCE | $(BUILD)
-	$(call inputs,$(shell openroad -version))
+	$(call inputs,$(shell openroad -version) passes $(DROUTE_END_ITER))
 
 $(BUILD)/7_eco.odb: $(BUILD)/7_eco.inputs
 	$(call run,$(OPENROAD) flow/eco.tcl,7_eco)

@@ -170,7 +170,8 @@ global_route -end_incremental -allow_congestion -congestion_report_file $report_
 global_connect
 
 # detailed route of the touched nets
-detailed_route -output_drc $report_dir/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
+detailed_route -output_drc $report_dir/7_eco_drc.rpt -droute_end_iter $end_iteration -verbose 1
 set violations [detailed_route_num_drvs]
 puts "eco: $violations violations after the last iteration"
 write_db $build_dir/7_eco.odb

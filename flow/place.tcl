@@ -43,6 +43,7 @@ proc logic_cells {} {
 # global placement
 # Routability mode stays off. The overflow lies over the SRAM rows, where no cell can be inflated,
 # and its inflation only spread the band and the tracker, which lengthened the crossing nets.
+set_placement_padding -global -right 1
 global_placement -density $place_density -timing_driven
 foreach tie [list $tie_low $tie_high] {
     repair_tie_fanout [join $tie /]
