@@ -10,8 +10,10 @@ LOGS := $(BUILD)/logs
 
 THREADS ?= 8
 TRACKER_DEPTH ?= 48
+# last detailed-route pass of the route and ECO stages, counted from 0
 DROUTE_END_ITER ?= 64
-export THREADS TRACKER_DEPTH DROUTE_END_ITER
+ECO_END_ITER ?= 64
+export THREADS TRACKER_DEPTH DROUTE_END_ITER ECO_END_ITER
 
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 SIGNOFF := signoff run $(CONFIG) -j $(THREADS)
@@ -114,7 +116,7 @@ $(BUILD)/7_droute.odb: $(BUILD)/7_droute.inputs
 
 # timing repair on the routed layout
 $(BUILD)/7_eco.inputs: $(BUILD)/7_droute.odb flow/eco.tcl flow/corners.tcl $(SDC) $(SETTINGS) FORCE | $(BUILD)
-	$(call inputs,$(shell openroad -version) passes $(DROUTE_END_ITER))
+	$(call inputs,$(shell openroad -version) passes $(ECO_END_ITER))
 
 $(BUILD)/7_eco.odb: $(BUILD)/7_eco.inputs
 	$(call run,$(OPENROAD) flow/eco.tcl,7_eco)

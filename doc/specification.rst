@@ -703,12 +703,14 @@ which legalization may still use for repair buffers and spares.
 
 A row is 7 × 8.36 + 3 × 8 + 3 × 2 = 88.52 um long and spans x = 186.7 to
 275.3 um, which leaves 8% of the core width (23.7 um) east of it for the issue
-unit, the reply check and the fabric registers. The west end then holds the
-host input, reply order, registers, event record, ring node, range table and
-tracker at the placement density of 0.70. With a sixth of the core east of the
-block, the tracker spilled into the band and the east end, and about 2,600
-nets crossed the SRAM columns against some 1,900 horizontal tracks (runs,
-r07). The two rows take 56 um of the core height and leave a band of 18.22 um
+unit, the reply check and the fabric registers. The west end holds the host
+input, reply order, registers, event record, ring node, range table and
+tracker. With a sixth of the core east of the block, the tracker spilled into
+the band and the east end, and about 2,600 nets crossed the SRAM columns
+against some 1,900 horizontal tracks (runs, r07). Placement runs at the
+platform's density of 0.60 with one free site to the right of each cell. A
+density of 0.70 packed the range table and the tracker so tightly that
+detailed routing had not converged after five passes (runs, r13). The two rows take 56 um of the core height and leave a band of 18.22 um
 between them for the SRAM interface logic. Combining lanes k and k + 4 take the
 same host data lane and share their 64 write data nets, so each such pair
 faces across one pin channel.

@@ -170,7 +170,8 @@ global_route -end_incremental -allow_congestion -congestion_report_file $report_
 global_connect
 
 # detailed route of the touched nets
-set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
+# ECO_END_ITER is the last router pass, from 0; a dirty first pass routes only the touched nets.
+set end_iteration [expr {[info exists ::env(ECO_END_ITER)] ? $::env(ECO_END_ITER) : 64}]
 detailed_route -output_drc $report_dir/7_eco_drc.rpt -droute_end_iter $end_iteration -verbose 1
 set violations [detailed_route_num_drvs]
 puts "eco: $violations violations after the last iteration"
