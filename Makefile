@@ -13,7 +13,14 @@ TRACKER_DEPTH ?= 48
 # last detailed-route pass of the route and ECO stages, counted from 0
 DROUTE_END_ITER ?= 64
 ECO_END_ITER ?= 64
-export THREADS TRACKER_DEPTH DROUTE_END_ITER ECO_END_ITER
+# ECO=0 takes the routed database to fill without the ECO stage
+ECO ?= 1
+ifeq ($(ECO),1)
+FINAL_START := $(BUILD)/7_eco.odb
+else
+FINAL_START := $(BUILD)/7_droute.odb
+endif
+export THREADS TRACKER_DEPTH DROUTE_END_ITER ECO_END_ITER FINAL_START
 
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 SIGNOFF := signoff run $(CONFIG) -j $(THREADS)
@@ -123,8 +130,8 @@ $(BUILD)/7_eco.odb: $(BUILD)/7_eco.inputs
 	touch $@
 
 # fill, final database and layout
-$(BUILD)/8_final.inputs: $(BUILD)/7_eco.odb flow/final.tcl flow/corners.tcl $(SDC) $(SETTINGS) FORCE | $(BUILD)
-	$(call inputs,$(shell openroad -version))
+$(BUILD)/8_final.inputs: $(FINAL_START) flow/final.tcl flow/corners.tcl $(SDC) $(SETTINGS) FORCE | $(BUILD)
+	$(call inputs,$(shell openroad -version) start $(FINAL_START))
 
 $(BUILD)/8_final.odb: $(BUILD)/8_final.inputs
 	$(call run,$(OPENROAD) flow/final.tcl,8_final)
