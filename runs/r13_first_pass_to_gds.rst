@@ -59,3 +59,81 @@ first router pass leaves 17% fewer markers in 13% less time::
     eolKeepOut           0   9657      0   2980      0   3728      0    834      0    243      0     75
 
 Pictures: ``r13_place.png`` and ``r13_groute_congestion.png``.
+
+The first pass then went to GDS with the router cut short (``make final
+THREADS=14 DROUTE_END_ITER=1 ECO=0``; the router's last pass is counted from
+0, so it ran two)::
+
+    [INFO DRT-0199]   Number of violations = 49238.    (24 min 16 s)
+    droute: 18264 violations after the last iteration    (1 h 7 min for the second pass)
+
+r12 had 28,157 after its second pass. The ECO stage read the routed layout
+with extracted parasitics, found setup -85.8 ps (451 endpoints, TNS -13.16 ns)
+and hold -11.2 ps (9 endpoints), mended hold with 8 buffers, and added 40
+cells in all::
+
+    eco: 40 cells added, 537 nets rerouted
+
+Its detailed route of those nets, on a layout that still had 18,264
+violations, counted 2,346,415 markers at 60% of its first pass and had grown
+to 35 GB, and was stopped. The final stage therefore took the routed database
+straight to fill (88,782 fill cells) and GDS. Extracted timing in the final
+stage at the slow corner::
+
+    worst slack max -85.83
+    worst slack min -11.21
+    tns max -13158.15
+
+Setup at global route had been -0.04 ps. The worst paths end at the tracker's
+``entry_ready`` and ``entry_waiting`` registers, from the match lines, in the
+area where the router left most markers, so part of the loss is detours
+around unresolved violations. This was not separated from the extraction
+itself, which differs from the global-route estimate.
+
+Sign-off
+--------
+
+``make signoff THREADS=14 ECO=0 DROUTE_END_ITER=1`` on commit ccc11d4 ran the
+project's checks and ``signoff run signoff/honeydew_art.toml -j 14 --record``
+(13 minutes). Scan flush passed on all eight chains, the cell checks passed
+(SLVT 8.6%, start utilization 51.6%, 60,874 placed instances), the four-state
+simulation and the spare checks passed. The verdict::
+
+    SIGNOFF FAIL honeydew_art (not signed off): 22 passed; failed: routing, drc, lvs, slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, bench, coverage, mutants, gatesim, size
+     - pass (coverage 100% lines, 99.6% branches; mutants 90% and 95%)
+   * - equiv, rtl, structure, crossings
+     - pass
+   * - placement, macros, grid, power, ir
+     - pass (52.35 mW on the workload, IR drop 0.62%, both estimates
+       on the typical-only SRAM view)
+   * - corners, parasitics, sdc, constrained, exceptions, goals
+     - pass (die 23,704 um2 against the goal of 23,705)
+   * - slack
+     - fail: setup -85.8 ps at SS (454 endpoints), hold -10.8 ps at FF
+       and -1.8 ps at SS, each on one endpoint, both modes
+   * - clocks
+     - fail: clock slew 83.3 ps at TT on 34 pins (limit 60), port register
+       skew 86.3 ps at SS (limit 55.6)
+   * - electrical
+     - fail: data slew over 320 ps on 135 pins at SS, and 331 ports with no
+       buffer between port and logic
+   * - routing
+     - fail: 16,568 markers
+   * - drc
+     - fail: 17 of 20 items, M4 bends and spacing first
+   * - lvs
+     - fail: 701 shorts
+   * - frozen, antenna, rebuilt, levels, faults
+     - not applicable
+
+The crossings check passed, so this layout's chains do not end on a
+synchronizer's first stage; the ECO stage's chain move was not needed here.
+Not run: the ECO stage to completion, the B0 build, and any run from a clean
+checkout past placement. Layout picture: ``r13_final.png``.

@@ -133,3 +133,26 @@ means the stage was not reached or the figure was not taken.
      - -
      - 60,190
      - 12,518 with taps
+   * - r13 spread placement, first pass to GDS
+     - 0f04acf
+     - GDS and sign-off (two router passes, no ECO)
+     - -85.8
+     - -13.15
+     - -10.8
+     - 0
+     - 16,568 router markers
+     - 60,874
+     - 9,210 without taps
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0f04acf, which r11, r12 and r13 were built from,
+after the first pass to GDS and sign-off in both modes (r13). A later RTL
+change needs a reason from a report, a review or a failing test. The cells
+of the frozen RTL with 2.5% of spares and the 14 SRAMs (3,277.1 um2), over
+52% utilization at about 4:1, give a core of 297.378 x 74.250 um and a die of
+301.698 x 78.570 um (23,704 um2). On r13's layout the start utilization is
+51.6% (7,811.6 um2 of synthesized cells, 206.5 um2 of spares and 99.8 um2 of
+taps). The die area joins the limits as a goal of at most 23,705 um2
+in ``signoff/honeydew_art.toml``.
