@@ -9,48 +9,52 @@ unanswered request with its original tag. The block is one flat level in
 ASAP7 with 14 SRAMs (`fakeregfile_64x64`), clocked at 900 MHz, with a 200 MHz
 register ring. B0 is a metal-only change of A0.
 
-![placed A0 layout](runs/r12_place.png)
+![routed A0 layout, first pass](runs/r13_final.png)
 
 **Status: not signed off.** The full-size design (all units, all 14 SRAMs,
-depth 48) is placed on its designed floorplan, its clock trees are built and
-repaired at the slow and fast corners, and its global route converges with no
-overflow (run r12, commit dbb1692). Setup misses by 9.2 ps (TNS 22 ps) and
-hold by 10.8 ps on global-route parasitics. Detailed routing has started and
-had not finished when these figures were taken, so fill, GDS, the project's checks on
-the final layout and every sign-off check after placement other than the
-function group have not run yet, and RTL freeze is not declared. The bench,
-coverage and mutant checks pass. The instance count is 25% above plan. B0's RTL
-patch is written, but its ECO on the routed layout is not built, and synthesis
-now keeps two more flops for it (run r12). The open items and their figures are listed in
-`signoff/pending`.
+depth 48) has been taken through a first pass to GDS and a complete sign-off
+run in both modes at SS, TT and FF (run r13, flow commit ccc11d4, RTL
+0f04acf). The pass is dirty by design: detailed routing was cut after two
+passes with 18,264 violations, and the timing ECO stage was skipped because
+its detailed route does not work on such a layout. `signoff` passes 22 checks,
+among them the bench, gate simulation, coverage, mutants, equivalence,
+crossings, placement, grid, power and IR drop, and fails routing, DRC, LVS
+(shorts), slack, clock slew and port skew, and electrical (data slew, port
+buffers). Setup misses by 85.8 ps on the routed layout against 0.04 ps at the
+global route. RTL freeze is declared at 0f04acf. The instance count is 27%
+above plan. B0's ECO script is written and proved on the global-route
+database only. Every open item and its figure is listed in `signoff/pending`.
 
 ## Targets and measured results
 
-Figures come from the runs named in the last column, on the commit given there
-(see `runs/runs.rst`). Slack figures before routing use placement or
-global-route parasitics, as stated. Power and IR figures rest on the
-typical-only SRAM view and are estimates.
+Figures come from the runs named in the last column (see `runs/runs.rst`).
+Figures on the routed layout come from r13's sign-off run, with extracted
+parasitics. Power and IR figures rest on the typical-only SRAM view and are
+estimates.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 (-55 ps at placement) | +24.5 ps at placement; +0.08 ps after the clock tree and repair; -9.2 ps, TNS -0.02 ns after the global route and its repair | r12 (dbb1692) | open |
-| Hold, SS and FF together, 8 ps uncertainty | >= 0 | +0.65 ps after the clock tree; -10.8 ps after the global route | r12 (dbb1692) | open |
-| Ring clock | 5.0 ns | setup +2,211 ps, hold +8.8 ps after the global route | r11 (651dea7) | met before routing |
-| Port budgets (host 445 ps, fabric 555 ps, ring 2.25 ns, scan 40%) | in the SDC | `signoff --early`: sdc, constrained, exceptions pass | CI run of 7ffebd9 | met in constraints |
-| SLVT share | <= 25% of cells | 8.9% after the global route (`check_cells.tcl`) | r12 (dbb1692) | met before routing |
-| Starting utilization, spares included | 52% | 51.6% (`check_cells.tcl`) | r12 (dbb1692) | met |
-| Outline | about 4:1 | 297.378 x 74.250 um core, 4.01:1 | r12 (dbb1692) | met |
-| Spares | 2-3% of cell area, every site within 20 um, flops on clock leaves and in the chains | 2.52%, farthest site 16.5 um, all 130 spare flops on leaves and chains (`check_spares.tcl`) | r11 (651dea7) | met before routing |
-| Placed instances | about 48,000 | 55,377 before the tree, 59,935 after it, 60,190 after the global route | r12 (dbb1692) | open |
-| Global-route overflow | 0 | 0 after the clock tree | r12 (dbb1692) | met |
-| Scan flush, eight chains | every chain shifts | all eight chains pass on the global-route database (`scan_flush.sh`) | r11 (651dea7) | met before routing |
-| Four-state simulation after reset | no control output unknown | 19 outputs known over 4,184 clk cycles (`make xprop-sim`) | 9935b95, RTL unchanged since | met |
-| Static IR drop | <= 2.5% per rail, 2 mW per SRAM added | 1.43% VDD, 1.03% VSS (estimate: typical SRAM view, 7 mW per SRAM, activity 0.2, no clock tree) | OpenROAD analyze_power_grid on the r02 grid | not signed off |
-| Accepts per 100 cycles | >= 99 | 100 | `signoff --only ...,bench` on da9bcc0 | met |
-| Atomics per fabric round trip | >= 43 | 48 | `signoff --only ...,bench` on da9bcc0 | met |
-| Host accept to fabric request, fabric reply to host reply | <= 8 cycles | asserted in every bench run (7 and 5 cycles) | bench, 135bab9 | met |
-| Sign-off (`signoff run`) | SIGNOFF PASS | lock, design, bench, coverage, mutants and size pass (run on da9bcc0, figures in `runs/signoff.csv`); the early run on the placed database passes placement, constrained, exceptions and sdc (CI run of 7ffebd9); nothing after placement has run | da9bcc0, 7ffebd9 | open |
-| B0 changes and XOR against A0 | each change within 30 spare gates, XOR clean | RTL patch `eco/b0_rtl.patch` maps to about 10 gates and to one flop and 8 gates; the ECO script, its sign-off and the XOR are not built | 958a64f | open |
+| Core clock, setup at SS, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 | -0.04 ps after the global route and its repair; -85.8 ps, TNS -13.15 ns on the routed layout (454 endpoints) | r13 (ccc11d4) | open |
+| Hold, SS and FF, 8 ps uncertainty | >= 0 | +0.07 ps after the global route; -10.8 ps at FF and -1.8 ps at SS on the routed layout, one endpoint each | r13 (ccc11d4) | open |
+| Ring clock | 5.0 ns | setup +2,231 ps, hold +8.7 ps on the routed layout | r13 (ccc11d4) | met |
+| Port budgets (host 445 ps, fabric 555 ps, ring 2.25 ns, scan 40%) | in the SDC | sdc, constrained and exceptions pass | r13 sign-off | met |
+| Clock slew at registers, TT | <= 60 ps | 83.3 ps on 34 of 11,056 clock pins | r13 sign-off | open |
+| Port register skew | within 5% of the period | 86.3 ps at SS on 28 of 1,694 registers (limit 55.6 ps) | r13 sign-off | open |
+| SLVT share | <= 25% of cells | 8.6% (`check_cells.tcl`) | r13 (ccc11d4) | met |
+| Starting utilization, spares included | 52% | 51.6% (`check_cells.tcl`) | r13 (ccc11d4) | met |
+| Outline | about 4:1 | 297.378 x 74.250 um core, 4.01:1; die 23,704 um2 (goal at most 23,705) | r13 sign-off | met |
+| Spares | 2-3% of cell area, every site within 20 um, flops on clock leaves and in the chains | 2.52%, farthest site 16.5 um, spare flops on leaves and chains (`check_spares.tcl` on the final layout) | r13 (ccc11d4) | met |
+| Placed instances | about 48,000 | 60,874 on the final layout | r13 (ccc11d4) | open |
+| Global-route overflow | 0 | 0 after the clock tree | r13 (4c853ca) | met |
+| Detailed route | no violation | 16,568 router markers, 701 shorts in LVS, 17 of 20 DRC items fail, after two router passes | r13 sign-off | open |
+| Scan flush, eight chains | every chain shifts | all eight chains pass on the final layout (`scan_flush.sh`) | r13 (ccc11d4) | met |
+| Four-state simulation after reset | no control output unknown | 19 outputs known over 4,184 clk cycles (`make xprop-sim`) | r13 (ccc11d4) | met |
+| Static IR drop | <= 2.5% per rail, 2 mW per SRAM added | 0.62% (4.4 mV) at 52.35 mW on the workload (estimate, typical SRAM view) | r13 sign-off | met (estimate) |
+| Accepts per 100 cycles | >= 99 | 100 | r13 sign-off | met |
+| Atomics per fabric round trip | >= 43 | 48 | r13 sign-off | met |
+| Host accept to fabric request, fabric reply to host reply | <= 8 cycles | asserted in every bench run (7 and 5 cycles) | r13 sign-off | met |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; routing, drc, lvs, slack, clocks and electrical fail, each listed in `signoff/pending` | r13 (ccc11d4) | open |
+| B0 changes and XOR against A0 | each change within 30 spare gates, XOR clean | 7 spare gates for the credit tests, one spare flop and 7 gates for the drop flag (`eco/b0_eco.tcl`); equivalence with the B0 RTL passes on the global-route database; not routed, no GDS, no frozen-layer comparison yet | 642b993 | open |
 
 ## Building and testing
 
@@ -69,6 +73,7 @@ what it needs and runs it.
 | `make b0-rtl` | B0's RTL (`eco/apply_b0.sh`, the patch applied to a copy of A0's RTL) and a design file that runs the bench in its B0 mode |
 | `eco/b0_eco.tcl` | the B0 metal-only change on A0's final database, by rewiring spare cells |
 | `make signoff` | the project's checks and the sign-off run on the final layout |
+| `make signoff THREADS=14 ECO=0 DROUTE_END_ITER=1` | the first pass as run for r13: two router passes, no ECO stage (about 2 h 40 min from synthesis at 14 threads) |
 | `make views` | the hand-off views (Liberty at three corners, LEF, netlist, SPEF, SDC, GDS) |
 
 Tools: the machine's `signoff` command is the project's sign-off and is
@@ -93,6 +98,8 @@ needed for `make ci` and `make signoff`. The flow uses Yosys (with
 | `runs/` | the run table and a record of each deciding run |
 
 The block is one flat level, so there is no flat timing across levels to
-check. The figures of the table above come from the commit named in each row;
-the RTL has not changed since 0f04acf. `runs/signoff.csv` is written by
+check. The r13 pass was built stage by stage in one build folder from the
+committed files, each stage checked against its inputs' content; past
+placement it has not yet been rebuilt from a clean checkout. The figures of the table above come from the commit named in each row.
+The RTL is frozen at 0f04acf. `runs/signoff.csv` is written by
 `signoff run --record`.
