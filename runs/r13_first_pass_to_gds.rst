@@ -20,7 +20,8 @@ Placement therefore spreads to the platform's density of 0.60 and keeps one
 free site to the right of each cell (commit 4c853ca). The band-mouth blockage
 of r09 now keeps the crossing over the SRAM block within its tracks, which
 r07 lacked when it raised the density to 0.70. Both runs below start from the
-same synthesized netlist.
+same RTL and synthesis script. Their netlists differ only in the order of the
+buffers on the kept ``event_rdata`` bus, which renumbers later cells.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +138,14 @@ The crossings check passed, so this layout's chains do not end on a
 synchronizer's first stage; the ECO stage's chain move was not needed here.
 Not run: the ECO stage to completion, the B0 build, and any run from a clean
 checkout past placement. Layout picture: ``r13_final.png``.
+
+Reproducibility
+---------------
+
+Synthesis of the same inputs is not bit-identical from run to run: r12's
+netlist, r13's and the one of the CI run of commit 7a6e51f (fresh clone, 8
+threads) differ in the order of the buffers on the kept ``event_rdata`` bus,
+with the same cells. Placement follows the order, so the CI run's placement
+read -206.3 ps (55,628 instances) where r13's read -79.8 ps (55,680). Its later
+stages were not run, so whether the tree and global-route repairs bring it to
+r13's figures is not known. The figures of r13 hold for its own build only.

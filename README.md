@@ -100,6 +100,9 @@ needed for `make ci` and `make signoff`. The flow uses Yosys (with
 The block is one flat level, so there is no flat timing across levels to
 check. The r13 pass was built stage by stage in one build folder from the
 committed files, each stage checked against its inputs' content; past
-placement it has not yet been rebuilt from a clean checkout. The figures of the table above come from the commit named in each row.
+placement it has not yet been rebuilt from a clean checkout. Synthesis is not
+bit-identical from run to run (the buffers of one kept bus change order), and
+placement follows it, so a clean rebuild can differ from r13's figures
+(`runs/r13_first_pass_to_gds.rst`). The figures of the table above come from the commit named in each row.
 The RTL is frozen at 0f04acf. `runs/signoff.csv` is written by
 `signoff run --record`.
