@@ -134,6 +134,11 @@ simulation and the spare checks passed. The verdict::
    * - frozen, antenna, rebuilt, levels, faults
      - not applicable
 
+With each miss listed in ``signoff/pending``, a second run (``-j 6``, 22
+minutes) reads the figures back within 2% and gives::
+
+    SIGNOFF OPEN honeydew_art (not signed off): 23 passed; open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The crossings check passed, so this layout's chains do not end on a
 synchronizer's first stage; the ECO stage's chain move was not needed here.
 Not run: the ECO stage to completion, the B0 build, and any run from a clean

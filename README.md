@@ -53,7 +53,7 @@ estimates.
 | Accepts per 100 cycles | >= 99 | 100 | r13 sign-off | met |
 | Atomics per fabric round trip | >= 43 | 48 | r13 sign-off | met |
 | Host accept to fabric request, fabric reply to host reply | <= 8 cycles | asserted in every bench run (7 and 5 cycles) | r13 sign-off | met |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; routing, drc, lvs, slack, clocks and electrical fail, each listed in `signoff/pending` | r13 (ccc11d4) | open |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; routing, drc, lvs, slack, clocks and electrical fail. With each listed in `signoff/pending`, a rerun reads SIGNOFF OPEN (23 pass, the record check included) | r13 (ccc11d4) | open |
 | B0 changes and XOR against A0 | each change within 30 spare gates, XOR clean | 7 spare gates for the credit tests, one spare flop and 7 gates for the drop flag (`eco/b0_eco.tcl`); equivalence with the B0 RTL passes on the global-route database; not routed, no GDS, no frozen-layer comparison yet | 642b993 | open |
 
 ## Building and testing
