@@ -145,6 +145,7 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
     -sink_clustering_max_diameter 40 -balance_levels -repair_clock_nets
 source flow/leaf_split.tcl
 split_wide_leaves cts_leaf_split 80 20
+join_spare_leaves
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -105,6 +105,7 @@ foreach scan_out [$block getBTerms] {
 # clock tree stage has already split
 source flow/leaf_split.tcl
 set rewired [dict merge $rewired [split_wide_leaves eco_leaf_split 80 20]]
+set rewired [dict merge $rewired [join_spare_leaves]]
 
 # the mission constraints with the scan inputs free, so that shift paths are repaired too
 read_sdc $func_sdc
@@ -251,7 +252,8 @@ puts [format "eco: mean clk arrival %.1f ps, %d port registers, %d more than %.0
 # repair on the routed layout
 # Unchanged cells are locked through legalization, so only new and resized cells move.
 repair_design
-repair_timing -setup -repair_tns 100 -max_passes 10
+# The setup margin covers the change in the rerouted nets' parasitics.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 5
 set locked {}
 foreach inst [$block getInsts] {

@@ -205,3 +205,85 @@ proc split_wide_leaves {prefix max_span link} {
     puts "leaf split: [llength $leaves] wide leaves, $index buffers added"
     return $touched
 }
+
+# spare flops on leaves of their own
+# A leaf buffer that clocks spare flops alone (r15's first leaf split left 12 spare flops so) gives
+# its sinks to the nearest ungated leaf of the same clock at the same depth that clocks functional
+# flops, and is removed. join_spare_leaves returns the nets whose pins changed.
+proc join_spare_leaves {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set functional_leaves {}
+    set spare_leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set sinks {}
+        set leaf 1
+        set functional 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                set leaf 0
+                break
+            }
+            if {![string match spare_* [$inst getName]]} {
+                set functional 1
+            }
+            lappend sinks $iterm
+        }
+        set root [ungated_root $net]
+        if {!$leaf || [llength $sinks] == 0 || $root eq ""} {
+            continue
+        }
+        lassign [[$driver getInst] getLocation] x y
+        set entry [list $net $driver $sinks [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $root]
+        if {$functional} {
+            lappend functional_leaves $entry
+        } else {
+            lappend spare_leaves $entry
+        }
+    }
+    set touched {}
+    foreach leaf $spare_leaves {
+        lassign $leaf net driver sinks x y root
+        set nearest ""
+        foreach candidate $functional_leaves {
+            lassign $candidate other - - other_x other_y other_root
+            if {$other_root ne $root} {
+                continue
+            }
+            set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+            if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+                set nearest [list $other $distance]
+            }
+        }
+        if {$nearest eq ""} {
+            puts "spare leaves: [$net getName] has no functional leaf at $root, left as it is"
+            continue
+        }
+        lassign $nearest other distance
+        foreach iterm $sinks {
+            $iterm disconnect
+            $iterm connect $other
+        }
+        set buffer [$driver getInst]
+        set parent [[$buffer findITerm A] getNet]
+        dict set touched [$other getName] $other
+        dict set touched [$parent getName] $parent
+        puts [format "spare leaves: %d spare flops of %s joined to %s, %.1f um away; %s removed" \
+            [llength $sinks] [$net getName] [$other getName] $distance [$buffer getName]]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+    puts "spare leaves: [llength $spare_leaves] leaves of spare flops alone"
+    return $touched
+}
