@@ -13,6 +13,18 @@ set block [ord::get_db_block]
 read_spef -corner slow $build_dir/7_eco_start.spef
 read_spef -corner fast $build_dir/7_eco_start.spef
 
+# cells before the edits
+# A cell that the leaf split or the repair adds, moves or resizes is legalized and its nets are
+# rerouted; every other cell is locked in place.
+proc cell_states {block} {
+    set states {}
+    foreach inst [$block getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $states
+}
+set before [cell_states $block]
+
 # routing changes are tracked from here
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 dict for {layer adjustment} $routing_adjustments {
@@ -123,15 +135,6 @@ report_tns >> $timing_report
 report_checks -path_delay max -group_path_count 10 -format end >> $timing_report
 report_checks -path_delay min -group_path_count 10 -format end >> $timing_report
 
-# cells before the repair
-proc cell_states {block} {
-    set states {}
-    foreach inst [$block getInsts] {
-        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    return $states
-}
-set before [cell_states $block]
 
 # port registers near the mean
 # Port budgets count from the mean flop arrival, and a register on a port path must clock within
@@ -257,8 +260,9 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 5
 set locked {}
 foreach inst [$block getInsts] {
+    set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]] &&
-        [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+        [dict get $before [$inst getName]] eq $state} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
