@@ -22,6 +22,30 @@ dict for {layer adjustment} $routing_adjustments {
 tee -file $report_dir/6_groute.rpt [list global_route -verbose -congestion_iterations 50 \
     -congestion_report_file $report_dir/6_groute_congestion.drc]
 
+# wire capacitance of the global routes, scaled to the extracted layout
+# On r15 the global route's estimate gave the nets of 1 to 3 fF the capacitance that extraction
+# found, but nets of 3 to 10 fF came out 1.11 times and nets over 10 fF 1.16 times as large (2,305
+# sampled signal nets), and its repair met setup (+0.03 ps) where the routed layout missed it
+# by 113 ps. With the metal layers' capacitance 1.15 times the platform's, the estimate on r15's
+# global route gave the worst path's arrival within 1 ps of the extracted one (-60 ps of slack,
+# the rest from the clock tree, whose estimate is slower at launch and capture: 18 ps later at
+# the gated tracker leaf that launched and 28 ps later at the register leaf that captured, so
+# the repair keeps a setup margin of 10 ps). Every estimate of this stage uses the scaled values;
+# those of the other stages keep the platform's.
+set capacitance_scale 1.15
+set rc_file [open $platform_dir/setRC.tcl]
+set scaled_layers 0
+foreach line [split [read $rc_file] "\n"] {
+    if {[regexp {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
+        set_layer_rc -layer $layer -resistance $r -capacitance [expr {$c * $capacitance_scale}]
+        incr scaled_layers
+    }
+}
+close $rc_file
+if {$scaled_layers != 6} {
+    error "groute: $scaled_layers of the layers M2 to M7 found in the platform's RC settings"
+}
+
 # repair on routed parasitics
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -33,7 +57,7 @@ set repair_rounds 3
 for {set round 1} {$round <= $repair_rounds} {incr round} {
     global_route -start_incremental
     repair_design
-    repair_timing -setup -repair_tns 100 -max_passes 10
+    repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
     repair_timing -hold -hold_margin 5
     detailed_placement
     global_route -end_incremental -congestion_report_file $report_dir/6_groute_incremental.drc
