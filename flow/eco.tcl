@@ -10,6 +10,11 @@ set block [ord::get_db_block]
 # parasitics of the routed layout, read ahead of any edit
 # The SPEF comes from a session of its own (flow/extract.tcl): extracting here would re-encode
 # the routed wires and drop the router's patches ahead of the detailed route below.
+# The repair sees nets that the edits add without wires, since no estimate may be mixed in here
+# (placement estimates after the edits stop the repair with GRT-0703 under the incremental global
+# route, and estimates before them with EST-0104). On r16 it buffered long nets with delay cells,
+# which drove 28 fF at 665 ps of slew once routed (setup -261.7 ps); delay cells now serve only
+# the hold repair.
 read_spef -corner slow $build_dir/7_eco_start.spef
 read_spef -corner fast $build_dir/7_eco_start.spef
 
@@ -123,7 +128,6 @@ set rewired [dict merge $rewired [join_spare_leaves]]
 read_sdc $func_sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_dont_use $dont_use
-unset_dont_use $hold_cells
 set timing_report $report_dir/7_eco_timing.rpt
 puts "eco: before the repair"
 report_worst_slack -max
@@ -257,7 +261,10 @@ puts [format "eco: mean clk arrival %.1f ps, %d port registers, %d more than %.0
 repair_design
 # The setup margin covers the change in the rerouted nets' parasitics.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
+# delay cells serve the hold repair alone
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5
+set_dont_use $hold_cells
 set locked {}
 foreach inst [$block getInsts] {
     set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -272,6 +279,16 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement
+puts "eco: after the repair, on extracted parasitics, new nets without wires"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -violators
+# ECO_ROUTE=0 stops here, for a trial of the repair without the route
+if {[info exists ::env(ECO_ROUTE)] && !$::env(ECO_ROUTE)} {
+    puts "eco: stopped before the route (ECO_ROUTE=0)"
+    exit
+}
 
 # wires of every net on a new, resized or moved cell are rerouted
 set after [cell_states $block]

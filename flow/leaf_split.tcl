@@ -206,10 +206,12 @@ proc split_wide_leaves {prefix max_span link} {
     return $touched
 }
 
-# spare flops on leaves of their own
-# A leaf buffer that clocks spare flops alone (r15's first leaf split left 12 spare flops so) gives
-# its sinks to the nearest ungated leaf of the same clock at the same depth that clocks functional
-# flops, and is removed. join_spare_leaves returns the nets whose pins changed.
+# spare flops and small groups on leaves of their own
+# A leaf buffer that clocks spare flops alone (r15's first leaf split left 12 spare flops so), or
+# that an earlier leaf split gave four sinks or fewer (on r15 the two host reply data registers
+# 241 and 243 at the core's edge, 74 to 79 ps after the mean at SS), gives its sinks to the
+# nearest ungated leaf of the same clock at the same depth that clocks functional flops, and is
+# removed. join_spare_leaves returns the nets whose pins changed.
 proc join_spare_leaves {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -246,7 +248,8 @@ proc join_spare_leaves {} {
         }
         lassign [[$driver getInst] getLocation] x y
         set entry [list $net $driver $sinks [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $root]
-        if {$functional} {
+        set small_split [expr {[string match *leaf_split_clock_* [$net getName]] && [llength $sinks] <= 4}]
+        if {$functional && !$small_split} {
             lappend functional_leaves $entry
         } else {
             lappend spare_leaves $entry
@@ -279,11 +282,11 @@ proc join_spare_leaves {} {
         set parent [[$buffer findITerm A] getNet]
         dict set touched [$other getName] $other
         dict set touched [$parent getName] $parent
-        puts [format "spare leaves: %d spare flops of %s joined to %s, %.1f um away; %s removed" \
+        puts [format "spare leaves: %d sinks of %s joined to %s, %.1f um away; %s removed" \
             [llength $sinks] [$net getName] [$other getName] $distance [$buffer getName]]
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $net
     }
-    puts "spare leaves: [llength $spare_leaves] leaves of spare flops alone"
+    puts "spare leaves: [llength $spare_leaves] leaves of spare flops alone or small split groups"
     return $touched
 }
