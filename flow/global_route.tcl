@@ -5,6 +5,15 @@ source $platform_dir/liberty_suppressions.tcl
 read_db $build_dir/5_cts.odb
 source flow/corners.tcl
 estimate_parasitics -placement
+# The SDC's port budgets count from the mean clock arrival when it is read, so it is read again
+# after each estimate, as sign-off reads it on the extracted layout. With the scaled capacitance
+# below the clock arrives later than on the placement estimate that the budgets came from, and
+# r17's first repair started from a hold miss of 72.7 ps at the fabric request registers.
+proc estimate_and_constrain {} {
+    estimate_parasitics -global_routing
+    read_sdc $::func_sdc
+    unset_case_analysis [get_ports {scan_en test_mode}]
+}
 read_sdc $func_sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
@@ -47,7 +56,7 @@ if {$scaled_layers != 6} {
 }
 
 # repair on routed parasitics
-estimate_parasitics -global_routing
+estimate_and_constrain
 report_worst_slack -max
 report_worst_slack -min
 # Each round reroutes the nets that it changed, and the next round repairs on those routes: on
@@ -61,7 +70,7 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
     repair_timing -hold -hold_margin 5
     detailed_placement
     global_route -end_incremental -congestion_report_file $report_dir/6_groute_incremental.drc
-    estimate_parasitics -global_routing
+    estimate_and_constrain
     set setup_slack [sta::worst_slack_cmd max]
     set hold_slack [sta::worst_slack_cmd min]
     puts [format "groute: repair round %d, setup %.2f ps, hold %.2f ps after its reroute" $round \
@@ -74,7 +83,7 @@ check_placement
 global_connect
 
 # reports
-estimate_parasitics -global_routing
+estimate_and_constrain
 report_design_area
 set timing_report $report_dir/6_groute_timing.rpt
 report_worst_slack -max
