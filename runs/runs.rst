@@ -163,6 +163,36 @@ means the stage was not reached or the figure was not taken.
      - 78 router violations, 2 DRC, 11 LVS shorts
      - 62,016
      - 9,288 without taps
+   * - r16 ECO stage (3d7d5b3, c1c80d3) on r15's routed layout
+     - 0f04acf
+     - GDS and sign-off (seven ECO router passes)
+     - -261.7
+     - -19.32
+     - -10.8
+     - 0
+     - 16 router violations, DRC 0, 5 shorts (LVS 4)
+     - 62,129
+     - 9,298 without taps
+   * - r16b ECO stage (90d4dc9) on r15's routed layout
+     - 0f04acf
+     - GDS and sign-off (seven ECO router passes)
+     - -155.5
+     - -39.21
+     - -10.0
+     - 0
+     - 35 router violations, DRC 2, LVS 5 shorts
+     - 62,129
+     - -
+   * - r17b head clock tree (leaf split at 80 um) and scaled global-route estimate (3de6d74) on r15's placement
+     - 0f04acf
+     - global route (r17 at 887031b overflowed in its second repair round)
+     - +10.2
+     - 0
+     - +3.5
+     - 0
+     - -
+     - -
+     - 12,716 (design area)
 
 RTL freeze
 ----------

@@ -13,31 +13,35 @@ register ring. B0 is a metal-only change of A0.
 
 **Status: not signed off.** The full-size design (all units, all 14 SRAMs,
 depth 48) is built through synthesis, placement, clock trees, routing, fill
-and GDS, and signed off in both modes at SS, TT and FF. The latest pass is r15
-(flow commit cc2fb40, RTL 0f04acf, six router passes, 14 threads,
-`runs/r15_routed_six_passes.rst`). Its router converged to 78 violations (r14:
-4,087), leaving 11 shorts in LVS (r14: 165) and 2 DRC violations on the
-sampled windows (r14: 172). `signoff` reads SIGNOFF OPEN on it: 22 checks
-pass, among them the bench, gate simulation, coverage, mutants, equivalence,
+and GDS, and signed off in both modes at SS, TT and FF. The layout of record
+is r15 (flow commit cc2fb40, RTL 0f04acf, six router passes, no ECO stage,
+`runs/r15_routed_six_passes.rst`), whose figures the table below and
+`runs/signoff.csv` hold. `signoff` reads SIGNOFF OPEN on it: 22 checks pass,
+among them the bench, gate simulation, coverage, mutants, equivalence,
 crossings, placement, grid, power, IR drop, constraints and goals, and
 routing, DRC, LVS, slack, clocks and electrical are open, each listed in
 `signoff/pending` with its figure. Timing is the largest gap: setup met (+0.03
 ps) after the global route's repair reads -113.4 ps on the extracted layout.
-The ECO stage that repairs it on the routed layout met setup and hold on
-extracted parasitics with 108 cells, but its router pass grew the violations
-to 8,745 and was stopped, so the final layout is the routed database without
-it. The project's spare check fails on r15: the first version of the clock-
-leaf split put 12 spare flops on leaves of their own; the later version, which
-passes the check on r15's tree, has not been through a full run, so a rebuild
-from the head of the branch differs from r15. RTL freeze is declared at
-0f04acf. The instance count is 29% above plan. B0's spare rewiring was routed
-on r15's final layout for one router pass, which left 2,454 violations, and
-was stopped; B0 has no routed layout or sign-off yet. Two mutants of the issue
-select's round-robin pointer (mutants 2 and 111) survive, because the
-interface leaves the order of one flit count's requests on the fabric free and
-the bench does not model the select order. Mutants 11 and 12 (a write-enable
-byte and the register ring's start flag) change nothing that legal inputs can
-reach.
+
+The ECO stage now routes to the end on r15's routed layout (r16 and r16b,
+`runs/r16_eco_on_r15.rst`): seven router passes converge to 16 and 35
+violations, and on r16's final layout DRC passes on the sampled windows, LVS
+finds 4 shorts (r15: 11), clock slew falls from 252.9 to 88.6 ps and the spare
+check passes. But its timing is worse than r15's (setup -261.7 ps on r16,
+-155.5 ps on r16b), because the repair sees the nets that it adds without
+wires and buffers long nets that the route then makes slow; so it does not
+replace r15 as the layout of record. The head's global route scales its
+estimate's capacitance to extraction (r17b: +10.2 / +3.5 ps without overflow
+on r15's placement with the head's clock tree), and has not been routed in
+detail. A rebuild from the head therefore differs from every layout above.
+RTL freeze is declared at 0f04acf. The instance count is 29% above plan. B0's
+spare rewiring was routed on r15's final layout for one router pass, which
+left 2,454 violations, and was stopped; B0 has no routed layout or sign-off
+yet. Two mutants of the issue select's round-robin pointer (mutants 2 and 111)
+survive, because the interface leaves the order of one flit count's requests
+on the fabric free and the bench does not model the select order. Mutants 11
+and 12 (a write-enable byte and the register ring's start flag) change nothing
+that legal inputs can reach.
 
 ## Targets and measured results
 
@@ -82,7 +86,7 @@ what it needs and runs it.
 | Target | What it does |
 |---|---|
 | `make ci` | the test command (about 20 minutes at 8 threads) |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final` | the flow stages, into `build/honeydew_art/`; a stage reruns only when its inputs' content changes. `eco` repairs timing on the routed layout and reroutes only the nets it touches |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final` | the flow stages, into `build/honeydew_art/`; a stage reruns only when its inputs' content changes. `eco` repairs timing on the routed layout and reroutes the nets it touches (the router still works over the whole die; `ECO_ROUTE=0` stops after the repair) |
 | `make check-place`, `check-floorplan`, `check-spares` | the project's own checks of the placed design |
 | `make scan-flush`, `check-cells`, `xprop-sim` | the project's own checks of the final layout and RTL, each with a `-selftest` target that must see it fail on a bad input |
 | `make model` | the Murphi protocol models (about ten minutes; needs `rumur`) |
@@ -122,10 +126,10 @@ before it, whose inputs had not changed in content, were kept (the placed
 database is byte for byte r14's). Synthesis names each buffer that it adds
 between kept nets after the net it drives, so the same inputs give the same
 netlist, and a run of the test command at 2 threads placed the same database,
-bit for bit, as r14 at 14 threads. After r15 the clock-leaf split was changed
-(small and spare-only groups join a nearby leaf of the same ungated clock, and
-leaves over 80 um are split); that version has been run through the clock
-tree stage only, so a rebuild from the head of the branch differs from r15's
-figures. The figures of the table above come from the commit named in each
+bit for bit, as r14 at 14 threads. After r15 the clock-leaf split (80 um, small and spare-only groups join a nearby
+leaf of the same ungated clock), the ECO stage and the global route's estimate
+changed; r16 and r16b ran the ECO stage of later commits on r15's routed
+database, and r17b the head's clock tree and global route on r15's placement,
+so a rebuild from the head of the branch differs from r15's figures. The figures of the table above come from the commit named in each
 row. The RTL is frozen at 0f04acf. `runs/signoff.csv` is written by
 `signoff run --record`.
