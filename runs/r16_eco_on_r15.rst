@@ -172,3 +172,7 @@ and the stage ended without overflow at +10.18 / +3.49 ps on the scaled
 estimate, with 12,716 um2 of cells (r15: 12,664). Its detailed route has not
 run, so whether the scaled estimate closes the gap to extraction is not known
 yet.
+
+Pictures: ``runs/r16b_final.png`` (r16b's final layout) and
+``runs/r17b_groute_congestion.png`` (r17b's global-route congestion, much as
+r15's: the tracker and the channel between the SRAM rows are the busiest).
