@@ -10,11 +10,10 @@ set block [ord::get_db_block]
 # parasitics of the routed layout, read ahead of any edit
 # The SPEF comes from a session of its own (flow/extract.tcl): extracting here would re-encode
 # the routed wires and drop the router's patches ahead of the detailed route below.
-# The repair sees nets that the edits add without wires, since no estimate may be mixed in here
-# (placement estimates after the edits stop the repair with GRT-0703 under the incremental global
-# route, and estimates before them with EST-0104). On r16 it buffered long nets with delay cells,
-# which drove 28 fF at 665 ps of slew once routed (setup -261.7 ps); delay cells now serve only
-# the hold repair.
+# Nets that the edits add or change get placement estimates (below, after the last edit and ahead
+# of the repair); every other net keeps its extracted parasitics. Without the estimates the repair
+# saw the nets that it added without wires: on r16 it buffered long nets with delay cells, which
+# drove 28 fF at 665 ps of slew once routed (setup -261.7 ps against +10.1 ps at the repair).
 read_spef -corner slow $build_dir/7_eco_start.spef
 read_spef -corner fast $build_dir/7_eco_start.spef
 
@@ -256,11 +255,24 @@ dict for {leaf pins} $early_leaves {
 puts [format "eco: mean clk arrival %.1f ps, %d port registers, %d more than %.0f ps early on %d leaves buffered" \
     [expr {$mean_arrival * 1e12}] [dict size $port_registers] $delayed [expr {$port_early * 1e12}] $leaf_index]
 
+# parasitics for the repair
+# The estimate comes after the last edit by odb, since an estimate ahead of such edits stops the
+# repair with EST-0104. The extracted parasitics then replace it on every net that the SPEF holds,
+# and the repair estimates each net that it changes from placement.
+estimate_parasitics -placement
+read_spef -corner slow $build_dir/7_eco_start.spef
+read_spef -corner fast $build_dir/7_eco_start.spef
+read_sdc $func_sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 # repair on the routed layout
-# Unchanged cells are locked through legalization, so only new and resized cells move.
+# Unchanged cells are locked through legalization, so only new and resized cells move. Buffers
+# are not removed: the merged net's route stops the incremental global route with GRT-0703.
 repair_design
 # The setup margin covers the change in the rerouted nets' parasitics.
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10 -skip_buffer_removal
+# slew on the nets that the setup repair changed
+repair_design
 # delay cells serve the hold repair alone
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5
@@ -279,13 +291,13 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement
-puts "eco: after the repair, on extracted parasitics, new nets without wires"
+puts "eco: after the repair, on extracted parasitics, changed nets estimated from placement"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -violators
 # ECO_ROUTE=0 stops here, for a trial of the repair without the route
-if {[info exists ::env(ECO_ROUTE)] && !$::env(ECO_ROUTE)} {
+if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "0"} {
     puts "eco: stopped before the route (ECO_ROUTE=0)"
     exit
 }
@@ -314,6 +326,21 @@ dict for {name net} $touched {
 puts "eco: [expr {[dict size $after] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/7_eco_congestion.drc
 global_connect
+# every touched net with two pins or more needs guides for the detailed route
+set unguided {}
+dict for {name net} $touched {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+        lappend unguided $name
+    }
+}
+if {[llength $unguided] > 0} {
+    error "eco: [llength $unguided] touched nets without guides, such as [lrange $unguided 0 4]"
+}
+# ECO_ROUTE=global stops here, for a trial of the repair and the global route
+if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "global"} {
+    puts "eco: stopped after the global route (ECO_ROUTE=global)"
+    exit
+}
 
 # detailed route of the touched nets
 # ECO_END_ITER is the last router pass, from 0; a dirty first pass routes only the touched nets.

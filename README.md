@@ -86,7 +86,7 @@ what it needs and runs it.
 | Target | What it does |
 |---|---|
 | `make ci` | the test command (about 20 minutes at 8 threads) |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final` | the flow stages, into `build/honeydew_art/`; a stage reruns only when its inputs' content changes. `eco` repairs timing on the routed layout and reroutes the nets it touches (the router still works over the whole die; `ECO_ROUTE=0` stops after the repair) |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final` | the flow stages, into `build/honeydew_art/`; a stage reruns only when its inputs' content changes. `eco` repairs timing on the routed layout and reroutes the nets it touches (the router still works over the whole die; `ECO_ROUTE=0` stops after the repair, `ECO_ROUTE=global` after the incremental global route) |
 | `make check-place`, `check-floorplan`, `check-spares` | the project's own checks of the placed design |
 | `make scan-flush`, `check-cells`, `xprop-sim` | the project's own checks of the final layout and RTL, each with a `-selftest` target that must see it fail on a bad input |
 | `make model` | the Murphi protocol models (about ten minutes; needs `rumur`) |
