@@ -59,6 +59,7 @@
       "+test=workload",
       "+test=ordering",
       "+test=credits",
+      "+test=select",
       "+test=atomics",
       "+test=errors",
       "+test=link",

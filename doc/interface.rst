@@ -570,8 +570,23 @@ Requests are selected in this order:
    selected, the class takes the other flit count than at its previous
    select, starting with one flit after a core reset. A request can be
    selected when it is ready, its class's credit test covers it and rule 2
-   does not hold it back. Requests of one flit count are selected
-   round-robin, and their order on the fabric is free.
+   does not hold it back. Among the requests of the chosen flit count, the
+   slot is then selected round-robin.
+
+The round-robin select works on groups of eight slots (0 to 7, 8 to 15, and
+so on). Each class keeps its own state, which is the group of its last
+select and the slot that it last selected in each group. Both flit counts of
+a class share this state, and a select of one class never changes the other
+class's state. A select takes the first group after the class's last group
+that holds a request of the chosen flit count that can be selected, and in
+that group the first such slot after the class's last slot there. Both searches wrap around, so they
+end at the last group or slot itself. After a core reset the group search
+starts at the lowest group, and the search in a group starts at its lowest
+slot until the class has selected there. The state follows a select one
+cycle later, so a select in the next cycle still searches from the state
+before it. Which requests can be selected in a cycle depends on internal
+timing, so apart from this rule the order of requests to different lines on
+the fabric is free.
 
 In A0 a new request may use the last credit. In B0 a new request is selected
 only if it leaves at least two credits for reissues, so a one-flit request

@@ -1555,6 +1555,158 @@ module honeydew_art_tb;
     drain_events();
     finish_test();
   endtask
+
+  // issue select order
+
+  // round-robin state of each class (0 new, 1 reissue), -1 where the class has not selected since reset
+  int select_group [2];
+  int select_slot [2][8];
+
+  // requests placed by the test, by slot
+  operation select_waiting [64];
+  operation select_sent [64];
+  bit select_replay [64];
+  logic [7:0] select_tag [64];
+
+  function automatic void select_state_reset();
+    for (int c = 0; c < 2; c++) begin
+      select_group[c] = -1;
+      for (int g = 0; g < 8; g++) select_slot[c][g] = -1;
+    end
+  endfunction
+
+  function automatic int select_expected(int class_index);
+    for (int step = 1; step <= 8; step++) begin
+      int group;
+      group = (select_group[class_index] + step) % 8;
+      for (int offset = 1; offset <= 8; offset++) begin
+        int slot;
+        slot = 8 * group + (select_slot[class_index][group] + offset) % 8;
+        if (class_index == 0 && select_waiting[slot] != null) return slot;
+        if (class_index == 1 && select_replay[slot]) return slot;
+      end
+    end
+    return -1;
+  endfunction
+
+  // atomics on lines of their own take the lowest free slots
+  task automatic select_fill(int count, int first_line);
+    int slot;
+    for (int i = 0; i < count; i++) host_send(stimulus.random_atomic(stimulus.host_address(0, 96, first_line + i, 0)));
+    wait_accepted(0);
+    slot = 0;
+    for (int i = accepted_log.size() - count; i < accepted_log.size(); i++) begin
+      while (select_waiting[slot] != null || select_sent[slot] != null) slot++;
+      select_waiting[slot] = accepted_log[i];
+    end
+    wait_cycles(20);
+  endtask
+
+  // one credit lets exactly one request go, long after the previous select, so the round-robin state holds
+  // every earlier select
+  task automatic select_one(int class_index);
+    int expected;
+    int slot;
+    flit_t flit;
+    expected = select_expected(class_index);
+    if (expected < 0) fail("bench: no request to select");
+    start_trace();
+    partner.grant(1, cycle);
+    wait_traced(1, 40);
+    wait_cycles(8);
+    trace_flits = 0;
+    if (traced_flits.size() != 1) fail($sformatf("%0d flits on one credit", traced_flits.size()));
+    flit = traced_flits[0];
+    slot = int'(flit.tag[5:0]);
+    if (flit.retry !== 1'(class_index))
+      fail($sformatf("%s sent while %s waits: %s", flit.retry ? "reissue" : "new request", class_index ? "a reissue" : "no reissue",
+                     flit_text(flit)));
+    if (slot != expected)
+      fail($sformatf("%s from slot %0d, expected slot %0d by the round-robin order: %s", class_index ? "reissue" : "new request",
+                     slot, expected, flit_text(flit)));
+    if (class_index == 0) begin
+      if (flit.addr !== select_waiting[slot].fabric_addr)
+        fail($sformatf("slot %0d does not hold the request that took it as the lowest free slot: %s", slot, flit_text(flit)));
+      select_sent[slot] = select_waiting[slot];
+      select_waiting[slot] = null;
+      select_tag[slot] = flit.tag;
+    end else begin
+      select_replay[slot] = 0;
+    end
+    select_group[class_index] = slot / 8;
+    select_slot[class_index][slot / 8] = slot % 8;
+  endtask
+
+  // every sent request not answered by now waits for reissue
+  task automatic select_link_error();
+    partner.regrant_credits = 0;
+    link_error_at(cycle + 2, 2'd1);
+    wait_cycles(12);
+    partner.regrant_credits = -1;
+    foreach (select_sent[slot]) select_replay[slot] = select_sent[slot] != null && !select_sent[slot].answered;
+  endtask
+
+  task automatic select_answer(int slots [$], int host_replies);
+    int taken;
+    int replies;
+    longint start;
+    taken = reply_taken_count;
+    replies = host_reply_count;
+    foreach (slots[i]) partner.release_reply(select_tag[slots[i]], cycle + 1 + i);
+    start = cycle;
+    while (reply_taken_count < taken + slots.size() || host_reply_count < replies + host_replies) begin
+      if (cycle - start > 200) fail("bench: released replies not taken");
+      @(negedge clk);
+    end
+    wait_cycles(4);
+  endtask
+
+  task automatic test_select();
+    partner.total_credits = 8;
+    partner.round_trip = 12;
+    power_on_reset();
+    setup_ranges(0);
+    select_state_reset();
+    credit_reset(reserve());
+    partner.auto_return = 0;
+    partner.hold_replies = 1;
+
+    // twenty new requests in slots 0 to 19, nine of them sent
+    select_fill(20, 0);
+    repeat (9) select_one(0);
+
+    // the three oldest answered, and new requests in their slots behind the position of group 0
+    select_answer('{0, 1, 2}, 3);
+    for (int slot = 0; slot < 3; slot++) select_sent[slot] = null;
+    select_fill(3, 20);
+    repeat (6) select_one(0);
+    progress("new requests after a slot is used again done");
+
+    // a reissue in group 1 only, after which new requests go on from their own state in group 0
+    begin
+      int others [$];
+      foreach (select_sent[slot]) if (select_sent[slot] != null && !select_sent[slot].answered && slot != 12) others.push_back(slot);
+      select_answer(others, 0);
+    end
+    select_link_error();
+    select_one(1);
+    partner.grant(reserve(), cycle);
+    wait_cycles(20);
+    while (select_expected(0) >= 0) select_one(0);
+    progress("new requests after a reissue done");
+
+    // reissues go on from their own state after the new requests
+    select_link_error();
+    while (select_expected(1) >= 0) select_one(1);
+    progress("reissues after new requests done");
+
+    partner.auto_return = 1;
+    partner.hold_replies = 0;
+    partner.release_all(cycle);
+    partner.grant(partner.total_credits, cycle);
+    finish_test();
+  endtask
+
   // atomics
 
   // preset the operand with a store, then apply the atomic behind it
@@ -2675,7 +2827,7 @@ module honeydew_art_tb;
     reference.events.revision_b0 = revision_b0;
     partner.new_reserve = reserve();
     void'($urandom(seed));
-    if (!(test_name inside {"workload", "ordering", "credits", "atomics", "errors", "link", "ring", "resets", "random"}))
+    if (!(test_name inside {"workload", "ordering", "credits", "select", "atomics", "errors", "link", "ring", "resets", "random"}))
       fail("unknown test");
     started = 1;
   end
@@ -2693,6 +2845,11 @@ module honeydew_art_tb;
   initial begin
     wait (started);
     if (test_name == "credits") test_credits();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "select") test_select();
   end
 
   initial begin

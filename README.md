@@ -37,11 +37,12 @@ detail. A rebuild from the head therefore differs from every layout above.
 RTL freeze is declared at 0f04acf. The instance count is 29% above plan. B0's
 spare rewiring was routed on r15's final layout for one router pass, which
 left 2,454 violations, and was stopped; B0 has no routed layout or sign-off
-yet. Two mutants of the issue select's round-robin pointer (mutants 2 and 111)
-survive, because the interface leaves the order of one flit count's requests
-on the fabric free and the bench does not model the select order. Mutants 11
-and 12 (a write-enable byte and the register ring's start flag) change nothing
-that legal inputs can reach.
+yet. The bench's select run checks at the fabric port the round-robin order
+that the interface gives for each class, and catches both mutants of the issue
+select's round-robin pointer (mutants 2 and 111), so the mutant check catches
+28 of 30 mutants, and 20 of 20 in control logic. Mutants 11 and 12 (a
+write-enable byte and the register ring's start flag) change nothing that
+legal inputs can reach.
 
 ## Targets and measured results
 
