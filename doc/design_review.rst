@@ -5,7 +5,7 @@ The plan of Honeydew-ART was reviewed against its requirements before design
 work, by working concrete cases through it: budgets of area, pins, timing and
 power, and the hazards of the tracker, the credits and the resets. Rows R1 to
 R13 come from the first review and R14 to R17 from a second. R18 and R19 are
-counterexamples of the protocol models, and R20 and R21 are weaknesses of the
+counterexamples of the protocol models, and R20 to R22 are weaknesses of the
 RTL. Each row gives the failing case, its fix or the reason there is none, and
 the test or run that covers it. A row is open while that run does not exist
 yet, its figure misses the target, or the case has no fix.
@@ -204,4 +204,15 @@ yet, its figure misses the target, or the case has no fix.
      - None inside the block. The required minimum of 64 ``clk`` cycles
        covers it (integration notes, Resets).
      - bench run test=resets at the minimum length
+     - open
+   * - R22
+     - Both flit counts of a class share its round-robin state. A two-flit
+       select at the last slot of a group sends that group's next search back
+       to its lowest slot, so with that slot and the last one refilled between
+       turns, a one-flit request in between can be passed over for as long as
+       the pattern lasts. This follows from the select rule and was not
+       simulated.
+     - low
+     - None yet. The interface promises no bounded wait for one request.
+     - none (the bench's watchdog only)
      - open

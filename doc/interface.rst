@@ -579,8 +579,8 @@ select and the slot that it last selected in each group. Both flit counts of
 a class share this state, and a select of one class never changes the other
 class's state. A select takes the first group after the class's last group
 that holds a request of the chosen flit count that can be selected, and in
-that group the first such slot after the class's last slot there. Both searches wrap around, so they
-end at the last group or slot itself. After a core reset the group search
+that group the first such slot after the class's last slot there. Both
+searches wrap around, so they end at the last group or slot itself. After a core reset the group search
 starts at the lowest group, and the search in a group starts at its lowest
 slot until the class has selected there. The state follows a select one
 cycle later, so a select in the next cycle still searches from the state
