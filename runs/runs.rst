@@ -193,6 +193,16 @@ means the stage was not reached or the figure was not taken.
      - -
      - -
      - 12,716 (design area)
+   * - r17b routed: ten router passes, final layout without the ECO stage
+     - 0f04acf
+     - sign-off (``runs/r17b_calibrated_route.rst``)
+     - -30.5
+     - -0.59
+     - -2.0
+     - 0
+     - clean
+     - 62,455
+     - 9,340 without taps
 
 RTL freeze
 ----------
