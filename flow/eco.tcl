@@ -120,7 +120,7 @@ foreach scan_out [$block getBTerms] {
 # wide clock leaves that the tree builder left (flow/leaf_split.tcl); none on a tree that the
 # clock tree stage has already split
 source flow/leaf_split.tcl
-set rewired [dict merge $rewired [split_wide_leaves eco_leaf_split 80 20]]
+set rewired [dict merge $rewired [split_wide_leaves eco_leaf_split 80 20 1]]
 set rewired [dict merge $rewired [join_spare_leaves]]
 
 # the mission constraints with the scan inputs free, so that shift paths are repaired too

@@ -14,6 +14,10 @@
 # uses (r15 gave 12 of them leaves of their own), a gated leaf would clock a spare only when its
 # gate opens, and on r15 a buffer of its own at the core's edge clocked two host reply registers
 # 74 ps after the mean at SS, over the port register skew limit.
+# The clock tree stage splits leaves of more than eight sinks. The ECO stage (all_leaves) splits
+# smaller ones too, and leaves the tree builder's dummy loads (clkload*, some of them buffers) on
+# the leaf buffer: on r17b three flops of a tracker clock gate's copy, up to 62 um from their
+# leaf buffer, read 168.7 ps of clock slew at TT.
 # split_wide_leaves returns the nets whose pins changed or moved.
 
 # the clock port that feeds a net through buffers alone, with the number of those buffers, as
@@ -35,7 +39,7 @@ proc ungated_root {net} {
     return ""
 }
 
-proc split_wide_leaves {prefix max_span link} {
+proc split_wide_leaves {prefix max_span link {all_leaves 0}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set small_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -56,6 +60,9 @@ proc split_wide_leaves {prefix max_span link} {
         set leaf 1
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
+                continue
+            }
+            if {$all_leaves && [string match clkload* [[$iterm getInst] getName]]} {
                 continue
             }
             if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
@@ -80,7 +87,7 @@ proc split_wide_leaves {prefix max_span link} {
             lassign [[$driver getInst] getLocation] x y
             lappend functional_leaves [list $net [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $root]
         }
-        if {[llength $sinks] <= 8} {
+        if {[llength $sinks] <= ($all_leaves ? 1 : 8)} {
             continue
         }
         set xs [lmap sink $sinks {lindex $sink 1}]
