@@ -273,6 +273,43 @@ repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10 -skip_buffer_removal
 # slew on the nets that the setup repair changed
 repair_design
+
+# slew that repair_design leaves
+# repair_design passes some load pins that the extracted parasitics put over Liberty's limit: on
+# r17b the test enables of the tracker's clock gates, on a BUFx24 net of 35 enables over 49 by 62
+# um, read 433 ps at SS. The load pins of a net that are still over the limit get a buffer of
+# their own at their centre.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slow_loads {}
+foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+        continue
+    }
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    if {[get_property $pin direction] ne "input"} {
+        continue
+    }
+    dict lappend slow_loads [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set slew_index 0
+dict for {net_name pins} $slow_loads {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set centre [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [get_nets [string map {[ \\[ ] \\]} $net_name]] \
+        -load_pins $pins -location $centre -buffer_name eco_slew_buffer_$slew_index \
+        -net_name eco_slew_net_$slew_index
+    incr slew_index
+}
+puts "eco: $slew_index nets with load pins over the slew limit buffered"
 # delay cells serve the hold repair alone
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5
