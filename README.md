@@ -135,7 +135,9 @@ route's estimate changed. r17b built the clock tree and global route of
 changed among the inputs up to placement, and synthesis gave the same netlist
 from it; the later flow commits change only the ECO stage. So a
 rebuild from the head with `ECO=0 DROUTE_END_ITER=10` takes r17b's path (the
-router was run at 14 threads; other thread counts were not compared). r16 and
+router was run at 14 threads; other thread counts were not compared). `.ci/run`
+from a fresh clone of f44c857 with an empty HOME passed in 16 min 42 s and
+placed the same database, bit for bit, as r15 and r17b. r16 and
 r16b ran earlier versions of the ECO stage on r15's routed database. The figures of the table above come from the commit named in each
 row. The RTL is frozen at 0f04acf. `runs/signoff.csv` is written by
 `signoff run --record`.
