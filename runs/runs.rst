@@ -203,6 +203,16 @@ means the stage was not reached or the figure was not taken.
      - clean
      - 62,455
      - 9,340 without taps
+   * - r18 ECO stage (a212c0b) on r17b's routed layout
+     - 0f04acf
+     - sign-off (``runs/r18_eco_on_r17b.rst``)
+     - +12.3
+     - 0
+     - +5.0
+     - 0
+     - 23 router violations, 2 LVS shorts, DRC clean
+     - 62,545
+     - 9,352 without taps
 
 RTL freeze
 ----------

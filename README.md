@@ -30,9 +30,14 @@ The ECO stage repairs timing on the routed layout and reroutes the nets that
 it touches. On r15's layout (r16 and r16b, `runs/r16_eco_on_r15.rst`) it
 routed to the end but made timing worse, because its repair saw the nets that
 it added without wires; since a212c0b those nets are estimated from placement
-while every other net keeps its extracted parasitics. Its run on r17b's
-routed layout has not yet given a signed-off result, so r17b is recorded
-without it. RTL freeze is declared at 0f04acf. The instance count is 30%
+while every other net keeps its extracted parasitics. On r17b's routed layout
+(r18, `runs/r18_eco_on_r17b.rst`) it met setup (+12.3 ps at SS) and hold
+(+5.0 ps at FF) in both modes at every corner on the extracted layout, and
+cut the data slew misses from 140 to 29 pins, but its seven router passes
+left 23 violations in one spot over the tracker, with 2 LVS shorts, so r17b
+stays the layout of record. The ECO stage's later commits buffer the load pins
+that stay over the slew limit and split small clock leaves with far flops;
+they have been tried up to the repair on r17b, not routed. RTL freeze is declared at 0f04acf. The instance count is 30%
 above plan. B0's spare rewiring was routed on r15's final layout for one
 router pass, which left 2,454 violations, and was stopped; B0 has no routed
 layout or sign-off yet. The bench's select run checks at the fabric port the round-robin order
