@@ -138,7 +138,9 @@ spare-only groups join a nearby leaf of the same ungated clock) and the global
 route's estimate changed. r17b built the clock tree and global route of
 3de6d74 on r15's placement. Since then only design.json (a new bench run) has
 changed among the inputs up to placement, and synthesis gave the same netlist
-from it; the later flow commits change only the ECO stage. So a
+from it; the later flow commits change the ECO stage, and the leaf split
+only where the ECO stage calls it (the clock tree stage's call takes the same
+path). So a
 rebuild from the head with `ECO=0 DROUTE_END_ITER=10` takes r17b's path (the
 router was run at 14 threads; other thread counts were not compared). `.ci/run`
 from a fresh clone of f44c857 with an empty HOME passed in 16 min 42 s and
