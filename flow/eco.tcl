@@ -162,6 +162,45 @@ proc clock_arrival {pin} {
     return $latest
 }
 
+# the spread of the port registers' clock arrivals about the mean of all registers of clk
+proc port_skew_report {port_registers} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+        set arrival [clock_arrival $pin]
+        if {$arrival ne ""} {
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+    }
+    set mean [expr {$total / $count}]
+    set low 0.0
+    set high 0.0
+    set over 0
+    dict for {name cell} $port_registers {
+        if {![regexp {^(DFF|SDF)} [[[sta::sta_to_db_inst $cell] getMaster] getName]]} {
+            continue
+        }
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin lib_pin_name] ne "CLK"} {
+                continue
+            }
+            set arrival [clock_arrival $pin]
+            if {$arrival eq ""} {
+                continue
+            }
+            set offset [expr {$arrival - $mean}]
+            set low [expr {min($low, $offset)}]
+            set high [expr {max($high, $offset)}]
+            if {abs($offset) > 0.05 * 1111e-12} {
+                incr over
+            }
+        }
+    }
+    puts [format "eco: slow corner port registers %.1f to %.1f ps about the mean (%.1f ps), %d beyond 5%% of the period" \
+        [expr {$low * 1e12}] [expr {$high * 1e12}] [expr {$mean * 1e12}] $over]
+}
+
 set total 0.0
 set count 0
 foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
@@ -207,9 +246,12 @@ foreach pin $port_pins {
 unset_case_analysis [get_ports {scan_en test_mode}]
 # the case change leaves no arrivals until timing is updated
 report_worst_slack -max > /dev/null
+port_skew_report $port_registers
 
 set port_early 45e-12
+set port_late 40e-12
 set early_leaves {}
+set late_leaves {}
 dict for {name cell} $port_registers {
     set inst [sta::sta_to_db_inst $cell]
     if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
@@ -221,6 +263,10 @@ dict for {name cell} $port_registers {
             if {$arrival ne "" && $arrival < $mean_arrival - $port_early} {
                 set clock_pin [$inst findITerm CLK]
                 dict lappend early_leaves [$clock_pin getNet] $clock_pin
+            }
+            if {$arrival ne "" && $arrival > $mean_arrival + $port_late} {
+                set clock_pin [$inst findITerm CLK]
+                dict lappend late_leaves [$clock_pin getNet] $arrival
             }
         }
     }
@@ -255,13 +301,107 @@ dict for {leaf pins} $early_leaves {
 puts [format "eco: mean clk arrival %.1f ps, %d port registers, %d more than %.0f ps early on %d leaves buffered" \
     [expr {$mean_arrival * 1e12}] [dict size $port_registers] $delayed [expr {$port_early * 1e12}] $leaf_index]
 
+# late port registers
+# On r18 the fabric request registers at the core's right edge clocked 54 to 57 ps after the mean
+# at SS, on leaves two levels under a BUFx12 of the register tree, and a reply match register 68
+# ps after it at the far end of a 68 um leaf. A leaf whose port registers clock more than 40 ps
+# after the mean is fed from the input net of its parent buffer, which takes that buffer's delay
+# out of its path, where the registers then stay within 45 ps of the mean.
+set hoisted 0
+set hoisted_registers 0
+dict for {leaf arrivals} $late_leaves {
+    set leaf_driver [$leaf getFirstOutput]
+    if {$leaf_driver eq "NULL"} {
+        continue
+    }
+    set leaf_buffer [$leaf_driver getInst]
+    set leaf_input [$leaf_buffer findITerm A]
+    if {![string match BUF* [[$leaf_buffer getMaster] getName]] || $leaf_input eq "NULL"} {
+        continue
+    }
+    set parent [$leaf_input getNet]
+    set parent_driver [$parent getFirstOutput]
+    if {$parent_driver eq "NULL"} {
+        continue
+    }
+    set parent_buffer [$parent_driver getInst]
+    set parent_input [$parent_buffer findITerm A]
+    if {![string match BUF* [[$parent_buffer getMaster] getName]] || $parent_input eq "NULL"} {
+        continue
+    }
+    set grandparent [$parent_input getNet]
+    if {$grandparent eq "NULL" || [$grandparent getSigType] ne "CLOCK"} {
+        continue
+    }
+    set gain [expr {[clock_arrival [get_pins [$leaf_buffer getName]/A]] -
+        [clock_arrival [get_pins [$parent_buffer getName]/A]]}]
+    # every port register of the leaf must stay within the early bound once moved
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    if {$earliest - $gain < $mean_arrival - $port_early} {
+        puts [format "eco: late leaf %s kept (%.1f to %.1f ps after the mean, its parent buffer %.1f ps)" \
+            [$leaf getName] [expr {($earliest - $mean_arrival) * 1e12}] \
+            [expr {($latest - $mean_arrival) * 1e12}] [expr {$gain * 1e12}]]
+        continue
+    }
+    $leaf_input disconnect
+    $leaf_input connect $grandparent
+    dict set rewired [$parent getName] $parent
+    dict set rewired [$grandparent getName] $grandparent
+    puts [format "eco: late leaf %s (%d port registers %.1f to %.1f ps after the mean) moved from %s to %s, %.1f ps" \
+        [$leaf getName] [llength $arrivals] [expr {($earliest - $mean_arrival) * 1e12}] \
+        [expr {($latest - $mean_arrival) * 1e12}] [$parent getName] [$grandparent getName] [expr {$gain * 1e12}]]
+    incr hoisted
+    incr hoisted_registers [llength $arrivals]
+}
+puts "eco: $hoisted late leaves with $hoisted_registers port registers fed one level up"
+
 # parasitics for the repair
 # The estimate comes after the last edit by odb, since an estimate ahead of such edits stops the
 # repair with EST-0104. The extracted parasitics then replace it on every net that the SPEF holds,
-# and the repair estimates each net that it changes from placement.
+# except the nets that the edits above changed, and the repair estimates each net that it changes
+# from placement. A net that a late leaf joins keeps its old wires in the SPEF, without the new
+# pins, and would read too light.
+proc spef_without {source target names} {
+    set drop {}
+    foreach name $names {
+        dict set drop [string map {\\ {}} $name] 1
+    }
+    set indices {}
+    set in [open $source r]
+    set out [open $target w]
+    set skip 0
+    set dropped 0
+    while {[gets $in line] >= 0} {
+        if {$skip} {
+            if {[string match {\*END*} $line]} {
+                set skip 0
+            }
+            continue
+        }
+        if {[regexp {^\*D_NET (\S+) } $line -> index]} {
+            if {[dict exists $indices $index]} {
+                set skip 1
+                incr dropped
+                continue
+            }
+        } elseif {[regexp {^(\*[0-9]+) (\S+)$} $line -> index name]} {
+            if {[dict exists $drop [string map {\\ {}} $name]]} {
+                dict set indices $index 1
+            }
+        }
+        puts $out $line
+    }
+    close $in
+    close $out
+    return $dropped
+}
+set kept_spef $build_dir/7_eco_kept.spef
+set dropped [spef_without $build_dir/7_eco_start.spef $kept_spef [dict keys $rewired]]
+puts "eco: [dict size $rewired] nets changed by the edits, $dropped of them estimated from placement"
 estimate_parasitics -placement
-read_spef -corner slow $build_dir/7_eco_start.spef
-read_spef -corner fast $build_dir/7_eco_start.spef
+read_spef -corner slow $kept_spef
+read_spef -corner fast $kept_spef
 read_sdc $func_sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 
@@ -333,6 +473,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -violators
+port_skew_report $port_registers
 # ECO_ROUTE=0 stops here, for a trial of the repair without the route
 if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "0"} {
     puts "eco: stopped before the route (ECO_ROUTE=0)"
@@ -396,6 +537,7 @@ puts "eco: after the repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+port_skew_report $port_registers
 report_worst_slack -max >> $timing_report
 report_worst_slack -min >> $timing_report
 report_tns >> $timing_report
