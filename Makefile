@@ -13,14 +13,18 @@ TRACKER_DEPTH ?= 48
 # last detailed-route pass of the route and ECO stages, counted from 0
 DROUTE_END_ITER ?= 64
 ECO_END_ITER ?= 64
-# ECO=0 takes the routed database to fill without the ECO stage
+ECO_CLEAN_END_ITER ?= 64
+# ECO=0 takes the routed database to fill without the ECO stage; ECO=2 adds the router cleanup
+# after it (flow/eco_clean.tcl)
 ECO ?= 1
 ifeq ($(ECO),1)
 FINAL_START := $(BUILD)/7_eco.odb
+else ifeq ($(ECO),2)
+FINAL_START := $(BUILD)/7_eco_clean.odb
 else
 FINAL_START := $(BUILD)/7_droute.odb
 endif
-export THREADS TRACKER_DEPTH DROUTE_END_ITER ECO_END_ITER FINAL_START
+export THREADS TRACKER_DEPTH DROUTE_END_ITER ECO_END_ITER ECO_CLEAN_END_ITER FINAL_START
 
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 SIGNOFF := signoff run $(CONFIG) -j $(THREADS)
@@ -133,6 +137,14 @@ $(BUILD)/7_eco.inputs: $(BUILD)/7_droute.odb $(BUILD)/7_eco_start.spef flow/eco.
 
 $(BUILD)/7_eco.odb: $(BUILD)/7_eco.inputs
 	$(call run,$(OPENROAD) flow/eco.tcl,7_eco)
+	touch $@
+
+# router cleanup: the nets that the ECO stage's last router markers name are routed again
+$(BUILD)/7_eco_clean.inputs: $(BUILD)/7_eco.odb flow/eco_clean.tcl $(SETTINGS) FORCE | $(BUILD)
+	$(call inputs,$(shell openroad -version) passes $(ECO_CLEAN_END_ITER))
+
+$(BUILD)/7_eco_clean.odb: $(BUILD)/7_eco_clean.inputs
+	$(call run,$(OPENROAD) flow/eco_clean.tcl,7_eco_clean)
 	touch $@
 
 # fill, final database and layout
