@@ -213,6 +213,16 @@ means the stage was not reached or the figure was not taken.
      - 23 router violations, 2 LVS shorts, DRC clean
      - 62,545
      - 9,352 without taps
+   * - r19 ECO stage (1453d80) on r17b's routed layout, thirteen router passes
+     - 0f04acf
+     - sign-off (``runs/r19_eco_on_r17b.rst``)
+     - -19.0
+     - -0.021
+     - -8.0
+     - 0
+     - clean
+     - 62,594
+     - 9,358 without taps
 
 RTL freeze
 ----------

@@ -9,78 +9,77 @@ unanswered request with its original tag. The block is one flat level in
 ASAP7 with 14 SRAMs (`fakeregfile_64x64`), clocked at 900 MHz, with a 200 MHz
 register ring. B0 is a metal-only change of A0.
 
-![routed A0 layout, r17b](runs/r17b_final.png)
+![routed A0 layout, r19](runs/r19_final.png)
 
 **Status: not signed off.** The full-size design (all units, all 14 SRAMs,
-depth 48) is built through synthesis, placement, clock trees, routing, fill
-and GDS, and signed off in both modes at SS, TT and FF. The layout of record
-is r17b (RTL 0f04acf, the clock tree and scaled global-route estimate of
-3de6d74 on r15's placement, ten router passes, no ECO stage,
-`runs/r17b_calibrated_route.rst`), whose figures the table below and
+depth 48) is built through synthesis, placement, clock trees, routing, the
+ECO stage, fill and GDS, and signed off in both modes at SS, TT and FF. The
+layout of record is r19 (RTL 0f04acf; r17b's placement, clock tree and route,
+then the ECO stage of 1453d80 and thirteen router passes without a
+violation, `runs/r19_eco_on_r17b.rst`), whose figures the table below and
 `runs/signoff.csv` hold. `signoff run` reads SIGNOFF OPEN on it: 25 checks
-pass, among them routing (no router violation), DRC, LVS, the bench, gate
-simulation, coverage, mutants, equivalence, crossings, placement, grid,
-power, IR drop, constraints and goals; slack, clocks and electrical are
-open, each listed in `signoff/pending` with its figure. Setup misses by 30.5
-ps at SS on 29 endpoints and hold by 2.0 ps at FF on 5 scan shift endpoints;
-140 pins exceed Liberty's data slew at SS, 9 clock pins the clock slew limit
-at TT, and the host reply data registers the port register skew limit.
+pass, among them routing, DRC, LVS, the bench, gate simulation, coverage,
+mutants, equivalence, crossings, placement, grid, power, IR drop,
+constraints and goals; slack, clocks and electrical are open, each listed in
+`signoff/pending` with its figure. Setup misses by 19.0 ps at SS on 2
+endpoints (a clock gate's enable) and hold by 8.0 ps at FF on 1 endpoint; 13
+pins exceed Liberty's data slew at SS and 6 clock pins the clock slew limit
+at TT. The port register skew now passes at every corner.
 
 The ECO stage repairs timing on the routed layout and reroutes the nets that
-it touches. On r15's layout (r16 and r16b, `runs/r16_eco_on_r15.rst`) it
-routed to the end but made timing worse, because its repair saw the nets that
-it added without wires; since a212c0b those nets are estimated from placement
-while every other net keeps its extracted parasitics. On r17b's routed layout
-(r18, `runs/r18_eco_on_r17b.rst`) it met setup (+12.3 ps at SS) and hold
-(+5.0 ps at FF) in both modes at every corner on the extracted layout, and
-cut the data slew misses from 140 to 29 pins, but its seven router passes
-left 23 violations in one spot over the tracker, with 2 LVS shorts, so r17b
-stays the layout of record. The ECO stage's later commits buffer the load pins
-that stay over the slew limit and split small clock leaves with far flops;
-they have been tried up to the repair on r17b, not routed. RTL freeze is declared at 0f04acf. The instance count is 30%
-above plan. B0's spare rewiring was routed on r15's final layout for one
-router pass, which left 2,454 violations, and was stopped; B0 has no routed
-layout or sign-off yet. The bench's select run checks at the fabric port the round-robin order
-that the interface gives for each class, and catches both mutants of the issue
-select's round-robin pointer (mutants 2 and 111), so the mutant check catches
-28 of 30 mutants, and 20 of 20 in control logic. That run checks one-flit
-atomics with selects spaced apart; the state's one-cycle lag, back-to-back
-selects and the state that both flit counts share are not checked, and a
-possible starvation of a one-flit request is open (design review R22).
-Mutants 11 and 12 (a write-enable byte and the register ring's start flag) change nothing that
-legal inputs can reach.
+it touches, with the nets that it adds or changes estimated from placement
+and every other net on its extracted parasitics. It also cuts clock leaves
+whose sinks lie far apart, gives early port registers a clock buffer of their
+own and feeds leaves of late port registers from one level up the register
+tree, and buffers load pins that stay over the slew limit. On r19 its repair
+read +10.57 / +5.13 ps, and the routed layout -19.0 / -8.0 ps; a second round
+on r19's own extraction has not run. A router cleanup stage (`ECO=2`), which
+reroutes the nets that the last router markers name, exists for a route that
+ends with violations; it has run only up to its reading of the router report.
+RTL freeze is declared at 0f04acf. The instance count is 30% above plan. B0's
+spare rewiring was routed on r15's final layout for one router pass, which
+left 2,454 violations, and was stopped; B0 has no routed layout or sign-off
+yet. The bench's select run checks at the fabric port the round-robin order
+that the interface gives for each class, and catches both mutants of the
+issue select's round-robin pointer (mutants 2 and 111), so the mutant check
+catches 28 of 30 mutants, and 20 of 20 in control logic. That run checks
+one-flit atomics with selects spaced apart; the state's one-cycle lag,
+back-to-back selects and the state that both flit counts share are not
+checked, and a possible starvation of a one-flit request is open (design
+review R22). Mutants 11 and 12 (a write-enable byte and the register ring's
+start flag) change nothing that legal inputs can reach.
 
 ## Targets and measured results
 
 Figures come from the runs named in the last column (see `runs/runs.rst`).
-Figures on the routed layout come from r17b's sign-off run, with extracted
+Figures on the routed layout come from r19's sign-off run (`signoff run --record` at 3957775), with extracted
 parasitics. Power and IR figures rest on the typical-only SRAM view and are
 estimates.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 | +10.2 ps after the global route's repair on the scaled estimate; -30.5 ps, TNS -0.59 ns on the routed layout (29 endpoints) | r17b (3de6d74) | open |
-| Hold, SS and FF, 8 ps uncertainty | >= 0 | +3.5 ps after the global route; -2.0 ps at FF on the routed layout (5 scan shift endpoints) | r17b (3de6d74) | open |
+| Core clock, setup at SS, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 | -19.0 ps on the routed layout, TNS -0.021 ns (2 endpoints, a clock gate's enable); +10.57 ps in the ECO stage's repair; +143 ps at TT | r19 (1453d80) | open |
+| Hold, SS and FF, 8 ps uncertainty | >= 0 | -8.0 ps at FF on the routed layout (1 endpoint, match_dest[41]); +12.3 ps at SS; +5.13 ps in the ECO stage's repair | r19 (1453d80) | open |
 | Ring clock | 5.0 ns | setup +2,231 ps, hold +8.7 ps on the routed layout | r13 (ccc11d4) | met |
-| Port budgets (host 445 ps, fabric 555 ps, ring 2.25 ns, scan 40%) | in the SDC | sdc, constrained and exceptions pass | r17b sign-off | met |
-| Port buffers | a buffer at every switching port | every port buffered (1,409 at placement, 16 scan ports after the chain restitch) | r17b sign-off | met |
-| Clock slew at registers, TT | <= 60 ps | 168.7 ps on 9 of 11,057 clock pins (three far flops of a small gated tracker leaf) | r17b sign-off | open |
-| Port register skew | within 5% of the period | 75.1 ps at SS on 238 of 1,693 registers (limit 55.6 ps; host reply data early), 63.5 ps at TT on 28 | r17b sign-off | open |
-| Data slew | Liberty's 320 ps | 433 ps at SS, 140 pins over | r17b sign-off | open |
-| SLVT share | <= 25% of cells | 9.3% (`check_cells.tcl`) | r17b (3de6d74) | met |
-| Starting utilization, spares included | 52% | 51.6% (`check_cells.tcl`) | r17b (3de6d74) | met |
-| Outline | about 4:1 | 297.378 x 74.250 um core, 4.01:1; die 23,704 um2 (goal at most 23,705) | r17b sign-off | met |
-| Spares | 2-3% of cell area, every site within 20 um, flops on clock leaves and in the chains | 2.28%, farthest site 15.3 um, every spare flop on the clock root or a functional leaf and in the chains (`check_spares.tcl` on the final layout) | r17b (3de6d74) | met |
-| Placed instances | about 48,000 | 62,455 on the final layout | r17b (3de6d74) | open |
+| Port budgets (host 445 ps, fabric 555 ps, ring 2.25 ns, scan 40%) | in the SDC | sdc, constrained and exceptions pass | r19 sign-off | met |
+| Port buffers | a buffer at every switching port | every port buffered (1,409 at placement, 16 scan ports after the chain restitch) | r19 sign-off | met |
+| Clock slew at registers, TT | <= 60 ps | 108.5 ps on 6 of 11,057 clock pins (small gated tracker leaves, the worst u_tracker.g_entry[11].atomic) | r19 sign-off | open |
+| Port register skew | within 5% of the period | 52.8 ps at SS, 43.7 at TT, 42.4 at FF, none of 1,693 registers over (limit 55.6 ps) | r19 sign-off | met |
+| Data slew | Liberty's 320 ps | 510 ps at SS (the input of an ECO slew buffer), 13 pins over; 10 at TT, 13 at FF | r19 sign-off | open |
+| SLVT share | <= 25% of cells | 9.5% (`check_cells.tcl`) | r19 (1453d80) | met |
+| Starting utilization, spares included | 52% | 51.6% (`check_cells.tcl`) | r19 (1453d80) | met |
+| Outline | about 4:1 | 297.378 x 74.250 um core, 4.01:1; die 23,704 um2 (goal at most 23,705) | r19 sign-off | met |
+| Spares | 2-3% of cell area, every site within 20 um, flops on clock leaves and in the chains | 2.27%, farthest site 15.3 um, every spare flop on the clock root or a functional leaf and in the chains (`check_spares.tcl` on the final layout) | r19 (1453d80) | met |
+| Placed instances | about 48,000 | 62,594 on the final layout | r19 (1453d80) | open |
 | Global-route overflow | 0 | 0 after three repair rounds (46.02% of capacity used) | r17b (3de6d74) | met |
-| Detailed route | no violation | 0 router violations after ten passes; rule check, LVS and DRC on the sampled windows clean | r17b sign-off | met |
-| Scan flush, eight chains | every chain shifts | all eight chains pass on the final layout (`scan_flush.sh`) | r17b (3de6d74) | met |
-| Four-state simulation after reset | no control output unknown | 19 outputs known over 4,184 clk cycles (`make xprop-sim`) | r17b (3de6d74) | met |
-| Static IR drop | <= 2.5% per rail, 2 mW per SRAM added | 0.50% (3.49 mV) at VDD, 0.37% at VSS, at 52.96 mW on the workload (estimate, typical SRAM view) | r17b sign-off | met (estimate) |
-| Accepts per 100 cycles | >= 99 | 100 | r17b sign-off | met |
-| Atomics per fabric round trip | >= 43 | 48 | r17b sign-off | met |
-| Host accept to fabric request, fabric reply to host reply | <= 8 cycles | asserted in every bench run (7 and 5 cycles) | r17b sign-off | met |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF OPEN: slack, clocks and electrical are open, each listed in `signoff/pending` | r17b (fa4330f) | open |
+| Detailed route | no violation | 0 router violations after the ECO stage's thirteen passes; rule check, LVS and DRC on the sampled windows clean | r19 sign-off | met |
+| Scan flush, eight chains | every chain shifts | all eight chains pass on the final layout (`scan_flush.sh`) | r19 (1453d80) | met |
+| Four-state simulation after reset | no control output unknown | 19 outputs known over 4,184 clk cycles (`make xprop-sim`) | r19 (1453d80) | met |
+| Static IR drop | <= 2.5% per rail, 2 mW per SRAM added | 0.50% (3.46 mV) at VDD, 0.37% at VSS, at 53.00 mW on the workload (estimate, typical SRAM view) | r19 sign-off | met (estimate) |
+| Accepts per 100 cycles | >= 99 | 100 | r19 sign-off | met |
+| Atomics per fabric round trip | >= 43 | 48 | r19 sign-off | met |
+| Host accept to fabric request, fabric reply to host reply | <= 8 cycles | asserted in every bench run (7 and 5 cycles) | r19 sign-off | met |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF OPEN: slack, clocks and electrical are open, each listed in `signoff/pending` | r19 (3957775) | open |
 | B0 changes and XOR against A0 | each change within 30 spare gates, XOR clean | 7 spare gates for the credit tests, one spare flop and 7 gates for the drop flag (`eco/b0_eco.tcl`); equivalence with the B0 RTL passed on a global-route database; on r15's final layout one router pass left 2,454 violations; no GDS, no frozen-layer comparison yet | r15 (cc2fb40) | open |
 
 ## Building and testing
@@ -100,7 +99,8 @@ what it needs and runs it.
 | `make b0-rtl` | B0's RTL (`eco/apply_b0.sh`, the patch applied to a copy of A0's RTL) and a design file that runs the bench in its B0 mode |
 | `make b0-synth`, `b0`, `b0-signoff` | B0's netlist, its layout (`eco/b0_eco.tcl` rewires spare cells on A0's final database and routes them; `B0_END_ITER` sets the last router pass) with its GDS, and B0's sign-off against A0's frozen layers |
 | `make signoff` | the project's checks and the sign-off run on the final layout |
-| `make signoff THREADS=14 ECO=0 DROUTE_END_ITER=10` | the pass as r17b's final layout was made: at most eleven router passes (ten were needed, 2 h 58 min at 14 threads), no ECO stage |
+| `make signoff THREADS=14 DROUTE_END_ITER=10 ECO_END_ITER=16` | the pass as r19's final layout was made: r17b's route (at most eleven router passes, ten were needed), then the ECO stage with at most seventeen router passes (thirteen were needed, 3 h 33 min at 14 threads) |
+| `make signoff ECO=2` | adds the router cleanup after the ECO stage (`flow/eco_clean.tcl`, `ECO_CLEAN_END_ITER` sets its last router pass); not yet run past its reading of the router report |
 | `make views` | the hand-off views (Liberty at three corners, LEF, netlist, SPEF, SDC, GDS) |
 
 Tools: the machine's `signoff` command is the project's sign-off and is
@@ -137,14 +137,16 @@ bit for bit, as r14 at 14 threads. After r15 the clock-leaf split (80 um, small 
 spare-only groups join a nearby leaf of the same ungated clock) and the global
 route's estimate changed. r17b built the clock tree and global route of
 3de6d74 on r15's placement. Since then only design.json (a new bench run) has
-changed among the inputs up to placement, and synthesis gave the same netlist
-from it; the later flow commits change the ECO stage, and the leaf split
-only where the ECO stage calls it (the clock tree stage's call takes the same
-path). So a
-rebuild from the head with `ECO=0 DROUTE_END_ITER=10` takes r17b's path (the
-router was run at 14 threads; other thread counts were not compared). `.ci/run`
-from a fresh clone of f44c857 with an empty HOME passed in 16 min 42 s and
-placed the same database, bit for bit, as r15 and r17b. r16 and
-r16b ran earlier versions of the ECO stage on r15's routed database. The figures of the table above come from the commit named in each
+changed among the inputs up to placement; the later flow commits change the
+ECO stage, and the leaf split only where the ECO stage calls it. r19 ran in a
+build folder that held copies of r17b's stages: there synthesis and the clock
+tree stage ran again at 1453d80 on the changed inputs and gave r17b's netlist
+and tree bit for bit (the tree at 14 threads, and at 4 threads in a separate
+folder), so the stages behind them kept r17b's files and the ECO stage ran on
+r17b's route. A rebuild from the head with the command in the table above
+takes r19's path (the routers ran at 14 threads; other thread counts were
+not compared). `.ci/run` from a fresh clone of 1453d80 with an empty HOME
+passed in 15 min 35 s and placed the same database, bit for bit, as r15,
+r17b and r19. r16, r16b and r18 ran earlier versions of the ECO stage. The figures of the table above come from the commit named in each
 row. The RTL is frozen at 0f04acf. `runs/signoff.csv` is written by
 `signoff run --record`.
