@@ -167,7 +167,11 @@ The worst setup path (sign-off's setup report, func at SS) ends on a net
 of one load and 29.1 fF from a repair buffer (wire12655, BUFx16f) to the
 clock gate's enable: 89.7 ps of wire delay and 270 ps of slew at the pin,
 after an AND3 and an OR2 that each drive 17 to 28 fF. The path starts at
-u_range_table.xreq_valid, whose fanout passes seven buffers.
+u_range_table.xreq_valid, whose fanout passes six buffers and an inverter.
+In the final database the enable of tracker entry 16's clock gates runs
+from its OR2 at x = 131 um to the gate's second copy at x = 286 um, near
+the fabric edge, and the repair buffer stands at x = 183 um, 102 um from
+that copy.
 
 r19 becomes the layout of record: its route is clean, and its setup miss,
 data slew, clock slew and port register skew are all smaller than r17b's;
