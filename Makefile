@@ -15,12 +15,15 @@ DROUTE_END_ITER ?= 64
 ECO_END_ITER ?= 64
 ECO_CLEAN_END_ITER ?= 64
 # ECO=0 takes the routed database to fill without the ECO stage; ECO=2 adds the router cleanup
-# after it (flow/eco_clean.tcl)
+# after it (flow/eco_clean.tcl), ECO=3 a further repair round on its routed layout
+# (flow/eco_round.tcl)
 ECO ?= 1
 ifeq ($(ECO),1)
 FINAL_START := $(BUILD)/7_eco.odb
 else ifeq ($(ECO),2)
 FINAL_START := $(BUILD)/7_eco_clean.odb
+else ifeq ($(ECO),3)
+FINAL_START := $(BUILD)/7_eco_round.odb
 else
 FINAL_START := $(BUILD)/7_droute.odb
 endif
@@ -145,6 +148,14 @@ $(BUILD)/7_eco_clean.inputs: $(BUILD)/7_eco.odb flow/eco_clean.tcl $(SETTINGS) F
 
 $(BUILD)/7_eco_clean.odb: $(BUILD)/7_eco_clean.inputs
 	$(call run,$(OPENROAD) flow/eco_clean.tcl,7_eco_clean)
+	touch $@
+
+# a further repair round on the ECO stage's routed layout and its extraction
+$(BUILD)/7_eco_round.inputs: $(BUILD)/7_eco.odb flow/eco_round.tcl flow/corners.tcl $(SDC) $(SETTINGS) FORCE | $(BUILD)
+	$(call inputs,$(shell openroad -version) passes $(ECO_END_ITER))
+
+$(BUILD)/7_eco_round.odb: $(BUILD)/7_eco_round.inputs
+	$(call run,$(OPENROAD) flow/eco_round.tcl,7_eco_round)
 	touch $@
 
 # fill, final database and layout
