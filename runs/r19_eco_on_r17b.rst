@@ -180,8 +180,12 @@ its hold miss is larger (-8.0 ps on 1 endpoint against -2.0 ps on 5).
 What was not done
 -----------------
 
-No second ECO round has run on r19's routed layout, so its three timing
-endpoints, 13 slew pins and 6 clock pins are not repaired. The gap between
+The three timing endpoints, 13 slew pins and 6 clock pins of r19 are not
+repaired. A repair round on r19's routed layout and its extraction
+(``flow/eco_round.tcl``, ``ECO=3``, c6c2f44) was tried up to the repair: 9
+slew buffers, 6 buffers and 5 resized cells for setup and 6 hold buffers gave
++12.86 / +5.02 ps in its view; it has not been routed and signed off. It
+repairs no clock slew. The gap between
 the repair's view (+10.57 / +5.13 ps) and the routed layout (-18.96 / -8.02
 ps) is larger than r18's, where the stage's extraction had read +12.31 /
 +5.03 ps; apart from the long enable net above, its cause has not been

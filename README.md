@@ -32,8 +32,10 @@ and every other net on its extracted parasitics. It also cuts clock leaves
 whose sinks lie far apart, gives early port registers a clock buffer of their
 own and feeds leaves of late port registers from one level up the register
 tree, and buffers load pins that stay over the slew limit. On r19 its repair
-read +10.57 / +5.13 ps, and the routed layout -19.0 / -8.0 ps; a second round
-on r19's own extraction has not run. A router cleanup stage (`ECO=2`), which
+read +10.57 / +5.13 ps, and the routed layout -19.0 / -8.0 ps. A repair round
+on the ECO stage's routed layout and its extraction (`ECO=3`) read +12.86 /
++5.02 ps on r19 before its route; it has not been routed and signed off yet.
+A router cleanup stage (`ECO=2`), which
 reroutes the nets that the last router markers name, exists for a route that
 ends with violations; it has run only up to its reading of the router report.
 RTL freeze is declared at 0f04acf. The instance count is 30% above plan. B0's
@@ -101,6 +103,7 @@ what it needs and runs it.
 | `make signoff` | the project's checks and the sign-off run on the final layout |
 | `make signoff THREADS=14 DROUTE_END_ITER=10 ECO_END_ITER=16` | the pass as r19's final layout was made: r17b's route (at most eleven router passes, ten were needed), then the ECO stage with at most seventeen router passes (thirteen were needed, 3 h 33 min at 14 threads) |
 | `make signoff ECO=2` | adds the router cleanup after the ECO stage (`flow/eco_clean.tcl`, `ECO_CLEAN_END_ITER` sets its last router pass); not yet run past its reading of the router report |
+| `make signoff ECO=3` | adds a repair round on the ECO stage's routed layout and its own extraction (`flow/eco_round.tcl`: setup, hold and slew, no clock edits; `ECO_END_ITER` sets its last router pass); tried on r19 up to the repair |
 | `make views` | the hand-off views (Liberty at three corners, LEF, netlist, SPEF, SDC, GDS) |
 
 Tools: the machine's `signoff` command is the project's sign-off and is
