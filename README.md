@@ -148,8 +148,10 @@ and tree bit for bit (the tree at 14 threads, and at 4 threads in a separate
 folder), so the stages behind them kept r17b's files and the ECO stage ran on
 r17b's route. A rebuild from the head with the command in the table above
 takes r19's path (the routers ran at 14 threads; other thread counts were
-not compared). `.ci/run` from a fresh clone of 1453d80 with an empty HOME
-passed in 15 min 35 s and placed the same database, bit for bit, as r15,
-r17b and r19. r16, r16b and r18 ran earlier versions of the ECO stage. The figures of the table above come from the commit named in each
+not compared). `.ci/run` from a fresh clone with an empty HOME passed at
+1453d80 in 15 min 35 s and at 36781d2 in 13 min 21 s, and placed the same
+database, bit for bit, as r15, r17b and r19 both times; the later commits add
+the `ECO=3` stage's rules and script, which the test command does not run,
+and change documents. r16, r16b and r18 ran earlier versions of the ECO stage. The figures of the table above come from the commit named in each
 row. The RTL is frozen at 0f04acf. `runs/signoff.csv` is written by
 `signoff run --record`.
