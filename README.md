@@ -13,7 +13,7 @@ register ring. B0 is a metal-only change of A0.
 
 **Status: not signed off.** The full-size design (all units, all 14 SRAMs,
 depth 48) is built through synthesis, placement, clock trees, routing, the
-ECO stage, fill and GDS, and signed off in both modes at SS, TT and FF. The
+ECO stage, fill and GDS, and run through sign-off in both modes at SS, TT and FF. The
 layout of record is r19 (RTL 0f04acf; r17b's placement, clock tree and route,
 then the ECO stage of 1453d80 and thirteen router passes without a
 violation, `runs/r19_eco_on_r17b.rst`), whose figures the table below and
@@ -22,7 +22,7 @@ pass, among them routing, DRC, LVS, the bench, gate simulation, coverage,
 mutants, equivalence, crossings, placement, grid, power, IR drop,
 constraints and goals; slack, clocks and electrical are open, each listed in
 `signoff/pending` with its figure. Setup misses by 19.0 ps at SS on 2
-endpoints (a clock gate's enable) and hold by 8.0 ps at FF on 1 endpoint; 13
+endpoints (the worst at a clock gate's enable) and hold by 8.0 ps at FF on 1 endpoint; 13
 pins exceed Liberty's data slew at SS and 6 clock pins the clock slew limit
 at TT. The port register skew now passes at every corner.
 
