@@ -144,7 +144,10 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
     -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -sink_clustering_size 24 \
     -sink_clustering_max_diameter 40 -balance_levels -repair_clock_nets
 source flow/leaf_split.tcl
-split_wide_leaves cts_leaf_split 80 20
+# every leaf, small gated ones too (on r17b's route three flops of a tracker clock gate's copy, up
+# to 62 um from their leaf buffer, read 168.7 ps of clock slew at TT; the ECO stage's cut of six
+# such leaves took r19 to 108.5 ps)
+split_wide_leaves cts_leaf_split 80 20 1
 join_spare_leaves
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

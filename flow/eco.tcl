@@ -139,222 +139,14 @@ report_checks -path_delay max -group_path_count 10 -format end >> $timing_report
 report_checks -path_delay min -group_path_count 10 -format end >> $timing_report
 
 
-# port registers near the mean
-# Port budgets count from the mean flop arrival, and a register on a port path must clock within
-# 5% of the period of it. On r14 the 60 host reply data registers, on six leaves under two copies
-# of the reply order's output clock gate, clocked 61 to 65 ps early at SS. Each leaf's early port
-# registers get a clock buffer of their own.
-proc clock_arrival {pin} {
-    set vertex [lindex [$pin vertices] 0]
-    set latest ""
-    set paths [$vertex path_iterator rise max]
-    while {[$paths has_next]} {
-        set path [$paths next]
-        if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock] || $clock ne "clk"} {
-            continue
-        }
-        set time [$path arrival]
-        if {$latest eq "" || $time > $latest} {
-            set latest $time
-        }
-    }
-    $paths finish
-    return $latest
-}
-
-# the spread of the port registers' clock arrivals about the mean of all registers of clk
-proc port_skew_report {port_registers} {
-    set total 0.0
-    set count 0
-    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-        set arrival [clock_arrival $pin]
-        if {$arrival ne ""} {
-            set total [expr {$total + $arrival}]
-            incr count
-        }
-    }
-    set mean [expr {$total / $count}]
-    set low 0.0
-    set high 0.0
-    set over 0
-    dict for {name cell} $port_registers {
-        if {![regexp {^(DFF|SDF)} [[[sta::sta_to_db_inst $cell] getMaster] getName]]} {
-            continue
-        }
-        foreach pin [get_pins -of_objects $cell] {
-            if {[get_property $pin lib_pin_name] ne "CLK"} {
-                continue
-            }
-            set arrival [clock_arrival $pin]
-            if {$arrival eq ""} {
-                continue
-            }
-            set offset [expr {$arrival - $mean}]
-            set low [expr {min($low, $offset)}]
-            set high [expr {max($high, $offset)}]
-            if {abs($offset) > 0.05 * 1111e-12} {
-                incr over
-            }
-        }
-    }
-    puts [format "eco: slow corner port registers %.1f to %.1f ps about the mean (%.1f ps), %d beyond 5%% of the period" \
-        [expr {$low * 1e12}] [expr {$high * 1e12}] [expr {$mean * 1e12}] $over]
-}
-
-set total 0.0
-set count 0
-foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-    set arrival [clock_arrival $pin]
-    if {$arrival ne ""} {
-        set total [expr {$total + $arrival}]
-        incr count
-    }
-}
-set mean_arrival [expr {$total / $count}]
-
-# the port paths of the mission mode, with its case values back for the search
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-set mission_inputs {}
-foreach port [all_inputs -no_clocks] {
-    if {![regexp {^(scan_|test_mode)} [get_full_name $port]]} {
-        lappend mission_inputs $port
-    }
-}
-set mission_outputs {}
-foreach port [all_outputs] {
-    if {![string match scan_* [get_full_name $port]]} {
-        lappend mission_outputs $port
-    }
-}
-set port_pins {}
-foreach path [find_timing_paths -from $mission_inputs -path_delay max -group_path_count 100000 \
-        -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    lappend port_pins [get_property $path endpoint]
-}
-foreach path [find_timing_paths -to $mission_outputs -path_delay max -group_path_count 100000 \
-        -endpoint_path_count 50 -unique_paths_to_endpoint] {
-    lappend port_pins [get_property $path startpoint]
-}
-set port_registers {}
-foreach pin $port_pins {
-    if {![get_property $pin is_port]} {
-        foreach cell [get_cells -of_objects $pin] {
-            dict set port_registers [get_full_name $cell] $cell
-        }
-    }
-}
-unset_case_analysis [get_ports {scan_en test_mode}]
-# the case change leaves no arrivals until timing is updated
-report_worst_slack -max > /dev/null
-port_skew_report $port_registers
-
-set port_early 45e-12
-set port_late 40e-12
-set early_leaves {}
-set late_leaves {}
-dict for {name cell} $port_registers {
-    set inst [sta::sta_to_db_inst $cell]
-    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
-        continue
-    }
-    foreach pin [get_pins -of_objects $cell] {
-        if {[get_property $pin lib_pin_name] eq "CLK"} {
-            set arrival [clock_arrival $pin]
-            if {$arrival ne "" && $arrival < $mean_arrival - $port_early} {
-                set clock_pin [$inst findITerm CLK]
-                dict lappend early_leaves [$clock_pin getNet] $clock_pin
-            }
-            if {$arrival ne "" && $arrival > $mean_arrival + $port_late} {
-                set clock_pin [$inst findITerm CLK]
-                dict lappend late_leaves [$clock_pin getNet] $arrival
-            }
-        }
-    }
-}
-set clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set delayed 0
-set leaf_index 0
-dict for {leaf pins} $early_leaves {
-    set sum_x 0
-    set sum_y 0
-    foreach pin $pins {
-        lassign [$pin getAvgXY] found x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    set buffer [odb::dbInst_create $block $clock_buffer "port_early_buffer_$leaf_index"]
-    set net [odb::dbNet_create $block "port_early_clock_$leaf_index"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $leaf
-    [$buffer findITerm Y] connect $net
-    foreach pin $pins {
-        $pin disconnect
-        $pin connect $net
-    }
-    $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
-    $buffer setPlacementStatus PLACED
-    dict set rewired [$leaf getName] $leaf
-    dict set rewired [$net getName] $net
-    incr delayed [llength $pins]
-    incr leaf_index
-}
-puts [format "eco: mean clk arrival %.1f ps, %d port registers, %d more than %.0f ps early on %d leaves buffered" \
-    [expr {$mean_arrival * 1e12}] [dict size $port_registers] $delayed [expr {$port_early * 1e12}] $leaf_index]
-
-# late port registers
-# On r18 the fabric request registers at the core's right edge clocked 54 to 57 ps after the mean
-# at SS, on leaves two levels under a BUFx12 of the register tree, and a reply match register 68
-# ps after it at the far end of a 68 um leaf. A leaf whose port registers clock more than 40 ps
-# after the mean is fed from the input net of its parent buffer, which takes that buffer's delay
-# out of its path, where the registers then stay within 45 ps of the mean.
-set hoisted 0
-set hoisted_registers 0
-dict for {leaf arrivals} $late_leaves {
-    set leaf_driver [$leaf getFirstOutput]
-    if {$leaf_driver eq "NULL"} {
-        continue
-    }
-    set leaf_buffer [$leaf_driver getInst]
-    set leaf_input [$leaf_buffer findITerm A]
-    if {![string match BUF* [[$leaf_buffer getMaster] getName]] || $leaf_input eq "NULL"} {
-        continue
-    }
-    set parent [$leaf_input getNet]
-    set parent_driver [$parent getFirstOutput]
-    if {$parent_driver eq "NULL"} {
-        continue
-    }
-    set parent_buffer [$parent_driver getInst]
-    set parent_input [$parent_buffer findITerm A]
-    if {![string match BUF* [[$parent_buffer getMaster] getName]] || $parent_input eq "NULL"} {
-        continue
-    }
-    set grandparent [$parent_input getNet]
-    if {$grandparent eq "NULL" || [$grandparent getSigType] ne "CLOCK"} {
-        continue
-    }
-    set gain [expr {[clock_arrival [get_pins [$leaf_buffer getName]/A]] -
-        [clock_arrival [get_pins [$parent_buffer getName]/A]]}]
-    # every port register of the leaf must stay within the early bound once moved
-    set earliest [tcl::mathfunc::min {*}$arrivals]
-    set latest [tcl::mathfunc::max {*}$arrivals]
-    if {$earliest - $gain < $mean_arrival - $port_early} {
-        puts [format "eco: late leaf %s kept (%.1f to %.1f ps after the mean, its parent buffer %.1f ps)" \
-            [$leaf getName] [expr {($earliest - $mean_arrival) * 1e12}] \
-            [expr {($latest - $mean_arrival) * 1e12}] [expr {$gain * 1e12}]]
-        continue
-    }
-    $leaf_input disconnect
-    $leaf_input connect $grandparent
-    dict set rewired [$parent getName] $parent
-    dict set rewired [$grandparent getName] $grandparent
-    puts [format "eco: late leaf %s (%d port registers %.1f to %.1f ps after the mean) moved from %s to %s, %.1f ps" \
-        [$leaf getName] [llength $arrivals] [expr {($earliest - $mean_arrival) * 1e12}] \
-        [expr {($latest - $mean_arrival) * 1e12}] [$parent getName] [$grandparent getName] [expr {$gain * 1e12}]]
-    incr hoisted
-    incr hoisted_registers [llength $arrivals]
-}
-puts "eco: $hoisted late leaves with $hoisted_registers port registers fed one level up"
+# port registers near the mean (flow/port_clock.tcl)
+# The global route stage moves the leaves of early and late port registers on its estimate; this
+# stage moves those that the extracted layout still puts beyond the bounds.
+source flow/port_clock.tcl
+set period 1111e-12
+set port_registers [port_clock_registers]
+port_clock_report eco $port_registers $period
+set rewired [dict merge $rewired [port_clock_repair eco port $port_registers 45e-12 40e-12]]
 
 # parasitics for the repair
 # The estimate comes after the last edit by odb, since an estimate ahead of such edits stops the
@@ -473,7 +265,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -violators
-port_skew_report $port_registers
+port_clock_report eco $port_registers $period
 # ECO_ROUTE=0 stops here, for a trial of the repair without the route
 if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "0"} {
     puts "eco: stopped before the route (ECO_ROUTE=0)"
@@ -537,7 +329,7 @@ puts "eco: after the repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-port_skew_report $port_registers
+port_clock_report eco $port_registers $period
 report_worst_slack -max >> $timing_report
 report_worst_slack -min >> $timing_report
 report_tns >> $timing_report

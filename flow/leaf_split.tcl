@@ -14,8 +14,8 @@
 # uses (r15 gave 12 of them leaves of their own), a gated leaf would clock a spare only when its
 # gate opens, and on r15 a buffer of its own at the core's edge clocked two host reply registers
 # 74 ps after the mean at SS, over the port register skew limit.
-# The clock tree stage splits leaves of more than eight sinks. The ECO stage (all_leaves) splits
-# smaller ones too, and leaves the tree builder's dummy loads (clkload*, some of them buffers) on
+# With all_leaves (the clock tree and ECO stages) leaves of two sinks or more are split, not only
+# those of more than eight, and the split leaves the tree builder's dummy loads (clkload*, some of them buffers) on
 # the leaf buffer: on r17b three flops of a tracker clock gate's copy, up to 62 um from their
 # leaf buffer, read 168.7 ps of clock slew at TT.
 # split_wide_leaves returns the nets whose pins changed or moved.
