@@ -60,33 +60,52 @@ estimate_and_constrain
 report_worst_slack -max
 report_worst_slack -min
 
+# port registers near the mean clock arrival (flow/port_clock.tcl), moved on the global route's
+# estimate ahead of the repair and routed incrementally, so that the routes of the tree's other
+# nets and with them the other arrivals stay. The placement estimate differs too much to decide
+# on: on r21's tree it read -67.4 to +44.3 ps about the mean where the global route read -80.1 to
+# +59.7 ps; and a full route after the edits moved every arrival (-59.3 to +74.3 ps).
+# The estimator is reset to placement before the global route's estimate: without that, the
+# first repair_design after the edits stopped with EST-0104.
+source flow/port_clock.tcl
+set period 1111e-12
+set port_registers [port_clock_registers]
+port_clock_report groute $port_registers $period
+global_route -start_incremental
+port_clock_repair groute grt_port $port_registers 45e-12 40e-12
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/6_groute_port_clock.drc
+estimate_parasitics -placement
+estimate_and_constrain
+port_clock_report groute $port_registers $period
+
 # Each round reroutes the nets that it changed, and the next round repairs on those routes: on
 # r15's tree one round met setup (+0.07 ps) before its reroute and missed it by 92 ps after,
 # on the fabric reply inputs' long nets into the reply match registers.
-# The margins cover the change from this estimate to the extracted layout. On r17b the repair
-# ended at +10.18 ps of setup and +3.49 ps of hold (margins 10 and 5) and the extracted layout
-# read -30.5 and -2.0 ps, so the setup margin is 45 ps and the hold margin 12 ps. The same route
-# put 140 load pins over Liberty's 320 ps slew limit at SS (worst 433 ps) where the estimate had
-# none, so the slew repair aims 20% under the limit.
-set setup_margin 45
-set hold_margin 12
+# The repair keeps a setup margin of 10 ps and a hold margin of 5 ps. Wider margins were tried on
+# r21 (setup 45 ps and hold 12 ps, as r17b's routed layout read 40.7 and 5.5 ps worse than its
+# global route's repair, and slew repair 20% under the limit): the first round added 481 slew
+# buffers, 286 setup buffers and resized 1,624 cells, every round's incremental route ended
+# congested (GRT-0115), and the rounds read -34.7, +0.9 and -12.7 ps of setup after their reroutes.
+set setup_margin 10
+set hold_margin 5
 set repair_rounds 3
 for {set round 1} {$round <= $repair_rounds} {incr round} {
     global_route -start_incremental
-    repair_design -slew_margin 20
+    repair_design
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
-    # With the margins below, r21's first round (481 slew buffers, 286 setup buffers, 1,624
-    # resized cells) left the incremental route congested (GRT-0116). A round whose incremental
-    # route leaves congestion is routed again in full, which must end without overflow.
-    set congestion_file $report_dir/6_groute_incremental.drc
-    file delete $congestion_file
-    global_route -end_incremental -allow_congestion -congestion_report_file $congestion_file
-    if {[file exists $congestion_file] && [file size $congestion_file] > 0} {
-        puts "groute: repair round $round left the incremental route congested, routed again in full"
+    # The incremental route ends with an error where congestion remains (without
+    # -allow_congestion; with it, r21's rounds went on congested, since the incremental route
+    # writes no congestion report). A round whose incremental route is congested is routed
+    # again in full, which must end without overflow, and the estimator is reset to placement
+    # first, as after the port register edits.
+    if {[catch {global_route -end_incremental -congestion_report_file $report_dir/6_groute_incremental.drc} message]} {
+        puts "groute: repair round $round left the incremental route congested ($message), routed again in full"
         tee -append -file $report_dir/6_groute.rpt [list global_route -verbose -congestion_iterations 50 \
             -congestion_report_file $report_dir/6_groute_round_$round.drc]
+        estimate_parasitics -placement
     }
     estimate_and_constrain
     set setup_slack [sta::worst_slack_cmd max]
@@ -102,15 +121,7 @@ global_connect
 
 # reports
 estimate_and_constrain
-# spread of the port registers' clock arrivals about the mean (flow/port_clock.tcl), reported
-# only: the ECO stage moves leaves on the extracted layout. Moved here ahead of the repair on
-# r21's global route (97 early registers buffered, 12 late leaves fed one level up, -80.1 to
-# +59.7 ps about the mean before), the full route after the edits read -59.3 to +74.3 ps, since
-# the tree's routes and with them the arrivals changed; those edits also stopped the next
-# repair_design with EST-0104.
-source flow/port_clock.tcl
-set period 1111e-12
-port_clock_report groute [port_clock_registers] $period
+port_clock_report groute $port_registers $period
 report_design_area
 set timing_report $report_dir/6_groute_timing.rpt
 report_worst_slack -max

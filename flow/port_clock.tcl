@@ -12,8 +12,8 @@
 #   the core's right edge clocked 54 to 57 ps after the mean at SS, on leaves two levels under a
 #   BUFx12 of the register tree).
 # The global route stage calls them on its estimate, ahead of its repair, so that the detailed
-# route sees the moved leaves; on r17b, which did not, the routed layout read 75.1 ps on 238
-# port registers at SS.
+# route sees the moved leaves (on r17b, routed without them, 238 port registers were beyond the
+# limit at SS, the worst 75.1 ps); the ECO stage calls them again on the extracted layout.
 
 # latest rising arrival of the propagated clk at a pin
 proc port_clock_arrival {pin} {
@@ -231,27 +231,3 @@ proc port_clock_repair {tag prefix registers early late} {
     return $rewired
 }
 
-# clock buffers that the late leaves' move left without a load, and their output nets, are removed
-# (outside an incremental global route only, where removing a routed net stops the router)
-proc port_clock_prune {tag nets} {
-    set block [ord::get_db_block]
-    set removed 0
-    dict for {name net} $nets {
-        if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
-            continue
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || [llength [$net getITerms]] != 1} {
-            continue
-        }
-        set buffer [$driver getInst]
-        if {![string match BUF* [[$buffer getMaster] getName]]} {
-            continue
-        }
-        puts "$tag: [$buffer getName] drives no load and is removed"
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
-        incr removed
-    }
-    return $removed
-}

@@ -223,6 +223,26 @@ means the stage was not reached or the figure was not taken.
      - clean
      - 62,594
      - 9,358 without taps
+   * - r21 every wide clock leaf cut at the tree, repair margins 45 / 12 ps at the global route (53c179a), empty build folder
+     - 0f04acf
+     - global route, congested in every repair round (GRT-0115); detailed route stopped in its second pass (``runs/r21_r22_global_route.rst``)
+     - -12.7
+     - -0.033
+     - +9.9
+     - not measured (congested)
+     - -
+     - -
+     - 12,786 (design area)
+   * - r22 port register leaves moved at the global route, margins 10 / 5 ps (the commit after 53c179a), on r21's clock tree
+     - 0f04acf
+     - global route (``runs/r21_r22_global_route.rst``)
+     - +10.7
+     - 0
+     - +5.1
+     - 0
+     - -
+     - -
+     - 12,697 (design area)
 
 RTL freeze
 ----------

@@ -26,6 +26,17 @@ endpoints (the worst at a clock gate's enable) and hold by 8.0 ps at FF on 1 end
 pins exceed Liberty's data slew at SS and 6 clock pins the clock slew limit
 at TT. The port register skew now passes at every corner.
 
+The flow at the head differs from the one that made r19 from the clock tree
+on, and has been run only up to the global route (r21 and r22,
+`runs/r21_r22_global_route.rst`): the tree stage cuts small gated clock leaves
+too, which on r19 only the ECO stage did, and the global route stage moves
+the leaves of early and late port registers on its own estimate before its
+repair (on r22's tree, -80.1 to +59.7 ps about the mean clock arrival before,
+-45.3 to +50.8 ps after, against the limit of 55.6 ps). Wider repair margins
+at the global route (r21) left every repair round's route congested and were
+dropped. Neither r21 nor r22 has been routed in detail, so none of their
+figures is a sign-off figure.
+
 The ECO stage repairs timing on the routed layout and reroutes the nets that
 it touches, with the nets that it adds or changes estimated from placement
 and every other net on its extracted parasitics. It also cuts clock leaves
@@ -101,7 +112,7 @@ what it needs and runs it.
 | `make b0-rtl` | B0's RTL (`eco/apply_b0.sh`, the patch applied to a copy of A0's RTL) and a design file that runs the bench in its B0 mode |
 | `make b0-synth`, `b0`, `b0-signoff` | B0's netlist, its layout (`eco/b0_eco.tcl` rewires spare cells on A0's final database and routes them; `B0_END_ITER` sets the last router pass) with its GDS, and B0's sign-off against A0's frozen layers |
 | `make signoff` | the project's checks and the sign-off run on the final layout |
-| `make signoff THREADS=14 DROUTE_END_ITER=10 ECO_END_ITER=16` | the pass as r19's final layout was made: r17b's route (at most eleven router passes, ten were needed), then the ECO stage with at most seventeen router passes (thirteen were needed, 3 h 33 min at 14 threads) |
+| `make signoff THREADS=14 DROUTE_END_ITER=10 ECO_END_ITER=16` | at 1453d80 to 9b3a816, the pass as r19's final layout was made: r17b's route (at most eleven router passes, ten were needed), then the ECO stage with at most seventeen router passes (thirteen were needed, 3 h 33 min at 14 threads); at the head it builds the head's flow, which has not been routed yet |
 | `make signoff ECO=2` | adds the router cleanup after the ECO stage (`flow/eco_clean.tcl`, `ECO_CLEAN_END_ITER` sets its last router pass); not yet run past its reading of the router report |
 | `make signoff ECO=3` | adds a repair round on the ECO stage's routed layout and its own extraction (`flow/eco_round.tcl`: setup, hold and slew, no clock edits; `ECO_END_ITER` sets its last router pass); tried on r19 up to the repair |
 | `make views` | the hand-off views (Liberty at three corners, LEF, netlist, SPEF, SDC, GDS) |
@@ -146,12 +157,15 @@ build folder that held copies of r17b's stages: there synthesis and the clock
 tree stage ran again at 1453d80 on the changed inputs and gave r17b's netlist
 and tree bit for bit (the tree at 14 threads, and at 4 threads in a separate
 folder), so the stages behind them kept r17b's files and the ECO stage ran on
-r17b's route. A rebuild from the head with the command in the table above
-takes r19's path (the routers ran at 14 threads; other thread counts were
-not compared). `.ci/run` from a fresh clone with an empty HOME passed at
+r17b's route. A rebuild from 1453d80 (or any commit up to 9b3a816) with
+the command in the table above takes r19's path (the routers ran at 14
+threads; other thread counts were not compared); from 53c179a on, the clock
+tree and global route stages differ, and a rebuild from the head takes r22's
+path, which ends at the global route so far. `.ci/run` from a fresh clone with an empty HOME passed at
 1453d80 in 15 min 35 s and at 36781d2 in 13 min 21 s, and placed the same
-database, bit for bit, as r15, r17b and r19 both times; the later commits add
-the `ECO=3` stage's rules and script, which the test command does not run,
-and change documents. r16, r16b and r18 ran earlier versions of the ECO stage. The figures of the table above come from the commit named in each
+database, bit for bit, as r15, r17b and r19 both times; at 53c179a it passed
+in 21 min 27 s (with a global route running beside it) and placed that
+database again. The commits after 53c179a change the clock tree, global
+route and ECO stages and documents, which the test command does not run. r16, r16b and r18 ran earlier versions of the ECO stage. The figures of the table above come from the commit named in each
 row. The RTL is frozen at 0f04acf. `runs/signoff.csv` is written by
 `signoff run --record`.
