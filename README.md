@@ -165,7 +165,7 @@ path, which ends at the global route so far. `.ci/run` from a fresh clone with a
 1453d80 in 15 min 35 s and at 36781d2 in 13 min 21 s, and placed the same
 database, bit for bit, as r15, r17b and r19 both times; at 53c179a it passed
 in 21 min 27 s (with a global route running beside it) and placed that
-database again. The commits after 53c179a change the clock tree, global
-route and ECO stages and documents, which the test command does not run. r16, r16b and r18 ran earlier versions of the ECO stage. The figures of the table above come from the commit named in each
+database again. The commit after it changes the global route stage, the
+port register procedures and documents, which the test command does not run. r16, r16b and r18 ran earlier versions of the ECO stage. The figures of the table above come from the commit named in each
 row. The RTL is frozen at 0f04acf. `runs/signoff.csv` is written by
 `signoff run --record`.
