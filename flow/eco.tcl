@@ -117,10 +117,15 @@ foreach scan_out [$block getBTerms] {
     puts "eco: [$scan_out getName] ends on [$second getName] behind [$last getName]"
 }
 
-# wide clock leaves that the tree builder left (flow/leaf_split.tcl); none on a tree that the
-# clock tree stage has already split
+# wide clock leaves (flow/leaf_split.tcl)
+# The clock tree stage cuts leaves that span more than 80 um. On r22's routed layout the clock pins
+# over the slew limit at TT (108.6 ps at worst) were the far sinks of leaves that span 67.5 to
+# 78.0 um (the atomic flops of tracker entries 8, 10 and 11, 45 um and more from their leaf
+# buffers, 100 to 115 ps at SS on the extraction, against about 50 ps at the other sinks) and
+# five match registers of a 68.3 um leaf (75 to 80 ps at SS); one more far atomic flop (entry 25,
+# 78 ps at SS) sits on a leaf of 52.7 um. This stage cuts leaves of more than 60 um.
 source flow/leaf_split.tcl
-set rewired [dict merge $rewired [split_wide_leaves eco_leaf_split 80 20 1]]
+set rewired [dict merge $rewired [split_wide_leaves eco_leaf_split 60 20 1]]
 set rewired [dict merge $rewired [join_spare_leaves]]
 
 # the mission constraints with the scan inputs free, so that shift paths are repaired too
@@ -141,12 +146,17 @@ report_checks -path_delay min -group_path_count 10 -format end >> $timing_report
 
 # port registers near the mean (flow/port_clock.tcl)
 # The global route stage moves the leaves of early and late port registers on its estimate; this
-# stage moves those that the extracted layout still puts beyond the bounds.
+# stage moves those that the extracted layout still puts beyond the bounds. The bounds are 50 ps
+# early and late (the limit is 5% of the period, 55.6 ps): on the extraction the stage reads the
+# arrivals that sign-off reads. At 45 and 40 ps, on r22's routed layout, where every port register
+# was within 46.8 ps of the mean, the stage moved five leaves of registers 40.1 to 43.5 ps late one
+# level up and buffered 28 early registers, and setup went from -19.47 to -67.2 ps before the
+# repair, which then ended at -14.44 ps on 4 endpoints.
 source flow/port_clock.tcl
 set period 1111e-12
 set port_registers [port_clock_registers]
 port_clock_report eco $port_registers $period
-set rewired [dict merge $rewired [port_clock_repair eco port $port_registers 45e-12 40e-12]]
+set rewired [dict merge $rewired [port_clock_repair eco port $port_registers 50e-12 50e-12]]
 
 # parasitics for the repair
 # The estimate comes after the last edit by odb, since an estimate ahead of such edits stops the
@@ -191,6 +201,25 @@ proc spef_without {source target names} {
 set kept_spef $build_dir/7_eco_kept.spef
 set dropped [spef_without $build_dir/7_eco_start.spef $kept_spef [dict keys $rewired]]
 puts "eco: [dict size $rewired] nets changed by the edits, $dropped of them estimated from placement"
+# placement estimates with the signal wire capacitance scaled to the extracted layout
+# On r22's routed layout (scripts/wire_calibration.tcl, 2,806 sampled signal nets against the
+# sign-off extraction at SS) the extracted wire capacitance was 1.10 times the placement estimate
+# for nets estimated under 3 fF, 1.29 times for 3 to 10 fF and 1.30 times over 10 fF. The nets
+# that the repair adds or changes are estimated with the signal wire capacitance 1.3 times the
+# platform's, so that new buffers on long nets are sized for the wire they will drive.
+set wire_capacitance_scale 1.3
+set rc_file [open $platform_dir/setRC.tcl]
+set scaled 0
+foreach line [split [read $rc_file] "\n"] {
+    if {[regexp {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $line -> r c]} {
+        set_wire_rc -signal -resistance $r -capacitance [expr {$c * $wire_capacitance_scale}]
+        incr scaled
+    }
+}
+close $rc_file
+if {$scaled != 1} {
+    error "eco: $scaled signal wire settings found in the platform's RC settings"
+}
 estimate_parasitics -placement
 read_spef -corner slow $kept_spef
 read_spef -corner fast $kept_spef
@@ -201,8 +230,10 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # Unchanged cells are locked through legalization, so only new and resized cells move. Buffers
 # are not removed: the merged net's route stops the incremental global route with GRT-0703.
 repair_design
-# The setup margin covers the change in the rerouted nets' parasitics.
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10 -skip_buffer_removal
+# The setup margin covers the change in the rerouted nets' parasitics. On r19 the repair read
+# +10.57 ps and the routed layout -18.96 ps (a gap of 29.5 ps at a margin of 10 ps); on r18 the
+# routed layout read +12.31 ps. The margin is 20 ps.
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 10 -skip_buffer_removal
 # slew on the nets that the setup repair changed
 repair_design
 
@@ -244,7 +275,8 @@ dict for {net_name pins} $slow_loads {
 puts "eco: $slew_index nets with load pins over the slew limit buffered"
 # delay cells serve the hold repair alone
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5
+# On r19 hold read +5.13 ps at the repair and -8.02 ps on the routed layout: the margin is 10 ps.
+repair_timing -hold -hold_margin 10
 set_dont_use $hold_cells
 set locked {}
 foreach inst [$block getInsts] {
