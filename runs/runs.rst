@@ -233,7 +233,7 @@ means the stage was not reached or the figure was not taken.
      - -
      - -
      - 12,786 (design area)
-   * - r22 port register leaves moved at the global route, margins 10 / 5 ps (the commit after 53c179a), on r21's clock tree
+   * - r22 port register leaves moved at the global route, margins 10 / 5 ps (7f91482), on r21's clock tree
      - 0f04acf
      - global route (``runs/r21_r22_global_route.rst``)
      - +10.7
@@ -243,6 +243,16 @@ means the stage was not reached or the figure was not taken.
      - -
      - -
      - 12,697 (design area)
+   * - r22 routed: nine router passes, final layout without the ECO stage (ca880a7)
+     - 0f04acf
+     - sign-off (``runs/r22_routed.rst``)
+     - -19.5
+     - -0.308
+     - -3.7
+     - 0
+     - clean
+     - 62,265
+     - 9,320 (sign-off's cell area)
 
 RTL freeze
 ----------

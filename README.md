@@ -9,50 +9,48 @@ unanswered request with its original tag. The block is one flat level in
 ASAP7 with 14 SRAMs (`fakeregfile_64x64`), clocked at 900 MHz, with a 200 MHz
 register ring. B0 is a metal-only change of A0.
 
-![routed A0 layout, r19](runs/r19_final.png)
+![routed A0 layout, r22](runs/r22_final.png)
 
 **Status: not signed off.** The full-size design (all units, all 14 SRAMs,
-depth 48) is built through synthesis, placement, clock trees, routing, the
-ECO stage, fill and GDS, and run through sign-off in both modes at SS, TT and FF. The
-layout of record is r19 (RTL 0f04acf; r17b's placement, clock tree and route,
-then the ECO stage of 1453d80 and thirteen router passes without a
-violation, `runs/r19_eco_on_r17b.rst`), whose figures the table below and
-`runs/signoff.csv` hold. `signoff run` reads SIGNOFF OPEN on it: 25 checks
-pass, among them routing, DRC, LVS, the bench, gate simulation, coverage,
-mutants, equivalence, crossings, placement, grid, power, IR drop,
+depth 48) is built through synthesis, placement, clock trees, routing, fill
+and GDS, and run through sign-off in both modes at SS, TT and FF. The layout
+of record is r22 (RTL 0f04acf; flow 7f91482, built at ca880a7 by
+`make signoff THREADS=14 DROUTE_END_ITER=12 ECO=0`, without the ECO stage;
+nine router passes ended without a violation, `runs/r22_routed.rst`), whose
+figures the table below holds. `signoff run` reads SIGNOFF OPEN on it: 26
+checks pass, among them routing, DRC, LVS, the bench, gate simulation,
+coverage, mutants, equivalence, crossings, placement, grid, power, IR drop,
 constraints and goals; slack, clocks and electrical are open, each listed in
-`signoff/pending` with its figure. Setup misses by 19.0 ps at SS on 2
-endpoints (the worst at a clock gate's enable) and hold by 8.0 ps at FF on 1 endpoint; 13
-pins exceed Liberty's data slew at SS and 6 clock pins the clock slew limit
-at TT. The port register skew now passes at every corner.
+`signoff/pending` with its figure. Setup misses by 19.5 ps at SS on 30
+endpoints (TNS -0.308 ns) and hold by 3.7 ps at FF on 3 endpoints; 133 pins
+exceed Liberty's data slew at SS and 10 clock pins the clock slew limit at
+TT (far sinks of clock leaves that span 52 to 78 um). The port register skew
+passes at every corner (46.5 ps against 55.6 ps).
 
-The flow at the head differs from the one that made r19 from the clock tree
-on, and has been run only up to the global route (r21 and r22,
-`runs/r21_r22_global_route.rst`): the tree stage cuts small gated clock leaves
-too, which on r19 only the ECO stage did, and the global route stage moves
-the leaves of early and late port registers on its own estimate before its
-repair (on r22's tree, -80.1 to +59.7 ps about the mean clock arrival before,
--45.3 to +50.8 ps after, against the limit of 55.6 ps). Wider repair margins
-at the global route (r21) left every repair round's route congested and were
-dropped. Neither r21 nor r22 has been routed in detail, so none of their
-figures is a sign-off figure.
+r19 (r17b's route with the ECO stage of 1453d80, `runs/r19_eco_on_r17b.rst`)
+was the layout of record before: its setup miss was as deep (-19.0 ps) on 2
+endpoints, hold -8.0 ps, 13 data slew pins and 6 clock pins over. It cannot
+be rebuilt from the head, whose clock tree and global route differ; r22 can.
 
-The ECO stage repairs timing on the routed layout and reroutes the nets that
-it touches, with the nets that it adds or changes estimated from placement
-and every other net on its extracted parasitics. It also cuts clock leaves
-whose sinks lie far apart, gives early port registers a clock buffer of their
-own and feeds leaves of late port registers from one level up the register
-tree, and buffers load pins that stay over the slew limit. On r19 its repair
-read +10.57 / +5.13 ps, and the routed layout -19.0 / -8.0 ps. A repair round
-on the ECO stage's routed layout and its extraction (`ECO=3`) read +12.86 /
-+5.02 ps on r19 before its route; it has not been routed and signed off yet.
-A router cleanup stage (`ECO=2`), which
-reroutes the nets that the last router markers name, exists for a route that
-ends with violations; it has run only up to its reading of the router report.
-RTL freeze is declared at 0f04acf. The instance count is 30% above plan. B0's
-spare rewiring was routed on r15's final layout for one router pass, which
-left 2,454 violations, and was stopped; B0 has no routed layout or sign-off
-yet. The bench's select run checks at the fabric port the round-robin order
+The ECO stage (`make signoff` with the default `ECO=1`) repairs timing on
+the routed layout and reroutes the nets that it touches, with the nets that
+it adds or changes estimated from placement and every other net on its
+extracted parasitics. It also cuts clock leaves whose sinks lie far apart
+(at the head, more than 60 um), gives port registers more than 50 ps early a
+clock buffer of their own, feeds leaves of port registers more than 50 ps
+late from one level up the register tree, and buffers load pins that stay
+over the slew limit. At the head its estimates of changed nets take 1.3
+times the platform's wire capacitance (`scripts/wire_calibration.tcl` on r22:
+extracted over estimated 1.29 to 1.30 for nets over 3 fF) and its margins
+are 20 ps for setup and 10 ps for hold. On r22, up to its repair
+(`ECO_ROUTE=0`), it read +14.07 / +10.00 ps with 50 slew buffers, 33 setup
+buffers, 41 resized cells and 3 hold buffers; it has not been routed on r22
+yet. On r19 an earlier version of it read +10.57 / +5.13 ps at its repair
+and -19.0 / -8.0 ps once routed. A repair round on the ECO stage's routed
+layout and its extraction (`ECO=3`) and a router cleanup stage (`ECO=2`),
+which reroutes the nets that the last router markers name, exist; neither
+has been routed and signed off.
+RTL freeze is declared at 0f04acf. The instance count is 30% above plan. B0_RESULT The bench's select run checks at the fabric port the round-robin order
 that the interface gives for each class, and catches both mutants of the
 issue select's round-robin pointer (mutants 2 and 111), so the mutant check
 catches 28 of 30 mutants, and 20 of 20 in control logic. That run checks
@@ -65,34 +63,34 @@ start flag) change nothing that legal inputs can reach.
 ## Targets and measured results
 
 Figures come from the runs named in the last column (see `runs/runs.rst`).
-Figures on the routed layout come from r19's sign-off run (`signoff run --record` at 3957775), with extracted
-parasitics. Power and IR figures rest on the typical-only SRAM view and are
+Figures on the routed layout come from r22's sign-off run (at ca880a7, with r22's pending rows recorded
+by `signoff run --record` at the commit that adds `runs/r22_routed.rst`), with extracted parasitics. Power and IR figures rest on the typical-only SRAM view and are
 estimates.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 | -19.0 ps on the routed layout, TNS -0.021 ns (2 endpoints, a clock gate's enable); +10.57 ps in the ECO stage's repair; +143 ps at TT | r19 (1453d80) | open |
-| Hold, SS and FF, 8 ps uncertainty | >= 0 | -8.0 ps at FF on the routed layout (1 endpoint, match_dest[41]); +12.3 ps at SS; +5.13 ps in the ECO stage's repair | r19 (1453d80) | open |
+| Core clock, setup at SS, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 | -19.5 ps on the routed layout, TNS -0.308 ns (30 endpoints, the worst into u_issue.hold_new_one); +10.66 ps at the global route's repair; +151 ps at TT; +14.07 ps in the head's ECO stage's repair (not routed) | r22 (ca880a7) | open |
+| Hold, SS and FF, 8 ps uncertainty | >= 0 | -3.7 ps at FF (3 endpoints) and -1.7 ps at SS (2 endpoints) on the routed layout, scan shift paths into entry_line's scan inputs; +5.05 ps at the global route's repair | r22 (ca880a7) | open |
 | Ring clock | 5.0 ns | setup +2,231 ps, hold +8.7 ps on the routed layout | r13 (ccc11d4) | met |
-| Port budgets (host 445 ps, fabric 555 ps, ring 2.25 ns, scan 40%) | in the SDC | sdc, constrained and exceptions pass | r19 sign-off | met |
-| Port buffers | a buffer at every switching port | every port buffered (1,409 at placement, 16 scan ports after the chain restitch) | r19 sign-off | met |
-| Clock slew at registers, TT | <= 60 ps | 108.5 ps on 6 of 11,057 clock pins (small gated tracker leaves, the worst u_tracker.g_entry[11].atomic) | r19 sign-off | open |
-| Port register skew | within 5% of the period | 52.8 ps at SS, 43.7 at TT, 42.4 at FF, none of 1,693 registers over (limit 55.6 ps) | r19 sign-off | met |
-| Data slew | Liberty's 320 ps | 510 ps at SS (the input of an ECO slew buffer), 13 pins over; 10 at TT, 13 at FF | r19 sign-off | open |
-| SLVT share | <= 25% of cells | 9.5% (`check_cells.tcl`) | r19 (1453d80) | met |
-| Starting utilization, spares included | 52% | 51.6% (`check_cells.tcl`) | r19 (1453d80) | met |
-| Outline | about 4:1 | 297.378 x 74.250 um core, 4.01:1; die 23,704 um2 (goal at most 23,705) | r19 sign-off | met |
-| Spares | 2-3% of cell area, every site within 20 um, flops on clock leaves and in the chains | 2.27%, farthest site 15.3 um, every spare flop on the clock root or a functional leaf and in the chains (`check_spares.tcl` on the final layout) | r19 (1453d80) | met |
-| Placed instances | about 48,000 | 62,594 on the final layout | r19 (1453d80) | open |
-| Global-route overflow | 0 | 0 after three repair rounds (46.02% of capacity used) | r17b (3de6d74) | met |
-| Detailed route | no violation | 0 router violations after the ECO stage's thirteen passes; rule check, LVS and DRC on the sampled windows clean | r19 sign-off | met |
-| Scan flush, eight chains | every chain shifts | all eight chains pass on the final layout (`scan_flush.sh`) | r19 (1453d80) | met |
-| Four-state simulation after reset | no control output unknown | 19 outputs known over 4,184 clk cycles (`make xprop-sim`) | r19 (1453d80) | met |
-| Static IR drop | <= 2.5% per rail, 2 mW per SRAM added | 0.50% (3.46 mV) at VDD, 0.37% at VSS, at 53.00 mW on the workload (estimate, typical SRAM view) | r19 sign-off | met (estimate) |
-| Accepts per 100 cycles | >= 99 | 100 | r19 sign-off | met |
-| Atomics per fabric round trip | >= 43 | 48 | r19 sign-off | met |
-| Host accept to fabric request, fabric reply to host reply | <= 8 cycles | asserted in every bench run (7 and 5 cycles) | r19 sign-off | met |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF OPEN: slack, clocks and electrical are open, each listed in `signoff/pending` | r19 (3957775) | open |
+| Port budgets (host 445 ps, fabric 555 ps, ring 2.25 ns, scan 40%) | in the SDC | sdc, constrained and exceptions pass | r22 sign-off | met |
+| Port buffers | a buffer at every switching port | every port buffered (1,409 at placement, 16 scan ports after the chain restitch) | r22 sign-off | met |
+| Clock slew at registers, TT | <= 60 ps | 108.6 ps on 10 of 11,057 clock pins (far sinks of leaves spanning 52 to 78 um, the worst u_tracker.g_entry[11].atomic, 45 um from its leaf buffer) | r22 sign-off | open |
+| Port register skew | within 5% of the period | 46.5 ps, none over (limit 55.6 ps) | r22 sign-off | met |
+| Data slew | Liberty's 320 ps | 384.7 ps at SS (test enables of u_old_sram[1]'s clock gates), 133 pins over; 26 at TT, 24 at FF; no ECO stage ran | r22 sign-off | open |
+| SLVT share | <= 25% of cells | 9.9% (`check_cells.tcl`) | r22 (ca880a7) | met |
+| Starting utilization, spares included | 52% | 51.6% (`check_cells.tcl`) | r22 (ca880a7) | met |
+| Outline | about 4:1 | 297.378 x 74.250 um core, 4.01:1; die 23,704 um2 (goal at most 23,705) | r22 sign-off | met |
+| Spares | 2-3% of cell area, every site within 20 um, flops on clock leaves and in the chains | 2.27%, farthest site 15.3 um, every spare flop on the clock root or a functional leaf and in the chains (`check_spares.tcl` on the final layout) | r22 (ca880a7) | met |
+| Placed instances | about 48,000 | 62,265 on the final layout | r22 (ca880a7) | open |
+| Global-route overflow | 0 | 0 after two repair rounds, no incremental route congested | r22 (7f91482) | met |
+| Detailed route | no violation | 0 router violations after nine passes; rule check, LVS and DRC on the sampled windows clean | r22 sign-off | met |
+| Scan flush, eight chains | every chain shifts | all eight chains pass on the final layout (`scan_flush.sh`) | r22 (ca880a7) | met |
+| Four-state simulation after reset | no control output unknown | 19 outputs known over 4,184 clk cycles (`make xprop-sim`) | r22 (ca880a7) | met |
+| Static IR drop | <= 2.5% per rail, 2 mW per SRAM added | 0.49% (3.46 mV), at 52.95 mW on the workload (estimate, typical SRAM view) | r22 sign-off | met (estimate) |
+| Accepts per 100 cycles | >= 99 | 100 | r22 sign-off | met |
+| Atomics per fabric round trip | >= 43 | 48 | r22 sign-off | met |
+| Host accept to fabric request, fabric reply to host reply | <= 8 cycles | asserted in every bench run (7 and 5 cycles) | r22 sign-off | met |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF OPEN: slack, clocks and electrical are open, each listed in `signoff/pending` | r22 (ca880a7) | open |
 | B0 changes and XOR against A0 | each change within 30 spare gates, XOR clean | 7 spare gates for the credit tests, one spare flop and 7 gates for the drop flag (`eco/b0_eco.tcl`); equivalence with the B0 RTL passed on a global-route database; on r15's final layout one router pass left 2,454 violations; no GDS, no frozen-layer comparison yet | r15 (cc2fb40) | open |
 
 ## Building and testing
@@ -112,7 +110,8 @@ what it needs and runs it.
 | `make b0-rtl` | B0's RTL (`eco/apply_b0.sh`, the patch applied to a copy of A0's RTL) and a design file that runs the bench in its B0 mode |
 | `make b0-synth`, `b0`, `b0-signoff` | B0's netlist, its layout (`eco/b0_eco.tcl` rewires spare cells on A0's final database and routes them; `B0_END_ITER` sets the last router pass) with its GDS, and B0's sign-off against A0's frozen layers |
 | `make signoff` | the project's checks and the sign-off run on the final layout |
-| `make signoff THREADS=14 DROUTE_END_ITER=10 ECO_END_ITER=16` | at 1453d80 to 9b3a816, the pass as r19's final layout was made: r17b's route (at most eleven router passes, ten were needed), then the ECO stage with at most seventeen router passes (thirteen were needed, 3 h 33 min at 14 threads); at the head it builds the head's flow, which has not been routed yet |
+| `make signoff THREADS=14 DROUTE_END_ITER=12 ECO=0` | at ca880a7, the pass as r22's final layout was made: the head's flow up to the global route, the detailed route (at most thirteen router passes, nine were needed, 3 h 36 min at 14 threads), then fill, GDS, the project's checks and sign-off without the ECO stage. The head's `ECO=1` adds its ECO stage, changed after ca880a7 and not yet routed |
+| `make signoff THREADS=14 DROUTE_END_ITER=10 ECO_END_ITER=16` | at 1453d80 to 9b3a816, the pass as r19's final layout was made: r17b's route, then the ECO stage of that time (thirteen router passes, 3 h 33 min at 14 threads) |
 | `make signoff ECO=2` | adds the router cleanup after the ECO stage (`flow/eco_clean.tcl`, `ECO_CLEAN_END_ITER` sets its last router pass); not yet run past its reading of the router report |
 | `make signoff ECO=3` | adds a repair round on the ECO stage's routed layout and its own extraction (`flow/eco_round.tcl`: setup, hold and slew, no clock edits; `ECO_END_ITER` sets its last router pass); tried on r19 up to the repair |
 | `make views` | the hand-off views (Liberty at three corners, LEF, netlist, SPEF, SDC, GDS) |
@@ -160,12 +159,14 @@ folder), so the stages behind them kept r17b's files and the ECO stage ran on
 r17b's route. A rebuild from 1453d80 (or any commit up to 9b3a816) with
 the command in the table above takes r19's path (the routers ran at 14
 threads; other thread counts were not compared); from 53c179a on, the clock
-tree and global route stages differ, and a rebuild from the head takes r22's
-path, which ends at the global route so far. `.ci/run` from a fresh clone with an empty HOME passed at
+tree and global route stages differ, and a rebuild from ca880a7 or later with
+`ECO=0` takes r22's path (flow 7f91482; the commits after it change the ECO
+stage, which `ECO=0` leaves out, scripts that no stage runs, and documents). `.ci/run` from a fresh clone with an empty HOME passed at
 1453d80 in 15 min 35 s and at 36781d2 in 13 min 21 s, and placed the same
 database, bit for bit, as r15, r17b and r19 both times; at 53c179a it passed
 in 21 min 27 s (with a global route running beside it) and placed that
-database again. The commit after it changes the global route stage, the
-port register procedures and documents, which the test command does not run. r16, r16b and r18 ran earlier versions of the ECO stage. The figures of the table above come from the commit named in each
+database again. The commits after it change the global route, ECO
+and B0 scripts, the port register procedures, two diagnostic scripts and
+documents, none of which the test command runs. r16, r16b and r18 ran earlier versions of the ECO stage. The figures of the table above come from the commit named in each
 row. The RTL is frozen at 0f04acf. `runs/signoff.csv` is written by
 `signoff run --record`.
