@@ -118,14 +118,18 @@ foreach scan_out [$block getBTerms] {
 }
 
 # wide clock leaves (flow/leaf_split.tcl)
-# The clock tree stage cuts leaves that span more than 80 um. On r22's routed layout the clock pins
+# The clock tree stage cuts leaves that span more than 80 um; this stage cuts those that the edits
+# since then have widened beyond it. On r22's routed layout the clock pins
 # over the slew limit at TT (108.6 ps at worst) were the far sinks of leaves that span 67.5 to
 # 78.0 um (the atomic flops of tracker entries 8, 10 and 11, 45 um and more from their leaf
 # buffers, 100 to 115 ps at SS on the extraction, against about 50 ps at the other sinks) and
 # five match registers of a 68.3 um leaf (75 to 80 ps at SS); one more far atomic flop (entry 25,
-# 78 ps at SS) sits on a leaf of 52.7 um. This stage cuts leaves of more than 60 um.
+# 78 ps at SS) sits on a leaf of 52.7 um. Cutting every leaf of more than 60 um on r22 cut 32
+# leaves with 32 buffers, put setup at -63.2 ps before the repair (u_reply.reply_match[21]), and
+# the repair ended at -5.43 ps with 268 cells added and 1,079 nets to reroute; with 80 um (one leaf
+# of 93.5 um cut) it ended at +14.07 ps. The stage keeps 80 um, and the far sinks stay open.
 source flow/leaf_split.tcl
-set rewired [dict merge $rewired [split_wide_leaves eco_leaf_split 60 20 1]]
+set rewired [dict merge $rewired [split_wide_leaves eco_leaf_split 80 20 1]]
 set rewired [dict merge $rewired [join_spare_leaves]]
 
 # the mission constraints with the scan inputs free, so that shift paths are repaired too
