@@ -351,7 +351,12 @@ if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "global"} {
 # detailed route of the touched nets
 # ECO_END_ITER is the last router pass, from 0; a dirty first pass routes only the touched nets.
 set end_iteration [expr {[info exists ::env(ECO_END_ITER)] ? $::env(ECO_END_ITER) : 64}]
-detailed_route -output_drc $report_dir/7_eco_drc.rpt -droute_end_iter $end_iteration -verbose 1
+# A pin without an access point (DRT-1231) restarts the route (flow/route_restart.tcl); the pin
+# that stopped the stage's route on r22 loses its net's wire ahead of the first.
+source flow/route_restart.tcl
+set restarts [detailed_route_restarting eco [list {entry_dest\[186\]$_DFF_P_/D}] 20 \
+    -output_drc $report_dir/7_eco_drc.rpt -droute_end_iter $end_iteration -verbose 1]
+puts "eco: $restarts route restarts"
 set violations [detailed_route_num_drvs]
 puts "eco: $violations violations after the last iteration"
 write_db $build_dir/7_eco.odb

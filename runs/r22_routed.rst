@@ -195,9 +195,23 @@ build folder holding a copy of the database, not through make:
   registers -46.4 to +43.9 ps. (The leaf split then still cut at 80 um; it
   cut one leaf of 93.5 um.)
 
-Commit 6661c10 takes the second setting into ``flow/eco.tcl`` and
-lowers the stage's leaf split to 60 um, for the clock slew above. That stage
-has not been run through its route yet.
+Commit 6661c10 took the second setting into ``flow/eco.tcl`` and lowered the
+stage's leaf split to 60 um, for the clock slew above. Its run (``make
+signoff THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16`` in a build folder
+holding copies of r22's stages) cut 32 leaves with 32 buffers; setup read
+-63.2 ps before the repair (``u_reply.reply_match[21]``, as in the first
+trial), and the repair ended at -5.43 ps (2 endpoints, TNS -0.011 ns) and
++10.00 ps, with 268 cells added and 1,079 nets to reroute. It was stopped
+before its route. Commit ff428f0 puts the leaf split back at 80 um, so that
+the far clock sinks stay open. Its run on r22 repaired to +14.07 / +10.00 ps
+(221 cells added, 543 nets to reroute), and its router stopped in the first
+pass with DRT-1231 (a pin without an access point) on the D pin of
+``entry_dest[186]``'s flop, a net that the stage had not touched, as B0's
+router had on the same layout. The next commit gives the ECO stage the
+restart that B0's script has (``flow/route_restart.tcl``: the pin's net
+loses its wire and keeps its guides, and the route starts again); a session
+on r22's routed database saw that net lose its wire with its 76 guides kept.
+The ECO stage has not been routed on r22.
 
 Not done
 --------

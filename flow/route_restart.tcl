@@ -1,0 +1,54 @@
+# detailed route of a routed database that restarts on pins without access points
+#
+# On r22's routed layout the router of the B0 change and of the ECO stage stopped with DRT-1231
+# (a pin without an access point) at the end of its first pass, on the D pin of entry_dest[186]'s
+# flop, whose net neither of them touches: the existing wire at the pin left it no access. The
+# net of such a pin loses its wire, keeps its guides, and the route starts again.
+
+# the net of the pin (instance/terminal, with the database's escapes or without) loses its wire
+proc unroute_pin_net {tag pin_name} {
+    if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name]} {
+        error "$tag: no instance and terminal in $pin_name"
+    }
+    set block [ord::get_db_block]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+        error "$tag: no instance for the pin without access point, $pin_name"
+    }
+    set iterm [$inst findITerm $term_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "$tag: the pin without access point, $pin_name, has no net"
+    }
+    set net [$iterm getNet]
+    if {[llength [$net getGuides]] == 0} {
+        error "$tag: the net of the pin without access point, [$net getName], has no guides"
+    }
+    puts "$tag: $pin_name has no access point; [$net getName] loses its wire"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+
+# detailed_route with the given arguments; the pins in known lose their nets' wires first, and a
+# pin that DRT-1231 names does so before the route starts again, at most max_restarts times
+proc detailed_route_restarting {tag known max_restarts args} {
+    foreach pin_name $known {
+        unroute_pin_net $tag $pin_name
+    }
+    set restarts 0
+    while {[catch {detailed_route {*}$args} message]} {
+        if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+            error "$tag: detailed route stopped: $message"
+        }
+        if {[incr restarts] > $max_restarts} {
+            error "$tag: detailed route stopped after $max_restarts restarts: $message"
+        }
+        puts "$tag: route restart $restarts"
+        unroute_pin_net $tag $pin_name
+    }
+    return $restarts
+}
