@@ -52,7 +52,12 @@ and -19.0 / -8.0 ps once routed. A repair round on the ECO stage's routed
 layout and its extraction (`ECO=3`) and a router cleanup stage (`ECO=2`),
 which reroutes the nets that the last router markers name, exist; neither
 has been routed and signed off.
-RTL freeze is declared at 0f04acf. The instance count is 30% above plan. B0_RESULT The bench's select run checks at the fabric port the round-robin order
+RTL freeze is declared at 0f04acf. The instance count is 30% above plan. B0 has no routed layout or
+sign-off yet: on r15's final layout one router pass of its spare rewiring
+left 2,454 violations and was stopped; on r22's the router stopped at the end
+of its first pass with DRT-1231 on a pin that the change does not touch, and
+a run with the route restart of `eco/b0_eco.tcl` (b3e93af) had not finished
+when this was written. The bench's select run checks at the fabric port the round-robin order
 that the interface gives for each class, and catches both mutants of the
 issue select's round-robin pointer (mutants 2 and 111), so the mutant check
 catches 28 of 30 mutants, and 20 of 20 in control logic. That run checks
@@ -93,7 +98,7 @@ estimates.
 | Atomics per fabric round trip | >= 43 | 48 | r22 sign-off | met |
 | Host accept to fabric request, fabric reply to host reply | <= 8 cycles | asserted in every bench run (7 and 5 cycles) | r22 sign-off | met |
 | Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF OPEN: slack, clocks and electrical are open, each listed in `signoff/pending` | r22 (ca880a7) | open |
-| B0 changes and XOR against A0 | each change within 30 spare gates, XOR clean | 7 spare gates for the credit tests, one spare flop and 7 gates for the drop flag (`eco/b0_eco.tcl`); equivalence with the B0 RTL passed on a global-route database; on r15's final layout one router pass left 2,454 violations; no GDS, no frozen-layer comparison yet | r15 (cc2fb40) | open |
+| B0 changes and XOR against A0 | each change within 30 spare gates, XOR clean | 7 spare gates for the credit tests, one spare flop and 7 gates for the drop flag (`eco/b0_eco.tcl`); equivalence with the B0 RTL passed on a global-route database; on r22's final layout the router stopped with DRT-1231 on an untouched pin, and the run with the restart had not finished; no GDS, no frozen-layer comparison yet | r22 (b3e93af) | open |
 
 ## Building and testing
 
@@ -133,7 +138,7 @@ needed for `make ci` and `make signoff`. The flow uses Yosys (with
 | `verif/murphi/` | protocol models of the fabric messages and of the tracker pipeline |
 | `sdc/` | constraints for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, and two diagnostics: `wire_calibration.tcl` (placement estimate of wire capacitance against an extraction) and `clock_slew_leaves.tcl` (register clock pins over a slew bound, by leaf) |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, integration notes and design review |
 | `eco/` | the B0 RTL patch and its ECO script |
