@@ -44,8 +44,11 @@ times the platform's wire capacitance (`scripts/wire_calibration.tcl` on r22:
 extracted over estimated 1.29 to 1.30 for nets over 3 fF) and its margins
 are 20 ps for setup and 10 ps for hold. On r22, up to its repair
 (`ECO_ROUTE=0`), it read +14.07 / +10.00 ps with 50 slew buffers, 33 setup
-buffers, 41 resized cells and 3 hold buffers; it has not been routed on r22
-yet. Cutting clock leaves of more than 60 um, for the far clock sinks over
+buffers, 41 resized cells and 3 hold buffers. Its router on r22 stopped at
+the end of the first pass with DRT-1231 (a pin without an access point, on a
+net that the stage had not touched), and the stage now restarts the route
+with that pin's net unrouted (`flow/route_restart.tcl`); it has not been
+routed on r22 yet. Cutting clock leaves of more than 60 um, for the far clock sinks over
 the slew limit, cut 32 leaves there and left the repair at -5.43 ps, so the
 stage keeps 80 um. On r19 an earlier version of it read +10.57 / +5.13 ps at its repair
 and -19.0 / -8.0 ps once routed. A repair round on the ECO stage's routed
