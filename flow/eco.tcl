@@ -127,7 +127,8 @@ foreach scan_out [$block getBTerms] {
 # 78 ps at SS) sits on a leaf of 52.7 um. Cutting every leaf of more than 60 um on r22 cut 32
 # leaves with 32 buffers, put setup at -63.2 ps before the repair (u_reply.reply_match[21]), and
 # the repair ended at -5.43 ps with 268 cells added and 1,079 nets to reroute; with 80 um (one leaf
-# of 93.5 um cut) it ended at +14.07 ps. The stage keeps 80 um, and the far sinks stay open.
+# of 93.5 um cut) it ended at +14.07 ps. The stage keeps 80 um; the far sinks get buffers of
+# their own below (flow/clock_slew.tcl).
 source flow/leaf_split.tcl
 set rewired [dict merge $rewired [split_wide_leaves eco_leaf_split 80 20 1]]
 set rewired [dict merge $rewired [join_spare_leaves]]
@@ -161,6 +162,10 @@ set period 1111e-12
 set port_registers [port_clock_registers]
 port_clock_report eco $port_registers $period
 set rewired [dict merge $rewired [port_clock_repair eco port $port_registers 50e-12 50e-12]]
+
+# far clock sinks over the slew limit (flow/clock_slew.tcl)
+source flow/clock_slew.tcl
+set rewired [dict merge $rewired [far_sink_buffers eco_far_sink 62]]
 
 # parasitics for the repair
 # The estimate comes after the last edit by odb, since an estimate ahead of such edits stops the

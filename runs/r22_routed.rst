@@ -211,7 +211,25 @@ router had on the same layout. The next commit gives the ECO stage the
 restart that B0's script has (``flow/route_restart.tcl``: the pin's net
 loses its wire and keeps its guides, and the route starts again); a session
 on r22's routed database saw that net lose its wire with its 76 guides kept.
-The ECO stage has not been routed on r22.
+Two more trials up to the repair (``ECO_ROUTE=0``, 2 threads, the same way
+as above) tried the far clock sinks of the clock slew section
+(``flow/clock_slew.tcl``: register clock pins over 62 ps at SS on the
+extraction, a bound for 60 ps at TT):
+
+- the over-bound pins of a leaf given a buffer of their own at their
+  centre, fed from the leaf buffer's input net, where they are a third of
+  the leaf or fewer (8 leaves, the far atomic flops among them), and the
+  BUFx8 of the three leaves with most of their sinks over the bound
+  (``clknet_leaf_15``, ``_24`` and ``_37_clk_regs``) upsized to BUFx16f:
+  setup read -71.1 ps before the repair (``u_reply.reply_match[21]``) and
+  -10.81 ps after it;
+- the same without the upsizing (those three leaves left, listed): setup
+  -19.47 ps before the repair, as without any clock edit, and +14.07 /
+  +10.00 ps after it, port registers -46.0 to +44.3 ps.
+
+The commit that adds this paragraph takes the second form into the ECO
+stage. Whether the three slow leaves stay over the limit at TT is not known
+until the stage is routed. The ECO stage has not been routed on r22.
 
 Not done
 --------

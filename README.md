@@ -38,8 +38,10 @@ it adds or changes estimated from placement and every other net on its
 extracted parasitics. It also cuts clock leaves whose sinks lie far apart
 (more than 80 um), gives port registers more than 50 ps early a
 clock buffer of their own, feeds leaves of port registers more than 50 ps
-late from one level up the register tree, and buffers load pins that stay
-over the slew limit. At the head its estimates of changed nets take 1.3
+late from one level up the register tree, gives register clock pins that
+read over 62 ps at SS far from their leaf buffer a clock buffer of their own
+(`flow/clock_slew.tcl`; leaves with most of their sinks over that are left),
+and buffers load pins that stay over the slew limit. At the head its estimates of changed nets take 1.3
 times the platform's wire capacitance (`scripts/wire_calibration.tcl` on r22:
 extracted over estimated 1.29 to 1.30 for nets over 3 fF) and its margins
 are 20 ps for setup and 10 ps for hold. On r22, up to its repair
@@ -50,7 +52,8 @@ net that the stage had not touched), and the stage now restarts the route
 with that pin's net unrouted (`flow/route_restart.tcl`); it has not been
 routed on r22 yet. Cutting clock leaves of more than 60 um, for the far clock sinks over
 the slew limit, cut 32 leaves there and left the repair at -5.43 ps, so the
-stage keeps 80 um. On r19 an earlier version of it read +10.57 / +5.13 ps at its repair
+stage keeps 80 um; with the far-sink buffers (8 leaves) the repair still
+read +14.07 / +10.00 ps. On r19 an earlier version of it read +10.57 / +5.13 ps at its repair
 and -19.0 / -8.0 ps once routed. A repair round on the ECO stage's routed
 layout and its extraction (`ECO=3`) and a router cleanup stage (`ECO=2`),
 which reroutes the nets that the last router markers name, exist; neither
