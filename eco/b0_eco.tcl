@@ -7,6 +7,28 @@ set out_dir [file dirname $out_db]
 file mkdir $out_dir
 
 read_db $start_db
+
+# fill off for the route
+# A0's final layout holds its fill, which was placed after A0's route. With the fill in place,
+# B0's router on r22 counted 2,346 violations after its first pass, 689 of them metal spacing on M1
+# and 1,254 on M2, over the whole die, and took 31 min for it and 22 min for a second pass that
+# left 1,968. The fill is taken out before the change and placed again after the route, as
+# A0's final stage places it; no cell moves, so it lands where it was.
+set fill_masters {}
+foreach cell $fill_cells {
+    regsub {_ASAP7_75t_[A-Z]+$} $cell {} base
+    foreach flavour {R L SL} {
+        lappend fill_masters ${base}_ASAP7_75t_$flavour
+    }
+}
+set fill_before 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $fill_masters [[$inst getMaster] getName]] >= 0} {
+        incr fill_before
+    }
+}
+remove_fillers
+puts "b0: $fill_before fill cells removed for the route"
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 dict for {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -268,6 +290,21 @@ if {![info exists ::env(B0_ROUTE)] || $::env(B0_ROUTE)} {
     }
     puts "b0: [detailed_route_num_drvs] violations after the last iteration, $restarts route restarts"
 }
+
+# fill again, as A0's final stage placed it
+filler_placement $fill_masters
+global_connect
+check_placement
+set fill_after 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $fill_masters [[$inst getMaster] getName]] >= 0} {
+        incr fill_after
+    }
+}
+if {$fill_after != $fill_before} {
+    error "b0: $fill_after fill cells placed again, against $fill_before in A0's final layout"
+}
+puts "b0: $fill_after fill cells placed again"
 
 write_db $out_db
 write_def [file rootname $out_db].def
