@@ -9,11 +9,11 @@ file mkdir $out_dir
 read_db $start_db
 
 # fill off for the route
-# A0's final layout holds its fill, which was placed after A0's route. With the fill in place,
-# B0's router on r22 counted 2,346 violations after its first pass, 689 of them metal spacing on M1
-# and 1,254 on M2, over the whole die, and took 31 min for it and 22 min for a second pass that
-# left 1,968. The fill is taken out before the change and placed again after the route, as
-# A0's final stage places it; no cell moves, so it lands where it was.
+# The fill is taken out before the change and placed again after the route, as A0's final stage
+# places it (the usual order of an ECO round); no cell moves, so it lands where it was. It is not
+# the cause of the router's count after its first pass on r22: 2,346 violations with the fill in
+# place and 2,346 without it (689 metal spacing on M1 and 1,254 on M2, over the whole die, on a
+# layout that A0's route had left with none).
 set fill_masters {}
 foreach cell $fill_cells {
     regsub {_ASAP7_75t_[A-Z]+$} $cell {} base
