@@ -231,6 +231,36 @@ The commit that adds this paragraph takes the second form into the ECO
 stage. Whether the three slow leaves stay over the limit at TT is not known
 until the stage is routed. The ECO stage has not been routed on r22.
 
+B0 on r22
+---------
+
+``make b0-signoff THREADS=14 ECO=0 DROUTE_END_ITER=12`` synthesized the B0
+netlist and ran ``eco/b0_eco.tcl`` on r22's final layout: 15 spare cells
+rewired, 33 nets touched, an incremental global route, then the detailed
+route. Four runs:
+
+1. ca880a7's script: the router printed DRT-1231 (a pin without an access
+   point) on the D pin of ``entry_dest[186]``'s flop (net6452, which the
+   change does not touch) 5 min into its first pass; the error ends the
+   pass, so the run was stopped.
+2. With the restart (the pin's net loses its wire and keeps its guides;
+   b3e93af): the run ended without a message at 80% of its first pass, while
+   a sign-off run and a paused ECO stage shared the 47 GB (most likely ended
+   for memory; not confirmed).
+3. b3e93af again: 2,346 violations after the first pass (32 min) and 1,968
+   after the second (22 min), on a layout that A0's route had left with
+   none; 689 of them metal spacing on M1 and 1,254 on M2, spread over the
+   die. Stopped, to try the route without the fill.
+4. ce13635 (the fill removed before the route and placed again after it):
+   2,346 violations after the first pass again, so the fill is not their
+   cause (1dd9078 says so in the script). This run was still routing at the
+   end of the session's work.
+
+Where the 2,346 violations come from is not known: the router counts them on
+its first pass over a layout that its own last pass had left clean. Whether
+a route of r22's final layout with no change at all counts them too has not
+been tried. B0 has no routed layout, GDS or sign-off yet.
+
 Not done
 --------
 
