@@ -253,8 +253,8 @@ route. Four runs:
    die. Stopped, to try the route without the fill.
 4. ce13635 (the fill removed before the route and placed again after it):
    2,346 violations after the first pass again, so the fill is not their
-   cause (1dd9078 says so in the script). This run was still routing at the
-   end of the session's work.
+   cause (1dd9078 says so in the script). It was stopped in its second pass,
+   since its route could not end in the time left.
 
 Where the 2,346 violations come from is not known: the router counts them on
 its first pass over a layout that its own last pass had left clean. Whether

@@ -64,8 +64,8 @@ left 2,454 violations and was stopped; on r22's the router first stopped with
 DRT-1231 on a pin that the change does not touch; with the route restart of
 `eco/b0_eco.tcl` it counted 2,346 violations after its first pass and 1,968
 after its second (M1 and M2 spacing over the whole die, on a layout that
-A0's route had left clean, with or without the fill), and that route had not
-ended when this was written (`runs/r22_routed.rst`). The bench's select run checks at the fabric port the round-robin order
+A0's route had left clean, with or without the fill), and that route was
+stopped in its second pass (`runs/r22_routed.rst`). The bench's select run checks at the fabric port the round-robin order
 that the interface gives for each class, and catches both mutants of the
 issue select's round-robin pointer (mutants 2 and 111), so the mutant check
 catches 28 of 30 mutants, and 20 of 20 in control logic. That run checks
@@ -106,7 +106,7 @@ estimates.
 | Atomics per fabric round trip | >= 43 | 48 | r22 sign-off | met |
 | Host accept to fabric request, fabric reply to host reply | <= 8 cycles | asserted in every bench run (7 and 5 cycles) | r22 sign-off | met |
 | Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF OPEN: slack, clocks and electrical are open, each listed in `signoff/pending` | r22 (ca880a7) | open |
-| B0 changes and XOR against A0 | each change within 30 spare gates, XOR clean | 7 spare gates for the credit tests, one spare flop and 7 gates for the drop flag (`eco/b0_eco.tcl`); equivalence with the B0 RTL passed on a global-route database; on r22's final layout the router counted 2,346 violations after its first pass and 1,968 after its second, and has not finished; no GDS, no frozen-layer comparison yet | r22 (1dd9078) | open |
+| B0 changes and XOR against A0 | each change within 30 spare gates, XOR clean | 7 spare gates for the credit tests, one spare flop and 7 gates for the drop flag (`eco/b0_eco.tcl`); equivalence with the B0 RTL passed on a global-route database; on r22's final layout the router counted 2,346 violations after its first pass and 1,968 after its second, and was stopped; no GDS, no frozen-layer comparison yet | r22 (1dd9078) | open |
 
 ## Building and testing
 
