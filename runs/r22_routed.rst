@@ -256,10 +256,19 @@ route. Four runs:
    cause (1dd9078 says so in the script). It was stopped in its second pass,
    since its route could not end in the time left.
 
-Where the 2,346 violations come from is not known: the router counts them on
-its first pass over a layout that its own last pass had left clean. Whether
-a route of r22's final layout with no change at all counts them too has not
-been tried. B0 has no routed layout, GDS or sign-off yet.
+The router counts them on its first pass over a layout that its own last
+pass had left clean, with no change at all too: one pass over r22's routed
+database (7_droute.odb) with only net6452 unrouted, at 14 threads (26 min),
+counted 1,985 violations (689 metal spacing on M1, 1,251 on M2). Of the
+1,985 markers, 1,937 name a clock net, 1,527 of them against VDD or VSS.
+The clock nets carry the tree's non-default rule (double spacing), and
+sign-off's routing check holds them to the LEF's spacing; so the likely
+cause is the router holding the existing clock wires to that rule where they
+reach their pins on M1 and M2. That has not been tried: taking the rule off
+the clock nets before the ECO stage's and B0's routes is the next step.
+The session ran the commands that ``scripts/reroute_check.tcl`` holds, from
+a copy of them; the committed script itself has not been run. B0 has no
+routed layout, GDS or sign-off yet.
 
 Not done
 --------

@@ -65,7 +65,9 @@ DRT-1231 on a pin that the change does not touch; with the route restart of
 `eco/b0_eco.tcl` it counted 2,346 violations after its first pass and 1,968
 after its second (M1 and M2 spacing over the whole die, on a layout that
 A0's route had left clean, with or without the fill), and that route was
-stopped in its second pass (`runs/r22_routed.rst`). The bench's select run checks at the fabric port the round-robin order
+stopped in its second pass (`runs/r22_routed.rst`). One pass over r22's
+routed layout with no change counted 1,985 such violations, nearly all at
+clock nets, which carry the tree's double-spacing rule. The bench's select run checks at the fabric port the round-robin order
 that the interface gives for each class, and catches both mutants of the
 issue select's round-robin pointer (mutants 2 and 111), so the mutant check
 catches 28 of 30 mutants, and 20 of 20 in control logic. That run checks
@@ -146,7 +148,7 @@ needed for `make ci` and `make signoff`. The flow uses Yosys (with
 | `verif/murphi/` | protocol models of the fabric messages and of the tracker pipeline |
 | `sdc/` | constraints for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | the project's own checks, and two diagnostics: `wire_calibration.tcl` (placement estimate of wire capacitance against an extraction) and `clock_slew_leaves.tcl` (register clock pins over a slew bound, by leaf) |
+| `scripts/` | the project's own checks, and three diagnostics: `wire_calibration.tcl` (placement estimate of wire capacitance against an extraction), `clock_slew_leaves.tcl` (register clock pins over a slew bound, by leaf) and `reroute_check.tcl` (the router's first pass over an unchanged routed layout) |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, integration notes and design review |
 | `eco/` | the B0 RTL patch and its ECO script |
@@ -181,7 +183,7 @@ stage, which `ECO=0` leaves out, scripts that no stage runs, and documents). `.c
 database, bit for bit, as r15, r17b and r19 both times; at 53c179a it passed
 in 21 min 27 s (with a global route running beside it) and placed that
 database again. The commits after it change the global route, ECO
-and B0 scripts, the port register procedures, two diagnostic scripts and
+and B0 scripts, the port register procedures, three diagnostic scripts and
 documents, none of which the test command runs. r16, r16b and r18 ran earlier versions of the ECO stage. The figures of the table above come from the commit named in each
 row. The RTL is frozen at 0f04acf. `runs/signoff.csv` is written by
 `signoff run --record`.
