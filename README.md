@@ -67,7 +67,8 @@ after its second (M1 and M2 spacing over the whole die, on a layout that
 A0's route had left clean, with or without the fill), and that route was
 stopped in its second pass (`runs/r22_routed.rst`). One pass over r22's
 routed layout with no change counted 1,985 such violations, nearly all at
-clock nets, which carry the tree's double-spacing rule. The bench's select run checks at the fabric port the round-robin order
+clock nets, which carry the tree's double-spacing rule; with that rule taken
+off, the same pass counted 47. Neither the ECO stage nor B0 takes it off yet. The bench's select run checks at the fabric port the round-robin order
 that the interface gives for each class, and catches both mutants of the
 issue select's round-robin pointer (mutants 2 and 111), so the mutant check
 catches 28 of 30 mutants, and 20 of 20 in control logic. That run checks
