@@ -265,7 +265,7 @@ The clock nets carry the tree's non-default rule (double spacing), and
 sign-off's routing check holds them to the LEF's spacing; so the likely
 cause is the router holding the existing clock wires to that rule where they
 reach their pins on M1 and M2. The same pass with the rule taken off every
-net that had one (``REROUTE_CLEAR_NDR=1``) counted 47 violations in 6 min 45 s
+net that had one (726 nets; ``REROUTE_CLEAR_NDR=1``) counted 47 violations in 6 min 45 s
 (none on M1; shorts, recheck and end-of-line markers on M2 to M5). Taking the
 rule off the clock nets before the ECO stage's and B0's routes is the next
 step; neither stage does it yet. The session ran the commands that
