@@ -145,7 +145,7 @@ $(BUILD)/7_eco.odb: $(BUILD)/7_eco.inputs
 	touch $@
 
 # router cleanup: the nets that the ECO stage's last router markers name are routed again
-$(BUILD)/7_eco_clean.inputs: $(BUILD)/7_eco.odb flow/eco_clean.tcl $(SETTINGS) FORCE | $(BUILD)
+$(BUILD)/7_eco_clean.inputs: $(BUILD)/7_eco.odb flow/eco_clean.tcl flow/route_restart.tcl $(SETTINGS) FORCE | $(BUILD)
 	$(call inputs,$(shell openroad -version) passes $(ECO_CLEAN_END_ITER))
 
 $(BUILD)/7_eco_clean.odb: $(BUILD)/7_eco_clean.inputs

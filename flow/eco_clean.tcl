@@ -71,7 +71,16 @@ if {$markers > 0} {
     }
     set end_iteration [expr {[info exists ::env(ECO_CLEAN_END_ITER)] ? $::env(ECO_CLEAN_END_ITER) : 64}]
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-    detailed_route -output_drc $report_dir/7_eco_clean_drc.rpt -droute_end_iter $end_iteration -verbose 1
+    # as the ECO stage's route (flow/route_restart.tcl): the clock nets carry no non-default rule,
+    # and a pin without an access point loses its net's wire before the route starts again. On r27
+    # the ECO stage's route restarted twice (u_range_table.xreq[265] and [268], D) and then stayed
+    # at 215 markers from its fourth pass to its sixteenth, each pass taking seconds; this stage
+    # routes them in a session of its own.
+    source flow/route_restart.tcl
+    clear_nondefault_rules eco_clean
+    set restarts [detailed_route_restarting eco_clean {} 20 \
+        -output_drc $report_dir/7_eco_clean_drc.rpt -droute_end_iter $end_iteration -verbose 1]
+    puts "eco_clean: $restarts route restarts"
     puts "eco_clean: [detailed_route_num_drvs] violations after the last iteration"
 } else {
     file copy -force $report $report_dir/7_eco_clean_drc.rpt
