@@ -72,9 +72,9 @@ proc new_net {name} {
 
 # spares in use
 # The spares are dont_touch from placement, and odb refuses to reconnect them until that is lifted.
-set credit_spares {spare_21_2 spare_21_4 spare_21_5 spare_21_6 spare_21_8 spare_21_12 spare_21_22}
+set credit_spares {spare_21_2 spare_21_4 spare_21_5 spare_21_6 spare_21_12 spare_21_18 spare_24_22 spare_24_50}
 set drop_spares {spare_15_1 spare_15_2 spare_15_6 spare_15_7 spare_15_8 spare_15_9 spare_15_12 spare_15_13}
-set tie_nets [list [find_net spare_low_21] [find_net spare_low_15]]
+set tie_nets [list [find_net spare_low_21] [find_net spare_low_24] [find_net spare_low_15]]
 foreach name [concat $credit_spares $drop_spares] {
     [find_inst $name] setDoNotTouch 0
 }
@@ -88,9 +88,18 @@ global_route -start_incremental
 set touched {}
 
 # replay credit reserve
-# The gates come from the spare group between credit_after and the two flops, so the strong
-# credit_after drivers carry the long wires. The flops clear on reset and link error like
-# credit_count, whose bit 0 is credit_after[0] ANDed with the inverse of that clear.
+# credit_ok_new_1 takes "at least 3 credits and no clear", credit_ok_new_2 "at least 4 and no
+# clear", from credit_after, whose top bits (credit_after[5:4], XNOR2x2 outputs at x = 127 um)
+# arrive last: on r22 they leave A0's own paths about 20 ps (runs/b0_routed.rst). B0's run 8 took
+# credit_after[5] through three spares of the group at x = 149.5 um (NOR2, AND2, AOI21) and an
+# AOI21x1 that drove 12.5 fF to credit_ok_new_1 at x = 181.0 um: -74.9 ps at SS. Here the top bits
+# pass two gates: their NOR2 in that group feeds two AOI21s in the group at x = 176.5 um, beside
+# the flops, and the lower bits' test (credit_after[3:0] below 3, a NOR2, a NAND2 and an AND2 in
+# the first group) comes in on the AOI21's other input. credit_after[3:2] have a second NOR2 for
+# credit_ok_new_2, so that the first one drives only its AND2. On r22's placement estimate
+# (scripts/b0_credit_timing.tcl, every net estimated) credit_ok_new_1 reads -8.6 ps where run 8's
+# arrangement reads -47.4 ps. The flops clear on reset and link error like credit_count, whose
+# bit 0 is credit_after[0] ANDed with the inverse of that clear.
 foreach bit {0 1 2 3 4 5} {
     set credit($bit) [find_net "u_issue.credit_after\\\[$bit\\\]"]
 }
@@ -106,26 +115,28 @@ if {$run eq "NULL"} {
 }
 set upper_zero [new_net u_issue.credit_bits_5_4_zero]
 set middle_zero [new_net u_issue.credit_bits_3_2_zero]
-set below_4 [new_net u_issue.credit_below_4]
+set middle_zero_2 [new_net u_issue.credit_bits_3_2_zero_2]
 set low_pair_n [new_net u_issue.credit_bits_1_0_n]
+set low_below_3 [new_net u_issue.credit_bits_3_0_below_3]
 set clear [new_net u_issue.credit_clear]
 set next_1 [new_net u_issue.credit_ok_new_1_next]
 set next_2 [new_net u_issue.credit_ok_new_2_next]
 
 connect_pins $credit(5) {{spare_21_4 A}}
 connect_pins $credit(4) {{spare_21_4 B}}
-connect_pins $credit(3) {{spare_21_5 A}}
-connect_pins $credit(2) {{spare_21_5 B}}
+connect_pins $credit(3) {{spare_21_5 A} {spare_21_18 A}}
+connect_pins $credit(2) {{spare_21_5 B} {spare_21_18 B}}
 connect_pins $credit(1) {{spare_21_2 A}}
 connect_pins $credit(0) {{spare_21_2 B}}
 connect_pins $run {{spare_21_6 A}}
-connect_pins $clear {{spare_21_6 Y} {spare_21_8 B} {spare_21_22 B}}
-connect_pins $upper_zero {{spare_21_4 Y} {spare_21_8 A1} {spare_21_12 A}}
-connect_pins $middle_zero {{spare_21_5 Y} {spare_21_8 A2} {spare_21_12 B}}
-connect_pins $below_4 {{spare_21_12 Y} {spare_21_22 A1}}
-connect_pins $low_pair_n {{spare_21_2 Y} {spare_21_22 A2}}
-connect_pins $next_2 {{spare_21_8 Y} {u_issue.credit_ok_new_2$_DFF_P_ D}}
-connect_pins $next_1 {{spare_21_22 Y} {u_issue.credit_ok_new_1$_DFF_P_ D}}
+connect_pins $clear {{spare_21_6 Y} {spare_24_22 B} {spare_24_50 B}}
+connect_pins $upper_zero {{spare_21_4 Y} {spare_24_22 A1} {spare_24_50 A1}}
+connect_pins $middle_zero {{spare_21_5 Y} {spare_21_12 A}}
+connect_pins $middle_zero_2 {{spare_21_18 Y} {spare_24_50 A2}}
+connect_pins $low_pair_n {{spare_21_2 Y} {spare_21_12 B}}
+connect_pins $low_below_3 {{spare_21_12 Y} {spare_24_22 A2}}
+connect_pins $next_2 {{spare_24_50 Y} {u_issue.credit_ok_new_2$_DFF_P_ D}}
+connect_pins $next_1 {{spare_24_22 Y} {u_issue.credit_ok_new_1$_DFF_P_ D}}
 
 # sticky drop flag
 # The spare flop keeps its clock leaf and its place in the scan chain. It stores the inverse of
