@@ -17,7 +17,7 @@ ECO_CLEAN_END_ITER ?= 64
 # ECO_SCOPE=timing: the ECO stage repairs setup and hold alone (flow/eco.tcl)
 ECO_SCOPE ?= full
 # ECO=0 takes the routed database to fill without the ECO stage; ECO=2 adds the router cleanup
-# after it (flow/eco_clean.tcl), ECO=3 a further repair round on its routed layout
+# after it (flow/eco_clean.tcl), ECO=3 a further repair round on the cleaned-up layout
 # (flow/eco_round.tcl)
 ECO ?= 1
 ifeq ($(ECO),1)
@@ -152,8 +152,15 @@ $(BUILD)/7_eco_clean.odb: $(BUILD)/7_eco_clean.inputs
 	$(call run,$(OPENROAD) flow/eco_clean.tcl,7_eco_clean)
 	touch $@
 
-# a further repair round on the ECO stage's routed layout and its extraction
-$(BUILD)/7_eco_round.inputs: $(BUILD)/7_eco.odb flow/eco_round.tcl flow/corners.tcl $(SDC) $(SETTINGS) FORCE | $(BUILD)
+# parasitics of the cleaned-up ECO layout, in a session of their own
+$(BUILD)/7_eco_clean_extract.inputs: $(BUILD)/7_eco_clean.odb flow/extract.tcl $(SETTINGS) FORCE | $(BUILD)
+	$(call inputs,$(shell openroad -version))
+
+$(BUILD)/7_eco_clean.spef: $(BUILD)/7_eco_clean_extract.inputs
+	$(call run,EXTRACT_DB=$(BUILD)/7_eco_clean.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl,7_eco_clean_extract)
+
+# a further repair round on the cleaned-up ECO layout and its extraction
+$(BUILD)/7_eco_round.inputs: $(BUILD)/7_eco_clean.odb $(BUILD)/7_eco_clean.spef flow/eco_round.tcl flow/clock_far_sinks.tcl flow/route_restart.tcl flow/corners.tcl $(SDC) $(SETTINGS) FORCE | $(BUILD)
 	$(call inputs,$(shell openroad -version) passes $(ECO_END_ITER))
 
 $(BUILD)/7_eco_round.odb: $(BUILD)/7_eco_round.inputs

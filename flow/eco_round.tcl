@@ -1,19 +1,25 @@
 source flow/settings.tcl
 set_thread_count $threads
 
-# a further repair round on the ECO stage's routed layout
+# a further repair round on the ECO stage's routed layout, after the router cleanup (ECO=3)
 # The ECO stage repairs on the extracted parasitics of the route before it, with the nets that it
-# changes estimated from placement, and some of those estimates miss: on r19 its repair read
-# +10.57 / +5.13 ps and the routed layout -18.96 / -8.02 ps (a clock gate enable net of 29 fF from
-# a repair buffer 102 um away). This round reads the ECO stage's routed database and its own
-# extraction, repairs setup, hold and slew there with the same settings, and reroutes the nets
-# of every new, resized or moved cell. It makes no clock edits: the leaf split and the port
-# register clock buffers are the ECO stage's.
+# changes estimated from placement. With ECO_SCOPE=timing it repairs setup and hold alone and
+# leaves the clock slew and data slew misses of the routed layout (r22: clock slew 108.6 ps at TT
+# on 10 pins, data slew on 133 pins at SS). This round reads the ECO stage's routed database and
+# its extraction (after the router cleanup, flow/eco_clean.tcl) and repairs:
+# - the far clock sinks (flow/clock_far_sinks.tcl),
+# - slew, on the nets whose worst setup slack leaves room for a buffer (below),
+# - setup and hold, with the ECO stage's margins,
+# and reroutes the nets of every new, resized or moved cell as the ECO stage does.
 source $platform_dir/liberty_suppressions.tcl
-read_db $build_dir/7_eco.odb
+read_db $build_dir/7_eco_clean.odb
 source flow/corners.tcl
 file mkdir $report_dir
 set block [ord::get_db_block]
+read_spef -corner slow $build_dir/7_eco_clean.spef
+read_spef -corner fast $build_dir/7_eco_clean.spef
+read_sdc $func_sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 proc cell_states {block} {
     set states {}
@@ -30,45 +36,162 @@ dict for {layer adjustment} $routing_adjustments {
 }
 global_route -start_incremental
 
-# the ECO stage's extraction on every net; nets that the repair changes are estimated from placement
-estimate_parasitics -placement
-read_spef -corner slow $build_dir/7_eco.spef
-read_spef -corner fast $build_dir/7_eco.spef
-read_sdc $func_sdc
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_dont_use $dont_use
 set timing_report $report_dir/7_eco_round_timing.rpt
-puts "eco_round: before the repair"
+puts "eco_round: before the repair, on the ECO stage's extraction"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-report_check_types -max_slew -violators
 report_worst_slack -max > $timing_report
 report_worst_slack -min >> $timing_report
 report_tns >> $timing_report
 report_checks -path_delay max -group_path_count 10 -format end >> $timing_report
 report_checks -path_delay min -group_path_count 10 -format end >> $timing_report
 
-repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10 -skip_buffer_removal
+# clock pins over the slew limit (flow/clock_far_sinks.tcl)
+# The limit is 60 ps at TT; the repair sees the slow corner, where the clock pins of r22 read
+# about 1.06 times their TT slew (the atomic flop of entry 11: 115.4 against 108.6 ps), so a bound
+# of 62 ps there stands for 58.5 ps at TT. A clock gate that drives a slow pin itself is resized
+# here, by odb, ahead of the parasitics for the repair.
+source flow/clock_far_sinks.tcl
+set resized_gates [clock_gate_upsize eco_round_clock_gate 62]
+
+# parasitics for the repair
+# read_spef after estimate_parasitics leaves a net that the SPEF lacks with no wire at all (a new
+# net of 49 um read 0 fF of wire, where the estimate alone gave 10.7 fF), so no net is created
+# by odb here: every later edit goes through the resizer (insert_buffer, repair_design,
+# repair_timing), which estimates the nets that it changes from placement. The estimate is set
+# up first, then the ECO stage's extraction replaces it on every net. The nets that the repair
+# changes are mostly nets of the layout (resized drivers), which route about 1.25 times the
+# estimate's resistance and 1.3 times its capacitance (r22, scripts/wire_calibration.tcl). The
+# ECO stage's 1.8 and 1.6, measured on the nets that it added, overstate them: on r22 with the
+# far-sink buffers below, the setup repair at those ratios went from -19.5 to -78.6 ps, its worst
+# path through a repair buffer's existing 38.5 fF net, which once touched read 122 ps of wire
+# delay (a tracker clock gate enable); at 1.25 and 1.3 it ended at +21.4 ps (ECO_ROUTE=0 trials).
+set signal_wire_scale {1.25 1.3}
+set clock_wire_scale {2.5 1.55}
+set rc_file [open $platform_dir/setRC.tcl]
+set rc_text [read $rc_file]
+close $rc_file
+if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $rc_text -> r c]} {
+    error "eco_round: no signal wire setting in the platform's RC settings"
+}
+set_wire_rc -signal -resistance [expr {$r * [lindex $signal_wire_scale 0]}] \
+    -capacitance [expr {$c * [lindex $signal_wire_scale 1]}]
+if {![regexp -line {^set_layer_rc -layer M5 -resistance (\S+) -capacitance (\S+)} $rc_text -> r c]} {
+    error "eco_round: no M5 setting in the platform's RC settings"
+}
+set_wire_rc -clock -resistance [expr {$r * [lindex $clock_wire_scale 0]}] \
+    -capacitance [expr {$c * [lindex $clock_wire_scale 1]}]
+estimate_parasitics -placement
+read_spef -corner slow $build_dir/7_eco_clean.spef
+read_spef -corner fast $build_dir/7_eco_clean.spef
+read_sdc $func_sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_dont_use $dont_use
+
+# far clock sinks (flow/clock_far_sinks.tcl): a sink is far when it lies more than 30 um from
+# its leaf buffer (r22's leaves hold their near sinks within 20 um); far sinks within 15 um of
+# each other share a buffer.
+clock_far_sink_buffers eco_round_far_sink 62 30 15
+puts "eco_round: after the clock edits"
+report_worst_slack -max
+report_worst_slack -min
+
+# slew
+# On r22 the ECO stage's slew repair (r23) left 2 of 133 pins over the limit, but its buffers on
+# the tracker's clock gate enables routed 1.6 times longer than their estimate and took setup to
+# -47.0 ps. Here a net whose pins are over the slew limit is repaired only where its driver's
+# worst setup slack is at least slew_slack_ps; the others are held from repair_design (dont_touch)
+# and listed, and stay open.
+set slew_slack_ps 40
+proc slew_nets {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+    set nets {}
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+        set net [get_nets -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        dict set nets [get_full_name $net] $net
+    }
+    return $nets
+}
+proc driver_slack_ps {net} {
+    set slack ""
+    foreach pin [get_pins -of_objects $net -filter "direction == output"] {
+        set value [get_property $pin slack_max]
+        if {$value ne "" && $value ne "INF" && ($slack eq "" || $value < $slack)} {
+            set slack $value
+        }
+    }
+    return $slack
+}
+# Setup first, so that the slew repair sees which nets keep room for a buffer; a second setup
+# pass after it mends what its buffers cost.
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 10 -skip_buffer_removal
+set held {}
+dict for {name net} [slew_nets] {
+    set slack [driver_slack_ps $net]
+    if {$slack ne "" && $slack < $slew_slack_ps} {
+        set_dont_touch $net
+        dict set held $name $slack
+    }
+}
+puts "eco_round: [dict size [slew_nets]] nets over the slew limit, [dict size $held] of them held (setup slack under $slew_slack_ps ps at their driver)"
+dict for {name slack} $held {
+    puts [format "eco_round: held %s (%.1f ps)" $name $slack]
+}
 repair_design
 
-# load pins still over the slew limit get a buffer of their own at their centre (as in flow/eco.tcl)
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set slew_report [sta::redirect_string_end]
-set slow_loads {}
-foreach line [split $slew_report "\n"] {
-    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-        continue
+# slew that repair_design leaves, on the nets not held
+# As in the ECO stage (flow/eco.tcl): load pins still over the limit get a buffer of their own at
+# their centre. A driver pin over the limit gets a buffer beside it that takes all its loads, so
+# that it drives only a short wire.
+proc slow_pin_groups {held} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+    set loads {}
+    set drivers {}
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+        set net_name [get_full_name [get_nets -of_objects $pin]]
+        if {[dict exists $held $net_name]} {
+            continue
+        }
+        if {[get_property $pin direction] eq "input"} {
+            dict lappend loads $net_name $pin
+        } else {
+            dict set drivers $net_name $pin
+        }
     }
-    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
-    if {[get_property $pin direction] ne "input"} {
-        continue
-    }
-    dict lappend slow_loads [get_full_name [get_nets -of_objects $pin]] $pin
+    return [list $loads $drivers]
 }
+lassign [slow_pin_groups $held] slow_loads slow_drivers
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set slew_index 0
+dict for {net_name pin} $slow_drivers {
+    if {[dict exists $slow_loads $net_name]} {
+        dict unset slow_loads $net_name
+    }
+    set net [get_nets [string map {[ \\[ ] \\]} $net_name]]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net $net -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_round_slew_buffer_$slew_index -net_name eco_round_slew_net_$slew_index
+    incr slew_index
+}
 dict for {net_name pins} $slow_loads {
     set sum_x 0.0
     set sum_y 0.0
@@ -77,16 +200,23 @@ dict for {net_name pins} $slow_loads {
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
     }
-    set dbu [$block getDbUnitsPerMicron]
     set centre [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]]
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [get_nets [string map {[ \\[ ] \\]} $net_name]] \
         -load_pins $pins -location $centre -buffer_name eco_round_slew_buffer_$slew_index \
         -net_name eco_round_slew_net_$slew_index
     incr slew_index
 }
-puts "eco_round: $slew_index nets with load pins over the slew limit buffered"
+puts "eco_round: $slew_index nets with pins over the slew limit buffered ([dict size $slow_drivers] at their driver)"
+dict for {name slack} $held {
+    unset_dont_touch [get_nets [string map {[ \\[ ] \\]} $name]]
+}
+puts "eco_round: after the slew repair"
+report_worst_slack -max
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 10 -skip_buffer_removal
+
+# delay cells serve the hold repair alone (margin as the ECO stage's)
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 set_dont_use $hold_cells
 
 set locked {}
@@ -147,8 +277,13 @@ if {[llength $unguided] > 0} {
     error "eco_round: [llength $unguided] touched nets without guides, such as [lrange $unguided 0 4]"
 }
 
+# detailed route as the ECO stage's (flow/route_restart.tcl), with the same known pins
 set end_iteration [expr {[info exists ::env(ECO_END_ITER)] ? $::env(ECO_END_ITER) : 64}]
-detailed_route -output_drc $report_dir/7_eco_round_drc.rpt -droute_end_iter $end_iteration -verbose 1
+source flow/route_restart.tcl
+clear_nondefault_rules eco_round
+set restarts [detailed_route_restarting eco_round [list {entry_dest\[186\]$_DFF_P_/D} {slot_status\[88\]$_DFFE_PP_/SE}] 20 \
+    -output_drc $report_dir/7_eco_round_drc.rpt -droute_end_iter $end_iteration -verbose 1]
+puts "eco_round: $restarts route restarts"
 puts "eco_round: [detailed_route_num_drvs] violations after the last iteration"
 write_db $build_dir/7_eco_round.odb
 
@@ -165,3 +300,4 @@ report_worst_slack -min >> $timing_report
 report_tns >> $timing_report
 report_checks -path_delay max -group_path_count 10 -format end >> $timing_report
 report_checks -path_delay min -group_path_count 10 -format end >> $timing_report
+report_design_area
