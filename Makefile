@@ -18,7 +18,8 @@ ECO_CLEAN_END_ITER ?= 64
 ECO_SCOPE ?= full
 # ECO=0 takes the routed database to fill without the ECO stage; ECO=2 adds the router cleanup
 # after it (flow/eco_clean.tcl), ECO=3 a further repair round on the cleaned-up layout
-# (flow/eco_round.tcl)
+# (flow/eco_round.tcl), ECO=4 a last setup and hold fix on the round's routed layout
+# (flow/eco_fix.tcl)
 ECO ?= 1
 ifeq ($(ECO),1)
 FINAL_START := $(BUILD)/7_eco.odb
@@ -26,6 +27,8 @@ else ifeq ($(ECO),2)
 FINAL_START := $(BUILD)/7_eco_clean.odb
 else ifeq ($(ECO),3)
 FINAL_START := $(BUILD)/7_eco_round.odb
+else ifeq ($(ECO),4)
+FINAL_START := $(BUILD)/7_eco_fix.odb
 else
 FINAL_START := $(BUILD)/7_droute.odb
 endif
@@ -165,6 +168,14 @@ $(BUILD)/7_eco_round.inputs: $(BUILD)/7_eco_clean.odb $(BUILD)/7_eco_clean.spef 
 
 $(BUILD)/7_eco_round.odb: $(BUILD)/7_eco_round.inputs
 	$(call run,$(OPENROAD) flow/eco_round.tcl,7_eco_round)
+	touch $@
+
+# the last fix: setup and hold alone on the repair round's routed layout and its extraction
+$(BUILD)/7_eco_fix.inputs: $(BUILD)/7_eco_round.odb flow/eco_fix.tcl flow/route_restart.tcl flow/corners.tcl $(SDC) $(SETTINGS) FORCE | $(BUILD)
+	$(call inputs,$(shell openroad -version) passes $(ECO_END_ITER))
+
+$(BUILD)/7_eco_fix.odb: $(BUILD)/7_eco_fix.inputs
+	$(call run,$(OPENROAD) flow/eco_fix.tcl,7_eco_fix)
 	touch $@
 
 # fill, final database and layout
