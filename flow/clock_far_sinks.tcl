@@ -93,6 +93,10 @@ proc clock_far_sink_buffers {prefix bound_ps far_um cluster_um} {
         lassign [$driver getAvgXY] found leaf_x leaf_y
         set far {}
         foreach entry $entries {
+            # spare flops stay on their leaf (a spare flop sits on an existing clock leaf, R13)
+            if {[string match spare_* [[[lindex $entry 0] getInst] getName]]} {
+                continue
+            }
             lassign [[lindex $entry 0] getAvgXY] found x y
             set distance [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($dbu)}]
             if {$distance > $far_um} {
@@ -158,11 +162,20 @@ proc clock_far_sink_buffers {prefix bound_ps far_um cluster_um} {
         }
     }
     # the buffers are part of the clock tree from here: the setup and hold repairs leave them and
-    # their nets
+    # their nets, until clock_far_sink_release
     foreach name $buffers {
         set_dont_touch [get_cells $name]
         set_dont_touch [get_nets -of_objects [get_cells $name]]
     }
     puts "$prefix: $index far-sink buffers, $left slow leaves left"
-    return $index
+    return $buffers
+}
+
+# the far-sink buffers and their nets lose dont_touch again before legalization and global_connect
+# (on r28, where they kept it, global_connect left their 28 supply pins on no net)
+proc clock_far_sink_release {buffers} {
+    foreach name $buffers {
+        unset_dont_touch [get_cells $name]
+        unset_dont_touch [get_nets -of_objects [get_cells $name]]
+    }
 }

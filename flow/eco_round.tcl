@@ -91,8 +91,9 @@ set_dont_use $dont_use
 
 # far clock sinks (flow/clock_far_sinks.tcl): a sink is far when it lies more than 30 um from
 # its leaf buffer (r22's leaves hold their near sinks within 20 um); far sinks within 15 um of
-# each other share a buffer.
-clock_far_sink_buffers eco_round_far_sink 62 30 15
+# each other share a buffer. On r28 eight spare flops moved onto far-sink buffers, and the spare
+# check then found them off every functional leaf: spare flops stay.
+set far_sink_buffers [clock_far_sink_buffers eco_round_far_sink 62 30 15]
 puts "eco_round: after the clock edits"
 report_worst_slack -max
 report_worst_slack -min
@@ -219,6 +220,7 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10
 set_dont_use $hold_cells
 
+clock_far_sink_release $far_sink_buffers
 set locked {}
 foreach inst [$block getInsts] {
     set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
