@@ -66,8 +66,10 @@ proc clock_gate_upsize {prefix bound_ps} {
 
 # Only the slow sinks far from their leaf buffer move: those more than far_um from it, in clusters
 # of sinks within cluster_um of each other. Each cluster gets a buffer of its own on the leaf
-# (insert_buffer, so that the repair estimates its nets), a third of the way from the leaf buffer
-# to the cluster: the leaf keeps a short branch, and the new buffer drives the rest. The near
+# (insert_buffer, so that the repair estimates its nets), a BUFx12 as the tree's, half way from the
+# leaf buffer to the cluster. On r28 a BUFx4 a third of the way left 76 to 78 ps at TT at the
+# atomic flops of entries 8 and 10 (54 and 58 um from their leaf buffer; 92 and 96 ps before) and
+# at u_opnd_sram[2]'s read clock (64 ps before). The near
 # sinks stay on the leaf, which is lighter by the far sinks' wire. The leaf's driver is a buffer,
 # or a clock gate that drives its sinks itself (an SRAM's clock at the largest gate, ICGx8DC). A
 # leaf whose slow pins are all near its driver, or that other cells drive, is left and listed.
@@ -134,9 +136,9 @@ proc clock_far_sink_buffers {prefix bound_ps far_um cluster_um} {
                 lappend pins [lindex $entry 2]
             }
             set count [llength $cluster]
-            set x [expr {($leaf_x + ($sum_x / $count - $leaf_x) / 3.0) / $dbu}]
-            set y [expr {($leaf_y + ($sum_y / $count - $leaf_y) / 3.0) / $dbu}]
-            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $sta_net -load_pins $pins \
+            set x [expr {($leaf_x + ($sum_x / $count - $leaf_x) / 2.0) / $dbu}]
+            set y [expr {($leaf_y + ($sum_y / $count - $leaf_y) / 2.0) / $dbu}]
+            insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net $sta_net -load_pins $pins \
                 -location [list $x $y] -buffer_name ${prefix}_buffer_$index -net_name ${prefix}_clock_$index
             # insert_buffer appends a number to the names that it is given
             set buffer [$block findInst ${prefix}_buffer_$index]
