@@ -15,12 +15,12 @@ DROUTE_END_ITER ?= 64
 ECO_END_ITER ?= 64
 ECO_CLEAN_END_ITER ?= 64
 # ECO_SCOPE=timing: the ECO stage repairs setup and hold alone (flow/eco.tcl)
-ECO_SCOPE ?= full
+ECO_SCOPE ?= timing
 # ECO=0 takes the routed database to fill without the ECO stage; ECO=2 adds the router cleanup
 # after it (flow/eco_clean.tcl), ECO=3 a further repair round on the cleaned-up layout
 # (flow/eco_round.tcl), ECO=4 a last setup and hold fix on the round's routed layout
 # (flow/eco_fix.tcl)
-ECO ?= 1
+ECO ?= 2
 ifeq ($(ECO),1)
 FINAL_START := $(BUILD)/7_eco.odb
 else ifeq ($(ECO),2)

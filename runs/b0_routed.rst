@@ -107,3 +107,30 @@ The record row for B0 in ``runs/signoff.csv`` comes from this run. What B0
 still needs: an M1 that XORs clean (the rewired nets' A0 wires kept where
 their pins stay, with only the new connections routed), and setup margin for
 the spare gates behind A0's credit count.
+
+Why M1 cannot match A0 as A0 is built
+-------------------------------------
+
+The frozen check names, for each of its 37 changes, a net with a VIA12 that
+A0's layout lacks. They fall in three kinds (read from the check's report
+and the two layouts):
+
+- The spare gates' outputs. A0 ties the spare inputs through M2 (the
+  architecture's plan), so every spare input pin has its VIA12 in A0; the
+  outputs are on no net in A0, so no wire and no via reaches them. B0 drives
+  a net from each spare that it uses, and each such output pin needs a
+  VIA12 that A0 does not have. No route of B0 can leave M1 as it is while
+  A0's spare outputs carry no via.
+- The rewired nets' other pins. A net that gains or loses a pin loses its
+  wires and is routed again, and the router picks its own access point on
+  each of its pins; on ``_03108_`` the access of ``_54870_/A`` moved from
+  y = 15.615 to 15.471 um. Kept VIA12s did not stop this (runs 6 and 7). The
+  tie nets ``spare_low_15`` and ``spare_low_21``, which lose pins, are routed
+  again too.
+- Nets that the router's repair passes touch near the change (``_37725_``,
+  ``_38125_``, ``net5949`` and others near x = 149 um), and the net whose pin
+  had no access point (``net6452``).
+
+M1 can match only if A0 carries a VIA12 with an M2 stub on every spare
+output, and B0's route keeps every existing pin access (its rewired nets
+routed only where they change). Neither is in the flow; the item stays open.

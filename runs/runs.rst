@@ -283,6 +283,26 @@ means the stage was not reached or the figure was not taken.
      - -
      - 119 cells added
      - -
+   * - r27 ECO stage with ``ECO_SCOPE=timing`` on r22 (304d74b), route with two restarts and 215 markers left
+     - 0f04acf
+     - ECO stage's route (``runs/r27_timing_eco_on_r22.rst``)
+     - +21.8
+     - 0
+     - +9.1
+     - -
+     - 215 router markers
+     - 119 cells added
+     - -
+   * - r27c r27 with the router cleanup (a4e051c, 70 nets routed again in four passes)
+     - 0f04acf
+     - sign-off (``runs/r27_timing_eco_on_r22.rst``)
+     - +22.4
+     - 0
+     - +9.0
+     - -
+     - clean
+     - 62,384
+     - 9,332.6
    * - B0 on r22's final layout (79721b2), run 8
      - 0f04acf with the B0 patch
      - B0 sign-off (``runs/b0_routed.rst``)
