@@ -64,3 +64,41 @@ fe25098 keeps spare flops on their leaves and takes dont_touch off the
 buffers before legalization; 8781978 makes them BUFx12, half way to their
 sinks; ddc0d52 adds the last fix (``flow/eco_fix.tcl``, ``ECO=4``): setup and
 hold alone on the round's routed layout and extraction.
+
+r29 (8781978)
+-------------
+
+::
+
+    make signoff THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=4 ECO_SCOPE=timing
+
+in the same checkout (the round ran again; the stages before it did not).
+The repair: 12 far-sink buffers (BUFx12, half way; two slow leaves left
+whose slow pins all lie within 30 um of their buffer), after which setup
+read +20.17 ps on the estimate, so the setup repair had nothing to do; 45
+nets over the slew limit, 7 held, 41 slew buffers on 38 nets; 4 hold
+buffers; +20.17 / +10.03 ps; 79 cells added, 154 nets to route
+again. The route ended clean in seven passes (3,296, 217, 132, 8, 2, 2, 0;
+16 min, peak 30.3 GB), and on its extraction read setup -46.72 ps (45
+endpoints, TNS -0.228 ns: ``u_issue.credit_ok_new_1``, ``credit_ok_replay_1``
+and ``u_tracker.entry_open[10]`` first) and hold -17.60 ps
+(``u_tracker.g_entry[9].atomic``'s scan input). The far-sink buffers move
+the clock of the atomic flops, which start and end paths of the issue and
+credit logic, and the repair's estimate of the new clock nets missed their
+routed arrival by tens of picoseconds.
+
+The last fix stage then stopped in its setup repair with RSZ-0074 (the
+resizer could not build a tree from the global route for the net of
+``u_tracker.g_entry[9].atomic``'s output: "found route to 1 pins, expected
+3"). r29 was not signed off; the layout of record stays r27c.
+
+What the clock slew needs
+-------------------------
+
+The far sinks are single flops 45 to 58 um from their leaf buffer. A buffer
+of their own brings their slew under the limit (r28) but moves their clock
+arrival, which the repair has to see on routed clock wires, not on an
+estimate. The next step is to route the far-sink buffers alone first (a
+stage of their own), extract, and only then repair setup and hold on that
+extraction; or to give the far sinks a leaf of their own at the clock tree
+stage, before the routed layout.

@@ -303,6 +303,26 @@ means the stage was not reached or the figure was not taken.
      - clean
      - 62,384
      - 9,332.6
+   * - r28 repair round (0002453) on r27c: far-sink buffers, slew repair on nets with 40 ps of slack
+     - 0f04acf
+     - sign-off (``runs/r28_r29_repair_round.rst``); grid, IR and the spare check failed
+     - -5.3
+     - -0.005
+     - +6.6
+     - -
+     - clean
+     - 62,484
+     - 9,347.6
+   * - r29 repair round (8781978) on r27c, far-sink buffers BUFx12 half way
+     - 0f04acf
+     - the round's route; the last fix stopped (RSZ-0074) (``runs/r28_r29_repair_round.rst``)
+     - -46.7
+     - -0.228
+     - -17.6
+     - -
+     - clean
+     - -
+     - -
    * - B0 on r22's final layout (79721b2), run 8
      - 0f04acf with the B0 patch
      - B0 sign-off (``runs/b0_routed.rst``)

@@ -9,53 +9,46 @@ unanswered request with its original tag. The block is one flat level in
 ASAP7 with 14 SRAMs (`fakeregfile_64x64`), clocked at 900 MHz, with a 200 MHz
 register ring. B0 is a metal-only change of A0.
 
-![routed A0 layout, r22](runs/r22_final.png)
+![routed A0 layout, r27c](runs/r27c_final.png)
 
 **Status: not signed off.** The full-size design (all units, all 14 SRAMs,
-depth 48) is built through synthesis, placement, clock trees, routing, fill
-and GDS, and run through sign-off in both modes at SS, TT and FF. The layout
-of record is r22 (RTL 0f04acf; flow 7f91482, built at ca880a7 by
-`make signoff THREADS=14 DROUTE_END_ITER=12 ECO=0`, without the ECO stage;
-nine router passes ended without a violation, `runs/r22_routed.rst`), whose
-figures the table below holds. `signoff run` reads SIGNOFF OPEN on it: 26
-checks pass, among them routing, DRC, LVS, the bench, gate simulation,
-coverage, mutants, equivalence, crossings, placement, grid, power, IR drop,
-constraints and goals; slack, clocks and electrical are open, each listed in
-`signoff/pending` with its figure. Setup misses by 19.5 ps at SS on 30
-endpoints (TNS -0.308 ns) and hold by 3.7 ps at FF on 3 endpoints; 133 pins
-exceed Liberty's data slew at SS and 10 clock pins the clock slew limit at
-TT (far sinks of clock leaves that span 52 to 78 um). The port register skew
-passes at every corner (46.5 ps against 55.6 ps).
+depth 48) is built through synthesis, placement, clock trees, routing, the
+ECO stage, fill and GDS, and run through sign-off in both modes at SS, TT
+and FF. The layout of record is r27c (RTL 0f04acf): r22's routed layout
+(flow 7f91482, `runs/r22_routed.rst`) taken through the ECO stage with
+`ECO_SCOPE=timing` (setup and hold repair alone) at 304d74b and the router
+cleanup at a4e051c, by
+`make signoff THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=2 ECO_SCOPE=timing`
+(`runs/r27_timing_eco_on_r22.rst`). `signoff run` on it passes 26 checks:
+slack (setup +22.4 ps at SS, hold +9.0 ps at FF, both modes at every
+corner), routing, DRC, LVS, the bench, gate simulation, coverage, mutants,
+equivalence, crossings, placement, grid, power, IR drop, constraints and
+goals among them. Clocks and electrical stay open, each listed in
+`signoff/pending` with its figure: 10 clock pins exceed the clock slew limit
+at TT (108.8 ps against 60 ps; single far sinks 45 to 58 um from their leaf
+buffer), and 132 pins exceed Liberty's data slew at SS (26 at TT, 24 at FF).
+The port register skew passes at every corner (47.5 ps against 55.6 ps).
 
-r19 (r17b's route with the ECO stage of 1453d80, `runs/r19_eco_on_r17b.rst`)
-was the layout of record before: its setup miss was as deep (-19.0 ps) on 2
-endpoints, hold -8.0 ps, 13 data slew pins and 6 clock pins over. It cannot
-be rebuilt from the head, whose clock tree and global route differ; r22 can.
+r22 itself, without the ECO stage, missed setup by 19.5 ps and hold by
+3.7 ps. The ECO stage's timing repair (46 resized cells, 119 buffers) read
++20.55 / +10.00 ps on its estimate and +22.4 / +9.0 ps at sign-off. Its
+route restarted twice on pins without an access point and then stalled at
+215 markers; the router cleanup (`flow/eco_clean.tcl`) routed the 70 nets
+that they named again in a session of its own, clean in four passes.
 
-The ECO stage (`make signoff` with the default `ECO=1`) repairs timing on
-the routed layout and reroutes the nets that it touches, with the nets that
-it adds or changes estimated from placement and every other net on its
-extracted parasitics. In its full scope (`ECO_SCOPE=full`) it also cuts
-clock leaves whose sinks lie more than 80 um apart, moves port registers
-beyond 50 ps of the mean arrival, gives far register clock pins over 62 ps
-at SS a clock buffer of their own (`flow/clock_slew.tcl`), and repairs slew;
-with `ECO_SCOPE=timing` it repairs setup and hold alone. Before its route it
-takes the clock tree's non-default rule (double spacing) off every net: the
-router's first pass over r22's unchanged routed layout counted 1,985
-violations with the rule and 47 without it. Its route on r22 then took 8
-passes and 20 min, where r19's had taken 13 passes and 3.5 h (r23,
-`runs/r23_eco_on_r22.rst`). r23 cut the data slew misses from 133 pins to 2
-and the clock slew from 108.6 to 97.0 ps, but setup read -47.0 ps and hold
--16.9 ps once routed against +14.07 / +10.00 ps at its repair: the nets that
-the stage adds route about 1.6 times longer than their placement estimate
-(1.3 for the layout's own nets; `scripts/wire_calibration.tcl` now compares
-resistance and clock nets too). Estimating the changed nets at the measured
-ratios (r24), the full repair ends at -40.18 ps, so it was not routed; the
-timing-only repair reads +20.55 / +10.00 ps on the same estimates (46
-resized cells, 119 buffers). Its route (r26) stopped four times (DRT-1231 on pins without access points twice, once for memory beside another run, once stopped at the start of its route) and it has not been routed. Neither r23 nor r24 is the layout of record.
-A repair round on the ECO stage's routed layout (`ECO=3`) and a router
-cleanup stage (`ECO=2`) exist; neither has been routed and signed off.
-RTL freeze is declared at 0f04acf. The instance count is 30% above plan.
+The clock and slew edits are not in the layout of record. In full scope
+the ECO stage routed at -47.0 / -16.9 ps (r23, `runs/r23_eco_on_r22.rst`);
+its odb edits' nets were timed without wire during its repair, since
+`read_spef` after `estimate_parasitics` drops the estimate of every net that
+the SPEF lacks. The repair round (`ECO=3`, `flow/eco_round.tcl`, clock edits
+through `insert_buffer`) on r27c brought the clock slew to 78.3 ps on 2 pins
+and the data slew to 29 pins at SS (r28), but setup to -5.3 ps on one
+endpoint, and left its far-sink buffers' supply pins unconnected; with that
+mended and BUFx12 buffers half way to the far sinks it routed at -46.7 /
+-17.6 ps (r29), and the last fix stage (`ECO=4`) stopped in its repair
+(`runs/r28_r29_repair_round.rst`). The far sinks' new clock arrival has to be
+routed and extracted before the timing repair sees it. RTL freeze is
+declared at 0f04acf. The instance count is 30% above plan.
 
 B0 is routed on r22's final layout (`make b0-signoff`, `runs/b0_routed.rst`):
 the 15 rewired spare cells, the router clean in six passes and 18 min (with the
@@ -82,33 +75,34 @@ start flag) change nothing that legal inputs can reach.
 ## Targets and measured results
 
 Figures come from the runs named in the last column (see `runs/runs.rst`).
-Figures on the routed layout come from r22's sign-off run (at ca880a7, with r22's pending rows recorded
-by `signoff run --record` at the commit that adds `runs/r22_routed.rst`), with extracted parasitics; B0's from its sign-off run on r22 (run 8 at 79721b2, recorded by `signoff run --record`); r23's from its own sign-off run at 4d8d376. Power and IR figures rest on the typical-only SRAM view and are
+Figures on the routed layout come from r27c's sign-off run (the layout built at
+a4e051c, signed off and recorded by `signoff run --record` at 18c9cf3), with extracted parasitics; r22's
+from its sign-off run at ca880a7; r23's and r28's from their own sign-off runs at 4d8d376 and 0002453; B0's as its row says. Power and IR figures rest on the typical-only SRAM view and are
 estimates.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 | -19.5 ps on the routed layout, TNS -0.308 ns (30 endpoints, the worst into u_issue.hold_new_one); +10.66 ps at the global route's repair; +151 ps at TT; with the ECO stage -47.0 ps once routed (r23) | r22 (ca880a7); r23 (4d8d376) | open |
-| Hold, SS and FF, 8 ps uncertainty | >= 0 | -3.7 ps at FF (3 endpoints) and -1.7 ps at SS (2 endpoints) on the routed layout, scan shift paths into entry_line's scan inputs; +5.05 ps at the global route's repair | r22 (ca880a7) | open |
+| Core clock, setup at SS, 5% OCV, 30 ps uncertainty | 1.111 ns, WNS >= 0 | +22.4 ps on the routed layout (the worst entry_dest[96] into u_tracker.entry_waiting[22]); +149.7 ps at TT, +226.7 ps at FF; r22 without the ECO stage -19.5 ps | r27c (ECO stage 304d74b, cleanup a4e051c) | met |
+| Hold, SS and FF, 8 ps uncertainty | >= 0 | +9.0 ps at FF (host_req_data[124] into u_host_in.spare[156]), +15.2 ps at SS; r22 -3.7 ps | r27c | met |
 | Ring clock | 5.0 ns | setup +2,231 ps, hold +8.7 ps on the routed layout | r13 (ccc11d4) | met |
-| Port budgets (host 445 ps, fabric 555 ps, ring 2.25 ns, scan 40%) | in the SDC | sdc, constrained and exceptions pass | r22 sign-off | met |
-| Port buffers | a buffer at every switching port | every port buffered (1,409 at placement, 16 scan ports after the chain restitch) | r22 sign-off | met |
-| Clock slew at registers, TT | <= 60 ps | 108.6 ps on 10 of 11,057 clock pins (far sinks of leaves spanning 52 to 78 um, the worst u_tracker.g_entry[11].atomic, 45 um from its leaf buffer) | r22 sign-off | open |
-| Port register skew | within 5% of the period | 46.5 ps, none over (limit 55.6 ps) | r22 sign-off | met |
-| Data slew | Liberty's 320 ps | 384.7 ps at SS (test enables of u_old_sram[1]'s clock gates), 133 pins over; 26 at TT, 24 at FF; with the ECO stage 2 pins over (r23) | r22 sign-off; r23 | open |
-| SLVT share | <= 25% of cells | 9.9% (`check_cells.tcl`) | r22 (ca880a7) | met |
-| Starting utilization, spares included | 52% | 51.6% (`check_cells.tcl`) | r22 (ca880a7) | met |
-| Outline | about 4:1 | 297.378 x 74.250 um core, 4.01:1; die 23,704 um2 (goal at most 23,705) | r22 sign-off | met |
-| Spares | 2-3% of cell area, every site within 20 um, flops on clock leaves and in the chains | 2.27%, farthest site 15.3 um, every spare flop on the clock root or a functional leaf and in the chains (`check_spares.tcl` on the final layout) | r22 (ca880a7) | met |
-| Placed instances | about 48,000 | 62,265 on the final layout | r22 (ca880a7) | open |
+| Port budgets (host 445 ps, fabric 555 ps, ring 2.25 ns, scan 40%) | in the SDC | sdc, constrained and exceptions pass | r27c sign-off | met |
+| Port buffers | a buffer at every switching port | every port buffered (1,409 at placement, 16 scan ports after the chain restitch) | r27c sign-off | met |
+| Clock slew at registers, TT | <= 60 ps | 108.8 ps on 10 of 11,057 clock pins (single far sinks 45 to 58 um from their leaf buffer, the worst u_tracker.g_entry[11].atomic); 78.3 ps on 2 pins with the repair round, which missed setup (r28) | r27c sign-off; r28 (0002453) | open |
+| Port register skew | within 5% of the period | 47.5 ps, none over (limit 55.6 ps) | r27c sign-off | met |
+| Data slew | Liberty's 320 ps | 384.7 ps at SS (test enables of u_old_sram[1]'s clock gates), 132 pins over; 26 at TT, 24 at FF; 29 pins at SS with the repair round (r28) | r27c sign-off; r28 | open |
+| SLVT share | <= 25% of cells | 9.9% (`check_cells.tcl`) | r27c | met |
+| Starting utilization, spares included | 52% | 51.7% (`check_cells.tcl`) | r27c | met |
+| Outline | about 4:1 | 297.378 x 74.250 um core, 4.01:1; die 23,704 um2 (goal at most 23,705) | r27c sign-off | met |
+| Spares | 2-3% of cell area, every site within 20 um, flops on clock leaves and in the chains | 2.28%, farthest site 15.3 um, every spare flop on the clock root or a functional leaf and in the chains (`check_spares.tcl` on the final layout) | r27c | met |
+| Placed instances | about 48,000 | 62,384 on the final layout | r27c | open |
 | Global-route overflow | 0 | 0 after two repair rounds, no incremental route congested | r22 (7f91482) | met |
-| Detailed route | no violation | 0 router violations after nine passes; rule check, LVS and DRC on the sampled windows clean | r22 sign-off | met |
-| Scan flush, eight chains | every chain shifts | all eight chains pass on the final layout (`scan_flush.sh`) | r22 (ca880a7) | met |
-| Four-state simulation after reset | no control output unknown | 19 outputs known over 4,184 clk cycles (`make xprop-sim`) | r22 (ca880a7) | met |
-| Static IR drop | <= 2.5% per rail, 2 mW per SRAM added | 0.49% (3.46 mV), at 52.95 mW on the workload (estimate, typical SRAM view) | r22 sign-off | met (estimate) |
-| Accepts per 100 cycles | >= 99 | 100 | r22 sign-off | met |
-| Atomics per fabric round trip | >= 43 | 48 | r22 sign-off | met |
-| Host accept to fabric request, fabric reply to host reply | <= 8 cycles | asserted in every bench run (7 and 5 cycles) | r22 sign-off | met |
+| Detailed route | no violation | 0 router violations after the cleanup; rule check, LVS and DRC on the sampled windows clean | r27c sign-off | met |
+| Scan flush, eight chains | every chain shifts | all eight chains pass on the final layout (`scan_flush.sh`) | r27c | met |
+| Four-state simulation after reset | no control output unknown | 19 outputs known over 4,184 clk cycles (`make xprop-sim`) | r27c | met |
+| Static IR drop | <= 2.5% per rail, 2 mW per SRAM added | 0.49% (3.46 mV), at 52.96 mW on the workload (estimate, typical SRAM view) | r27c sign-off | met (estimate) |
+| Accepts per 100 cycles | >= 99 | 100 | r27c sign-off | met |
+| Atomics per fabric round trip | >= 43 | 48 | r27c sign-off | met |
+| Host accept to fabric request, fabric reply to host reply | <= 8 cycles | asserted in every bench run (7 and 5 cycles) | r27c sign-off | met |
 | Sign-off (`signoff run`) | SIGNOFF PASS | A0: SIGNOFF OPEN, slack, clocks and electrical open; B0: SIGNOFF OPEN, frozen (M1), slack, clocks and electrical open; each listed in `signoff/pending` | r22 (ca880a7); B0 run 8 (79721b2) | open |
 | B0 changes and XOR against A0 | each change within 30 spare gates, XOR clean | 7 spare gates for the credit tests, one spare flop and 7 gates for the drop flag (`eco/b0_eco.tcl`); routed clean on r22, equivalence, RTL check, LVS and DRC pass; base layers, placement, M8 and M9 match A0, M1 differs in 37 VIA12s; setup -74.9 ps at SS through the spare credit test | B0 on r22, run 8 (79721b2) | open |
 
@@ -130,11 +124,11 @@ what it needs and runs it.
 | `make b0-synth`, `b0`, `b0-signoff` | B0's netlist, its layout (`eco/b0_eco.tcl` rewires spare cells on A0's final database and routes them; `B0_END_ITER` sets the last router pass) with its GDS, and B0's sign-off against A0's frozen layers |
 | `make signoff` | the project's checks and the sign-off run on the final layout |
 | `make signoff THREADS=14 DROUTE_END_ITER=12 ECO=0` | at ca880a7 or later, the pass as r22's final layout was made: the head's flow up to the global route, the detailed route (at most thirteen router passes, nine were needed, 3 h 36 min at 14 threads), then fill, GDS, the project's checks and sign-off without the ECO stage |
-| `make signoff THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO=1` | at 4d8d376, r23: r22's path, then the ECO stage in full scope (20 min of routing); `ECO_SCOPE=timing` repairs setup and hold alone |
+| `make signoff THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO=1 ECO_SCOPE=full` | at 4d8d376, r23: r22's path, then the ECO stage in full scope (20 min of routing) |
 | `make b0-signoff THREADS=14 ECO=0 DROUTE_END_ITER=12` | at 457a245 or later, B0 on r22's final layout |
 | `make signoff THREADS=14 DROUTE_END_ITER=10 ECO_END_ITER=16` | at 1453d80 to 9b3a816, the pass as r19's final layout was made: r17b's route, then the ECO stage of that time (thirteen router passes, 3 h 33 min at 14 threads) |
-| `make signoff ECO=2` | adds the router cleanup after the ECO stage (`flow/eco_clean.tcl`, `ECO_CLEAN_END_ITER` sets its last router pass); not yet run past its reading of the router report |
-| `make signoff ECO=3` | adds a repair round on the ECO stage's routed layout and its own extraction (`flow/eco_round.tcl`: setup, hold and slew, no clock edits; `ECO_END_ITER` sets its last router pass); tried on r19 up to the repair |
+| `make signoff THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=2 ECO_SCOPE=timing` | at a4e051c or later, r27c, the layout of record: r22's path, the ECO stage repairing setup and hold alone (57 min with two route restarts), the router cleanup (`flow/eco_clean.tcl`, 16 min), fill, GDS, the project's checks and sign-off; `ECO=2` and `ECO_SCOPE=timing` are the defaults |
+| `make signoff ... ECO=3`, `ECO=4` | the repair round on the cleaned-up layout (`flow/eco_round.tcl`: far clock sinks, slew, setup and hold) and a last setup and hold fix after it (`flow/eco_fix.tcl`); r28 and r29 (`runs/r28_r29_repair_round.rst`) missed setup once routed, and the last fix stopped in its repair |
 | `make views` | the hand-off views (Liberty at three corners, LEF, netlist, SPEF, SDC, GDS) |
 
 Tools: the machine's `signoff` command is the project's sign-off and is
@@ -152,7 +146,7 @@ needed for `make ci` and `make signoff`. The flow uses Yosys (with
 | `verif/murphi/` | protocol models of the fabric messages and of the tracker pipeline |
 | `sdc/` | constraints for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | the project's own checks, and three diagnostics: `wire_calibration.tcl` (placement estimate of wire capacitance and resistance against an extraction, signal and clock nets), `clock_slew_leaves.tcl` (register clock pins over a slew bound, by leaf) and `reroute_check.tcl` (the router's first pass over an unchanged routed layout) |
+| `scripts/` | the project's own checks, and four diagnostics: `wire_calibration.tcl` (placement estimate of wire capacitance and resistance against an extraction, signal and clock nets), `clock_slew_leaves.tcl` (register clock pins over a slew bound, by leaf), `reroute_check.tcl` (the router's first pass over an unchanged routed layout) and `b0_credit_timing.tcl` (B0's credit tests timed on placement estimates, to rank spare arrangements) |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, integration notes and design review |
 | `eco/` | the B0 RTL patch and its ECO script |
@@ -187,7 +181,7 @@ stage, which `ECO=0` leaves out, scripts that no stage runs, and documents). `.c
 database, bit for bit, as r15, r17b and r19 both times; at 53c179a it passed
 in 21 min 27 s (with a global route running beside it) and placed that
 database again; at ff92a2c it passed in 16 min 35 s. The commits after it change the global route, ECO
-and B0 scripts, the Makefile's ECO and B0 variables, the port register procedures, three diagnostic scripts and
-documents, none of which the test command runs. r16, r16b and r18 ran earlier versions of the ECO stage. The figures of the table above come from the commit named in each
+and B0 scripts, the Makefile's ECO and B0 variables, rules and defaults, the port register procedures, four diagnostic scripts,
+the pending rows and documents, none of which the test command runs. r16, r16b and r18 ran earlier versions of the ECO stage. The figures of the table above come from the commit named in each
 row. The RTL is frozen at 0f04acf. `runs/signoff.csv` is written by
 `signoff run --record`.
