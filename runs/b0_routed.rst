@@ -103,10 +103,40 @@ electrical are open, each in ``signoff/pending``:
 - clocks: 108.5 ps at TT on 10 pins, and electrical: 133 data pins over at
   SS, both A0's.
 
-The record row for B0 in ``runs/signoff.csv`` comes from this run. What B0
-still needs: an M1 that XORs clean (the rewired nets' A0 wires kept where
+Run 8's record row in ``runs/signoff.csv`` was replaced by run 9's. What B0
+still needed after run 8: an M1 that XORs clean (the rewired nets' A0 wires kept where
 their pins stay, with only the new connections routed), and setup margin for
 the spare gates behind A0's credit count.
+
+Run 9: B0 on r27c, credit tests in two gates (18c9cf3)
+------------------------------------------------------
+
+``make b0 THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16
+ECO=2 ECO_SCOPE=timing`` at 18c9cf3, in the checkout that holds r27c, A0's
+layout of record (``runs/r27_timing_eco_on_r22.rst``), then ``signoff run
+signoff/honeydew_art_b0.toml -j 8 --out build/signoff_b0 --record``.
+
+The credit tests now take credit_after[5:4] through two spares: a NOR2 in
+the group at x = 149.5 um feeds two AOI21s in the group at x = 176.5 um,
+beside the two flops, and the lower bits' test (below 3, from a NOR2, a
+NAND2 and an AND2 in the first group) and the clear come in on their other
+inputs (ec29319; 8 spares for the credit tests, 8 for the drop flag, 35
+nets touched). ``scripts/b0_credit_timing.tcl`` had ranked the arrangement on
+placement estimates: -8.6 ps against -47.4 ps for run 8's; moving the NOR2
+beside the AOI21s read -7.8 ps, since credit_after[5]'s XNOR2x2 then drives
+the long wire.
+
+The route ended clean in four passes (398, 23, 8, 0; 12 min 37 s, peak
+29.0 GB, no restart beyond the known pin). ``signoff run`` on B0:
+SIGNOFF OPEN with 25 checks passing, recorded in ``runs/signoff.csv``. Equivalence with the B0 netlist, the RTL check against
+the B0 RTL, the bench in its B0 mode, routing, LVS and DRC pass.
+
+- slack: setup -36.3 ps at SS on 2 endpoints (TNS -0.044 ns; run 8: -74.9 ps
+  on 33): credit_after[5] arrives at 1.377 ns (r22: 1.409 ns), its NOR2x1
+  drives 10.2 fF to the AOI21s (81 ps, 109 ps of slew), the AOI21 52 ps, and
+  credit_ok_new_1's setup takes 33 ps. Hold meets at every corner.
+- frozen: 35 M1 changes, of the kinds below.
+- clocks and electrical: r27c's misses, which B0 does not change.
 
 Why M1 cannot match A0 as A0 is built
 -------------------------------------

@@ -333,6 +333,16 @@ means the stage was not reached or the figure was not taken.
      - clean; 37 M1 changes against A0
      - 62,265
      - -
+   * - B0 on r27c's final layout (18c9cf3), run 9, credit tests in two gates
+     - 0f04acf with the B0 patch
+     - B0 sign-off (``runs/b0_routed.rst``)
+     - -36.3
+     - -0.044
+     - +8.7
+     - 0
+     - clean; 35 M1 changes against A0
+     - -
+     - 9,332.6
 
 RTL freeze
 ----------

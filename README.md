@@ -50,17 +50,19 @@ mended and BUFx12 buffers half way to the far sinks it routed at -46.7 /
 routed and extracted before the timing repair sees it. RTL freeze is
 declared at 0f04acf. The instance count is 30% above plan.
 
-B0 is routed on r22's final layout (`make b0-signoff`, `runs/b0_routed.rst`):
-the 15 rewired spare cells, the router clean in six passes and 18 min (with the
-non-default rule off), GDS, and `signoff run` on `signoff/honeydew_art_b0.toml`
-reads SIGNOFF OPEN with 25 checks passing (run 8 at 79721b2). Equivalence with the B0 netlist, the RTL check against the B0
-RTL, the bench in its B0 mode, routing, DRC on the sampled windows and LVS
-pass. Open: M1 differs from A0 in 37 places, each a VIA12 (pin access via)
-that the router put on a rewired net (the requirement is an XOR-clean M1;
-keeping A0's vias ahead of the route did not stop the router from adding
-its own); setup misses by 74.9 ps at SS through the three spare gates of
-B0's credit test behind A0's credit count; and A0's clock and data slew
-misses remain. B0 has not been built on a layout with the ECO stage.
+B0 is routed on r27c's final layout (`make b0-signoff` with r27c's
+variables, `runs/b0_routed.rst`, run 9 at 18c9cf3): 16 rewired spare cells,
+the router clean in four passes and 13 min, GDS, and `signoff run` on
+`signoff/honeydew_art_b0.toml` reads SIGNOFF OPEN with 25 checks passing,
+recorded in `runs/signoff.csv`. Equivalence with the B0 netlist, the RTL
+check against the B0 RTL, the bench in its B0 mode, routing, DRC and LVS
+pass. Open: setup misses by 36.3 ps at SS on 2 endpoints (run 8 on r22:
+74.9 ps on 33), through the credit test's NOR2x1 that drives the long wire
+to the AOI21s beside the credit_ok_new flops; M1 differs from A0 in 35
+places, and cannot match as A0 is built, since A0's spare gate outputs carry
+no VIA12 (the spare inputs are tied through M2, the outputs are on no net)
+and the router picks new access points on each net that it reroutes; and
+A0's clock and data slew misses remain.
 
 The bench's select run checks at the fabric port the round-robin order
 that the interface gives for each class, and catches both mutants of the
@@ -77,7 +79,7 @@ start flag) change nothing that legal inputs can reach.
 Figures come from the runs named in the last column (see `runs/runs.rst`).
 Figures on the routed layout come from r27c's sign-off run (the layout built at
 a4e051c, signed off and recorded by `signoff run --record` at 18c9cf3), with extracted parasitics; r22's
-from its sign-off run at ca880a7; r23's and r28's from their own sign-off runs at 4d8d376 and 0002453; B0's as its row says. Power and IR figures rest on the typical-only SRAM view and are
+from its sign-off run at ca880a7; r23's and r28's from their own sign-off runs at 4d8d376 and 0002453; B0's from its sign-off run on r27c (run 9 at 18c9cf3, recorded by `signoff run --record`). Power and IR figures rest on the typical-only SRAM view and are
 estimates.
 
 | Target | Specification | Measured | Run, commit | Status |
@@ -103,8 +105,8 @@ estimates.
 | Accepts per 100 cycles | >= 99 | 100 | r27c sign-off | met |
 | Atomics per fabric round trip | >= 43 | 48 | r27c sign-off | met |
 | Host accept to fabric request, fabric reply to host reply | <= 8 cycles | asserted in every bench run (7 and 5 cycles) | r27c sign-off | met |
-| Sign-off (`signoff run`) | SIGNOFF PASS | A0: SIGNOFF OPEN, slack, clocks and electrical open; B0: SIGNOFF OPEN, frozen (M1), slack, clocks and electrical open; each listed in `signoff/pending` | r22 (ca880a7); B0 run 8 (79721b2) | open |
-| B0 changes and XOR against A0 | each change within 30 spare gates, XOR clean | 7 spare gates for the credit tests, one spare flop and 7 gates for the drop flag (`eco/b0_eco.tcl`); routed clean on r22, equivalence, RTL check, LVS and DRC pass; base layers, placement, M8 and M9 match A0, M1 differs in 37 VIA12s; setup -74.9 ps at SS through the spare credit test | B0 on r22, run 8 (79721b2) | open |
+| Sign-off (`signoff run`) | SIGNOFF PASS | A0: SIGNOFF OPEN, 26 checks pass, clocks and electrical open; B0: SIGNOFF OPEN, 25 pass, frozen (M1), slack, clocks and electrical open; each listed in `signoff/pending` | r27c (a4e051c, recorded at 18c9cf3); B0 run 9 (18c9cf3) | open |
+| B0 changes and XOR against A0 | each change within 30 spare gates, XOR clean | 8 spare gates for the credit tests (two levels from the top credit bits), one spare flop and 7 gates for the drop flag (`eco/b0_eco.tcl`); routed clean on r27c, equivalence, RTL check, LVS and DRC pass; base layers, placement, M8 and M9 match A0, M1 differs in 35 places; setup -36.3 ps at SS on 2 endpoints through the spare credit test | B0 on r27c, run 9 (18c9cf3) | open |
 
 ## Building and testing
 
@@ -125,7 +127,7 @@ what it needs and runs it.
 | `make signoff` | the project's checks and the sign-off run on the final layout |
 | `make signoff THREADS=14 DROUTE_END_ITER=12 ECO=0` | at ca880a7 or later, the pass as r22's final layout was made: the head's flow up to the global route, the detailed route (at most thirteen router passes, nine were needed, 3 h 36 min at 14 threads), then fill, GDS, the project's checks and sign-off without the ECO stage |
 | `make signoff THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO=1 ECO_SCOPE=full` | at 4d8d376, r23: r22's path, then the ECO stage in full scope (20 min of routing) |
-| `make b0-signoff THREADS=14 ECO=0 DROUTE_END_ITER=12` | at 457a245 or later, B0 on r22's final layout |
+| `make b0-signoff THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=2 ECO_SCOPE=timing` | at ec29319 or later, B0 on r27c's final layout (run 9); with `ECO=0` and r22's variables, B0 on r22 (run 8 at 79721b2 had the older credit arrangement) |
 | `make signoff THREADS=14 DROUTE_END_ITER=10 ECO_END_ITER=16` | at 1453d80 to 9b3a816, the pass as r19's final layout was made: r17b's route, then the ECO stage of that time (thirteen router passes, 3 h 33 min at 14 threads) |
 | `make signoff THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=2 ECO_SCOPE=timing` | at a4e051c or later, r27c, the layout of record: r22's path, the ECO stage repairing setup and hold alone (57 min with two route restarts), the router cleanup (`flow/eco_clean.tcl`, 16 min), fill, GDS, the project's checks and sign-off; `ECO=2` and `ECO_SCOPE=timing` are the defaults |
 | `make signoff ... ECO=3`, `ECO=4` | the repair round on the cleaned-up layout (`flow/eco_round.tcl`: far clock sinks, slew, setup and hold) and a last setup and hold fix after it (`flow/eco_fix.tcl`); r28 and r29 (`runs/r28_r29_repair_round.rst`) missed setup once routed, and the last fix stopped in its repair |
@@ -180,8 +182,7 @@ stage, which `ECO=0` leaves out, scripts that no stage runs, and documents). `.c
 1453d80 in 15 min 35 s and at 36781d2 in 13 min 21 s, and placed the same
 database, bit for bit, as r15, r17b and r19 both times; at 53c179a it passed
 in 21 min 27 s (with a global route running beside it) and placed that
-database again; at ff92a2c it passed in 16 min 35 s. The commits after it change the global route, ECO
-and B0 scripts, the Makefile's ECO and B0 variables, rules and defaults, the port register procedures, four diagnostic scripts,
-the pending rows and documents, none of which the test command runs. r16, r16b and r18 ran earlier versions of the ECO stage. The figures of the table above come from the commit named in each
+database again; at ff92a2c it passed in 16 min 35 s, and at a1f4d2c in 17 min 59 s (beside B0's sign-off run). The commits after a1f4d2c change
+the pending rows, the record file and documents. r16, r16b and r18 ran earlier versions of the ECO stage. The figures of the table above come from the commit named in each
 row. The RTL is frozen at 0f04acf. `runs/signoff.csv` is written by
 `signoff run --record`.
