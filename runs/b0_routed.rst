@@ -124,7 +124,9 @@ inputs (ec29319; 8 spares for the credit tests, 8 for the drop flag, 35
 nets touched). ``scripts/b0_credit_timing.tcl`` had ranked the arrangement on
 placement estimates: -8.6 ps against -47.4 ps for run 8's; moving the NOR2
 beside the AOI21s read -7.8 ps, since credit_after[5]'s XNOR2x2 then drives
-the long wire.
+the long wire. After run 9, an OR2x2 for the long wire into OAI21s and
+inverters beside the flops (``VARIANT=oai``, on r27c) read -29.7 ps: the
+inverter then drives credit_ok_new_1's 16 um.
 
 The route ended clean in four passes (398, 23, 8, 0; 12 min 37 s, peak
 29.0 GB, no restart beyond the known pin). ``signoff run`` on B0:

@@ -6,7 +6,7 @@
 # scripts/wire_calibration.tcl), and the paths into the two flops are reported at the slow
 # corner. Routed figures differ (run 8's arrangement: -47.4 ps here, -74.9 ps at sign-off); the
 # script serves to rank arrangements. Nothing is written.
-#   A0_DIR=build/honeydew_art VARIANT=run8 openroad -exit scripts/b0_credit_timing.tcl
+#   A0_DIR=build/honeydew_art VARIANT=run8 openroad -exit scripts/b0_credit_timing.tcl  (or VARIANT=oai)
 #   A0_DIR=build/honeydew_art VARIANT=two_level NOR=spare_21_4 AOI1=spare_24_22 AOI2=spare_24_50 \
 #       MID2=spare_21_18 openroad -exit scripts/b0_credit_timing.tcl
 source flow/settings.tcl
@@ -90,6 +90,31 @@ if {$variant eq "run8"} {
     connect_pins $clear [list [list $aoi1 B] [list $aoi2 B]]
     connect_pins $n1 [list [list $aoi1 Y] [list $ok1 D]]
     connect_pins $n2 [list [list $aoi2 Y] [list $ok2 D]]
+} elseif {$variant eq "oai"} {
+    # credit_after[5:4] through an OR2x2, which drives the long wire, into OAI21s beside the
+    # flops and an inverter each: credit_ok_new_1 = (c5|c4 | c[3:0] >= 3) & run and
+    # credit_ok_new_2 = (c5|c4 | c3|c2) & run, where run is the inverse of the credit clear
+    set upper_n [new_net up_nonzero]
+    set low_ge_3 [new_net low_ge3]
+    set middle_n [new_net mid_nonzero]
+    set ok1_n [new_net ok1_n]
+    set ok2_n [new_net ok2_n]
+    connect_pins $credit(5) {{spare_21_13 A}}
+    connect_pins $credit(4) {{spare_21_13 B}}
+    connect_pins $credit(3) {{spare_21_27 A}}
+    connect_pins $credit(2) {{spare_21_27 B}}
+    connect_pins $upper_n {{spare_21_13 Y} {spare_24_9 A1} {spare_24_23 A1}}
+    connect_pins $middle {{spare_21_3 A}}
+    connect_pins $lowpair {{spare_21_3 B}}
+    connect_pins $low_ge_3 {{spare_21_3 Y} {spare_24_9 A2}}
+    connect_pins $middle_n {{spare_21_27 Y} {spare_24_23 A2}}
+    connect_pins $run {{spare_24_9 B} {spare_24_23 B}}
+    connect_pins $ok1_n {{spare_24_9 Y} {spare_24_6 A}}
+    connect_pins $ok2_n {{spare_24_23 Y} {spare_24_7 A}}
+    connect_pins $n1 [list {spare_24_6 Y} [list $ok1 D]]
+    connect_pins $n2 [list {spare_24_7 Y} [list $ok2 D]]
+} else {
+    error "b0_credit_timing: VARIANT is run8, two_level or oai, not $variant"
 }
 set rc_file [open $platform_dir/setRC.tcl]; set rc_text [read $rc_file]; close $rc_file
 if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $rc_text -> r c]} {
