@@ -50,8 +50,8 @@ mended and BUFx12 buffers half way to the far sinks it routed at -46.7 /
 routed and extracted before the timing repair sees it. RTL freeze is
 declared at 0f04acf. The instance count is 30% above plan.
 
-B0 is routed on r27c's final layout (`make b0-signoff` with r27c's
-variables, `runs/b0_routed.rst`, run 9 at 18c9cf3): 16 rewired spare cells,
+B0 is routed on r27c's final layout (`make b0` with r27c's variables,
+then `signoff run ... --record`; `runs/b0_routed.rst`, run 9 at 18c9cf3): 16 rewired spare cells,
 the router clean in four passes and 13 min, GDS, and `signoff run` on
 `signoff/honeydew_art_b0.toml` reads SIGNOFF OPEN with 25 checks passing,
 recorded in `runs/signoff.csv`. Equivalence with the B0 netlist, the RTL
@@ -183,6 +183,9 @@ stage, which `ECO=0` leaves out, scripts that no stage runs, and documents). `.c
 database, bit for bit, as r15, r17b and r19 both times; at 53c179a it passed
 in 21 min 27 s (with a global route running beside it) and placed that
 database again; at ff92a2c it passed in 16 min 35 s, and at a1f4d2c in 17 min 59 s (beside B0's sign-off run). The commits after a1f4d2c change
-the pending rows, the record file and documents. r16, r16b and r18 ran earlier versions of the ECO stage. The figures of the table above come from the commit named in each
+the pending rows, the record file, a diagnostic script and documents. r27c ran in a build folder that held
+copies of r22's stages (their hashes matched at 304d74b and a4e051c, so no stage up to the detailed route
+ran again); a rebuild from a4e051c or later with its command in the table above takes r22's path and then
+r27c's. r16, r16b and r18 ran earlier versions of the ECO stage. The figures of the table above come from the commit named in each
 row. The RTL is frozen at 0f04acf. `runs/signoff.csv` is written by
 `signoff run --record`.
