@@ -94,6 +94,10 @@ Setup and hold meet at every corner in both modes. The checks that failed:
   more (the row is taken out);
 - record: setup slack +22.4 ps against r22's recorded -19.5 ps.
 
+With the slack row taken out, ``signoff run --record`` at 18c9cf3 on the same
+layout read SIGNOFF OPEN with 26 checks passing and wrote r27c's figures to
+``runs/signoff.csv``.
+
 Open, as on r22 (this stage makes no clock or slew edit): clock slew 108.8
 ps at TT on 10 of 11,057 clock pins (the atomic flops of tracker entries 11,
 10, 8 and 25, five match registers and ``u_opnd_sram[2]``'s read clock), and
