@@ -47,7 +47,7 @@
          if (first_error_valid) begin
 --- a/rtl/art_issue.sv
 +++ b/rtl/art_issue.sv
-@@ -263,8 +263,9 @@
+@@ -318,8 +318,9 @@
        credit_ok_replay_2 <= 1'b0;
      end else begin
        credit_count <= credit_after;

@@ -59,10 +59,14 @@ module art_issue
 
   logic [DEPTH-1:0]           mark_new;
   logic [DEPTH-1:0]           mark_replay;
-  logic [63:0]                local_above_new;
-  logic [63:0]                local_above_replay;
-  logic [7:0]                 group_above_new;
-  logic [7:0]                 group_above_replay;
+  logic [63:0]                local_above_new_one;
+  logic [63:0]                local_above_new_two;
+  logic [63:0]                local_above_replay_one;
+  logic [63:0]                local_above_replay_two;
+  logic [7:0]                 group_above_new_one;
+  logic [7:0]                 group_above_new_two;
+  logic [7:0]                 group_above_replay_one;
+  logic [7:0]                 group_above_replay_two;
   logic [SLOT_W-1:0]          last_slot;
   logic [63:0]                last_local_above;
   logic [7:0]                 last_group_above;
@@ -82,6 +86,10 @@ module art_issue
   logic [DEPTH-1:0]           pick_two_replay;
   logic                       hold_new_one;
   logic                       hold_replay_one;
+  logic                       waiting_new_one;
+  logic                       waiting_replay_one;
+  logic                       owe_new_one;
+  logic                       owe_replay_one;
   logic                       replay_waiting;
   logic                       select_block;
   logic                       grant_valid;
@@ -157,10 +165,12 @@ module art_issue
   assign choose_two_new = |two_new & (prefer_two_new | ~|one_new);
 
   // round robin per class and flit count
-  assign pick_one_replay = DEPTH'(round_robin(64'(one_replay), local_above_replay, group_above_replay));
-  assign pick_two_replay = DEPTH'(round_robin(64'(two_replay), local_above_replay, group_above_replay));
-  assign pick_one_new = DEPTH'(round_robin(64'(one_new), local_above_new, group_above_new));
-  assign pick_two_new = DEPTH'(round_robin(64'(two_new), local_above_new, group_above_new));
+  // each flit count keeps its own pointer, so two-flit selects cannot keep
+  // sending the one-flit search back past a waiting request
+  assign pick_one_replay = DEPTH'(round_robin(64'(one_replay), local_above_replay_one, group_above_replay_one));
+  assign pick_two_replay = DEPTH'(round_robin(64'(two_replay), local_above_replay_two, group_above_replay_two));
+  assign pick_one_new = DEPTH'(round_robin(64'(one_new), local_above_new_one, group_above_new_one));
+  assign pick_two_new = DEPTH'(round_robin(64'(two_new), local_above_new_two, group_above_new_two));
 
   // replays first, and no new request while any replay waits
   assign replay_waiting = |entry_replay;
@@ -192,6 +202,31 @@ module art_issue
     end
   end
 
+  // turn owed to one-flit requests
+  // after a two-flit select the class drops its hold until one of its waiting
+  // one-flit requests has been selected, so a stream of two-flit requests
+  // cannot hold them back for good
+  assign waiting_new_one = |(entry_ready & ~entry_two_new);
+  assign waiting_replay_one = |(entry_replay & ~entry_two_flit);
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      owe_new_one <= 1'b0;
+      owe_replay_one <= 1'b0;
+    end else begin
+      if (grant_valid & ~replay_waiting) begin
+        owe_new_one <= grant_two & waiting_new_one;
+      end else begin
+        owe_new_one <= owe_new_one & waiting_new_one;
+      end
+      if (grant_valid & replay_waiting) begin
+        owe_replay_one <= grant_two & waiting_replay_one;
+      end else begin
+        owe_replay_one <= owe_replay_one & waiting_replay_one;
+      end
+    end
+  end
+
   // passed-over two-flit requests
   // the hold flags are registered from the marks before this cycle's grant
   // clears them, so a hold can outlast its request by one cycle
@@ -209,10 +244,10 @@ module art_issue
       hold_new_one <= 1'b0;
       hold_replay_one <= 1'b0;
     end else begin
-      mark_new <= (mark_new | set_new) & entry_ready & ~grant;
-      mark_replay <= (mark_replay | set_replay) & entry_replay & ~grant;
-      hold_new_one <= |((mark_new | set_new) & entry_ready & entry_two_new);
-      hold_replay_one <= |((mark_replay | set_replay) & entry_replay & entry_two_flit);
+      mark_new <= (mark_new | set_new) & entry_ready & ~grant & {DEPTH{~owe_new_one}};
+      mark_replay <= (mark_replay | set_replay) & entry_replay & ~grant & {DEPTH{~owe_replay_one}};
+      hold_new_one <= |((mark_new | set_new) & entry_ready & entry_two_new) & ~owe_new_one;
+      hold_replay_one <= |((mark_replay | set_replay) & entry_replay & entry_two_flit) & ~owe_replay_one;
     end
   end
 
@@ -223,7 +258,12 @@ module art_issue
   // pick the group by compare, because yosys writes a variable part-select
   // write as a select at a negative offset, which verilator misreads
   always_comb begin
-    last_local_above = first_retry ? local_above_replay : local_above_new;
+    case ({first_retry, first_charged_two})
+      2'b00: last_local_above = local_above_new_one;
+      2'b01: last_local_above = local_above_new_two;
+      2'b10: last_local_above = local_above_replay_one;
+      default: last_local_above = local_above_replay_two;
+    endcase
     for (int g = 0; g < 8; g++) begin
       if (last_slot[5:3] == 3'(g)) begin
         last_local_above[8*g +: 8] = 8'hfe << last_slot[2:0];
@@ -233,18 +273,33 @@ module art_issue
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      local_above_new <= '0;
-      local_above_replay <= '0;
-      group_above_new <= '0;
-      group_above_replay <= '0;
+      local_above_new_one <= '0;
+      local_above_new_two <= '0;
+      local_above_replay_one <= '0;
+      local_above_replay_two <= '0;
+      group_above_new_one <= '0;
+      group_above_new_two <= '0;
+      group_above_replay_one <= '0;
+      group_above_replay_two <= '0;
     end else if (first_valid & ~first_second) begin
-      if (first_retry) begin
-        local_above_replay <= last_local_above;
-        group_above_replay <= last_group_above;
-      end else begin
-        local_above_new <= last_local_above;
-        group_above_new <= last_group_above;
-      end
+      case ({first_retry, first_charged_two})
+        2'b00: begin
+          local_above_new_one <= last_local_above;
+          group_above_new_one <= last_group_above;
+        end
+        2'b01: begin
+          local_above_new_two <= last_local_above;
+          group_above_new_two <= last_group_above;
+        end
+        2'b10: begin
+          local_above_replay_one <= last_local_above;
+          group_above_replay_one <= last_group_above;
+        end
+        default: begin
+          local_above_replay_two <= last_local_above;
+          group_above_replay_two <= last_group_above;
+        end
+      endcase
     end
   end
 

@@ -4,7 +4,6 @@ module art_regs
   input  logic        clk,
   input  logic        rst_sync_n,
 
-  input  logic        ring_rst_sync_n,
   input  logic        access_req,
   input  logic [11:0] access_addr,
   input  logic        access_write,
@@ -27,9 +26,8 @@ module art_regs
   output logic        core_irq
 );
 
-  // ring side seen in this domain
+  // ring request seen in this domain
   logic req_seen;
-  logic ring_ready;
 
   art_sync u_req_sync (
     .clk      (clk),
@@ -37,19 +35,15 @@ module art_regs
     .data_out (req_seen)
   );
 
-  art_sync u_ring_reset_sync (
-    .clk      (clk),
-    .data_in  (ring_rst_sync_n),
-    .data_out (ring_ready)
-  );
-
   // one access per req rise
   // taken comes out of reset set, so a req left high across a core reset is
   // never served twice. The ring answers that access with CORE_RESET.
+  // A rise is served even when a ring reset has cleared req since, because
+  // the node claimed the access and its request registers hold in reset.
   logic taken;
   logic start;
 
-  assign start = req_seen & ~taken & ring_ready;
+  assign start = req_seen & ~taken;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin

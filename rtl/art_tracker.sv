@@ -218,7 +218,7 @@ module art_tracker
         slot_answered[i] <= (slot_answered[i] | answered_vector[i]) & ~release_vector[i] | error_vector[i];
         entry_tail[i] <= entry_tail[i] & ~chain_vector[i] & ~answer[i] | alloc_vector[i] & ~new_error;
         entry_open[i] <= entry_open[i] & ~chain_vector[i] & ~grant[i] | free_first[i] & alloc_open;
-        if (alloc_vector[i]) begin
+        if (alloc_vector[i] & ~new_error) begin
           entry_epoch[i] <= entry_epoch[i] + 1'b1;
         end
       end

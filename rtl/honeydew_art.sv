@@ -502,7 +502,6 @@ module honeydew_art
   art_regs u_regs (
     .clk             (clk),
     .rst_sync_n      (rst_sync_n),
-    .ring_rst_sync_n (ring_rst_sync_n),
     .access_req      (access_req),
     .access_addr     (access_addr),
     .access_write    (access_write),

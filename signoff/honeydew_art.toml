@@ -36,8 +36,8 @@ reason = "request and acknowledge levels of the four-phase handshake and the int
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset_sync.second_stage", "u_ring_reset_sync.second_stage"]
-reason = "each domain's synchronized reset state, seen by the other domain through a two-flop art_sync"
+from = ["u_core_reset_sync.second_stage"]
+reason = "the core's synchronized reset state, seen by the ring node through a two-flop art_sync"
 
 [[crossing]]
 scheme = "qualified"
