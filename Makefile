@@ -214,7 +214,7 @@ check-spares: $(BUILD)/4_place.odb scripts/check_spares.tcl
 	$(call run,$(OPENROAD) scripts/check_spares.tcl,check_spares)
 	tail -n 1 $(LOGS)/check_spares.log
 
-# sign-off
+# sign-off of A0 and B0
 # every check runs, and the target fails if any of them failed
 signoff: final
 	status=0; \
@@ -224,6 +224,7 @@ signoff: final
 	CHECK_DESIGN=$(BUILD)/8_final.odb $(OPENROAD) scripts/check_spares.tcl > $(LOGS)/check_spares_final.log 2>&1 || status=1; \
 	tail -n 1 $(LOGS)/check_spares_final.log; \
 	$(SIGNOFF) || status=1; \
+	$(MAKE) b0-signoff || status=1; \
 	exit $$status
 
 # protocol models, outside CI
