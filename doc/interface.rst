@@ -21,9 +21,15 @@ has not been accepted. The block holds ``host_rsp_valid`` and the reply payload
 stable until the reply is taken.
 
 Every output port is driven from a flop, and every input port is registered
-before any logic. The one exception is the ring node's claim decision, which
-is made on ``ring_in_data`` ahead of the flop that drives ``ring_out_data``,
-so that a word passes the node in one ``ring_clk`` cycle.
+before any logic, with these exceptions:
+
+* The ring node's claim decision is made on ``ring_in_data`` ahead of the
+  flop that drives ``ring_out_data``, so that a word passes the node in one
+  ``ring_clk`` cycle.
+* ``fab_rsp_valid`` and ``fab_rsp_tag`` are compared with the slot and epoch
+  of every tracker entry ahead of the reply registers.
+* ``host_req_valid`` feeds the ready logic of the input buffer.
+* ``host_rsp_ready`` feeds the load of the host reply register.
 
 Cycle *n* after a reset is the clock cycle that begins with the *n*-th rising
 edge of the domain's clock at which the reset port is sampled high. Cycle
@@ -231,8 +237,8 @@ Fabric request and credit (east, ``clk``)
      - 1
      - A flit is sent in this cycle. There is no ready. Every other
        ``fab_req_*`` output holds its value while this is 0, except in the
-       cycle in which a link error takes effect, when the fields of the
-       flushed flit may appear with this at 0.
+       second cycle after a cycle with ``lnk_err_valid`` at 1, when the fields
+       of the flushed flit may appear with this at 0.
    * - ``fab_req_opcode``
      - out
      - 4
@@ -422,14 +428,15 @@ The block takes at most one request per cycle. ``host_req_ready`` is 0 while
 In cycle 3 it may be either, depending on how the reset synchronizer
 resolves.
 
-A request is incomplete from its acceptance until the host takes its reply
-(an atomic), or until the block receives the fabric reply that answers the
-flits carrying its bytes (a store). A store dropped as malformed or unmapped
-is complete when it is accepted. Outside the reset window above,
-``host_req_ready`` is 1 in every cycle that follows four cycles in each of
-which at most ``TRACKER_DEPTH`` - 8 requests were incomplete. The block may
-lower ``host_req_ready`` at any other time. It stays low when the tracker is
-full, which includes the case of atomics whose replies the host does not take.
+A request is incomplete from the cycle of its acceptance up to and including
+the cycle in which the host takes its reply (an atomic), or in which the
+fabric reply that answers the flits carrying its bytes is at the port (a
+store). A store dropped as malformed or unmapped is complete when it is
+accepted. Outside the reset window above, ``host_req_ready`` is 1 in every
+cycle that follows four cycles in each of which at most ``TRACKER_DEPTH`` - 8
+requests were incomplete. The block may lower ``host_req_ready`` at any other
+time. It stays low when the tracker is full, which includes the case of
+atomics whose replies the host does not take.
 
 The sustained accept rate with free entries is one request per cycle.
 
@@ -634,11 +641,13 @@ Latency
 ~~~~~~~
 
 Without contention, the first flit of a request leaves at most 8 cycles after
-the request is accepted, and a host reply is offered at most 8 cycles after the
-fabric reply that answers it. Contention here means any of the following: an
-earlier request on the same line that is not answered, a count that does not
-cover the request, another ready request or a reissue, a link error, an
-earlier atomic whose host reply has not been taken, or ``host_rsp_ready`` at 0.
+the request is accepted, and a host reply is offered at most 8 cycles after
+the fabric reply that answers it. Without contention, the host reply of a
+malformed or unmapped atomic is offered at most 8 cycles after its acceptance.
+Contention here means any of the following: an earlier request on the same
+line that is not answered, a count that does not cover the request, another
+ready request or a reissue, a link error, an earlier atomic whose host reply
+has not been taken, or ``host_rsp_ready`` at 0.
 
 Ordering and conflicts
 ----------------------
@@ -950,10 +959,13 @@ section 12 (Three Numbers, Not One).
 Info bits not listed are 0. An event entry is the word ``{class[3:0], 4'b0,
 info[23:0]}``, so class 0 never appears in an entry.
 
-At most one event of each source (link, reply, request) occurs per cycle, so
-a class counter advances by at most one per cycle and ``COUNT_DROP`` by up to
+At most one event of each source (link, reply, request) occurs per cycle, so a
+class counter advances by at most one per cycle and ``COUNT_DROP`` by up to
 three. Events of one cycle enter the queue in the order link, reply, request.
-An event that finds the queue full is dropped. A read of ``EVENT_QUEUE``
+A LINK event is raised in the cycle after ``lnk_err_valid`` is 1, a reply's
+event in the second cycle after the reply is at the port, and a request's
+event in the second cycle after its acceptance, or later while the tracker is
+full. An event that finds the queue full is dropped. A read of ``EVENT_QUEUE``
 removes the oldest entry at the end of the cycle in which the core performs
 the read.
 
@@ -1078,7 +1090,8 @@ are given in the integration notes.
        and are undefined until the first flit. The others are held at 0.
    * - ``fab_rsp_valid``, ``lnk_err_valid``, ``fab_crd_return``
      - Ignored. The partner must not deliver replies to requests sent before
-       the reset.
+       the reset. The partner drives none of them before cycle 4 after
+       ``rst_n`` rises.
    * - Credit count, tracker, epochs, event record, registers
      - 0, with all ranges disabled.
    * - Ring accesses

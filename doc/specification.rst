@@ -118,10 +118,12 @@ Port budgets
 ~~~~~~~~~~~~
 
 Every input port is registered before logic, apart from the ring claim below,
-and every output comes from a flop, so each port path has one side inside the
-block. The budget is the
-share of the period given to the outside. The internal share is what remains
-after the budget and the 30 ps setup uncertainty.
+the reply compare on ``fab_rsp_valid`` and ``fab_rsp_tag``, the input buffer's
+ready logic on ``host_req_valid`` and the host reply register's load on
+``host_rsp_ready``. Every output comes from a flop, so each port path has one
+side inside the block. The budget is the share of the period given to the
+outside. The internal share is what remains after the budget and the 30 ps
+setup uncertainty.
 
 .. list-table::
    :header-rows: 1
