@@ -572,7 +572,8 @@ Requests are selected in this order:
    selected, even when the count could cover it.
 2. A request that is passed over because the count does not cover it holds
    back every request of its class (reissue or new) with fewer flits until it
-   has been sent. The hold may last one cycle after that.
+   has been sent. An open store counts as two flits here as well. The hold
+   may last one cycle after that.
 3. Otherwise, when a one-flit and a two-flit request of one class can both be
    selected, the class takes the other flit count than at its previous
    select, starting with one flit after a core reset. A request can be
@@ -680,7 +681,8 @@ testbench must accept both.
        line carries the merge of a run of host stores that follow each other
        on that line with no atomic between them, merged in acceptance order.
        Its enables are the union of theirs, and every store's bytes reach the
-       fabric exactly once.
+       fabric exactly once. An atomic answered with an error status does not
+       end a run.
    * - A store is accepted while the tracker is full.
      - The store waits in the block and is matched against its line once an
        entry is free. Whether it then combines depends on the state of the
@@ -1012,8 +1014,8 @@ The ring carries 64-bit words from node to node, one per ``ring_clk`` cycle.
      - Register byte address. A response repeats the request's value.
    * - 31:0
      - data
-     - Write data in a write request. Read data in an OK read response. 0 in
-       every other response.
+     - Write data in a write request, ignored in a read request. Read data in
+       an OK read response. 0 in every other response.
 
 .. list-table::
    :header-rows: 1
@@ -1052,9 +1054,9 @@ later, except in these cases:
   ``ring_in_valid`` is 0. A claimed slot always carries its own request's
   refusal or leaves empty.
 
-The node is free for a new access once its response has left and the
-register handshake has returned to idle, which can take a few ``ring_clk``
-cycles more. A request claimed before then is answered BUSY.
+The node is free from the ``ring_clk`` cycle that follows the one in which its
+response is on ``ring_out_data``. A request claimed before then is answered
+BUSY.
 
 A BUSY or CORE_RESET response touches no register. The core performs each
 started access exactly once.
