@@ -78,7 +78,10 @@ which is read over the register ring.
 
 ``TRACKER_DEPTH`` may be set from 32 to 56. The SRAMs are 64 words deep, so
 every legal depth fits, and the sustained rate of atomics per fabric round
-trip scales with it.
+trip scales with it. The rate is measured with a fixed latency of 400 cycles
+from flit to reply, credits to spare, atomics to distinct lines and the host
+taking every reply, counted after the tracker has filled. Its goal is
+43 × ``TRACKER_DEPTH`` / 48 atomics per round trip.
 
 Clocks, resets and modes
 ------------------------
@@ -604,9 +607,9 @@ latter from the typical-only SRAM view, which would bring the placed count to
 about 62,000 before the clock buffers. This is an estimate. No legal depth
 brings the count near the 48,000 planned, since one entry moves about 400
 cells and depth 32 still projects above 58,000 (r01). Below about 46 entries
-the sustained rate of atomics per fabric round trip falls under its goal, so
-``TRACKER_DEPTH`` stays at 48 and the instance count is an open target
-(design review, R11).
+the sustained rate of atomics per fabric round trip falls under 43, its goal
+at depth 48, so ``TRACKER_DEPTH`` stays at 48 and the instance count is an
+open target (design review, R11).
 
 Outline
 ~~~~~~~

@@ -109,7 +109,7 @@ Power and IR figures rest on the typical-only SRAM view and are estimates.
 | Four-state simulation after reset | no control output unknown | 19 outputs known over 4,184 clk cycles (`make xprop-sim`) | r31 | met |
 | Static IR drop | <= 2.5% per rail, 2 mW per SRAM added | 0.53% (3.72 mV) on VDD, 0.37% on VSS, at 52.98 mW on the workload (estimate, typical SRAM view) | r31 sign-off | met (estimate) |
 | Accepts per 100 cycles | >= 99 | 100 | r31 sign-off | met |
-| Atomics per fabric round trip | >= 43 | 48 | r31 sign-off | met |
+| Atomics per fabric round trip (fixed 400-cycle flit-to-reply latency, credits to spare, atomics to distinct lines, every host reply taken, counted after the tracker has filled) | >= 43 × TRACKER_DEPTH / 48 (43 at depth 48) | 48 | r31 sign-off | met |
 | Host accept to fabric request, fabric reply to host reply | <= 8 cycles | asserted in every bench run (7 and 5 cycles) | r31 sign-off | met |
 | Sign-off (`signoff run`) | SIGNOFF PASS | A0: SIGNOFF PASS, 28 checks pass; B0: SIGNOFF OPEN, 27 pass, frozen (M1) and slack open, each listed in `signoff/pending` | r31 (120d2ef, recorded there); B0 run 10 (760cb0c, recorded at 7d12ed4) | A0 met; B0 open |
 | B0 changes and XOR against A0 | each change within 30 spare gates, XOR clean | 9 spare gates for the credit tests (a NOR2 of the top credit bits for each of two AOI21s), one spare flop and 7 gates for the drop flag (`eco/b0_eco.tcl`); routed clean on r31, equivalence, RTL check, LVS and DRC pass; base layers, placement, M8 and M9 match A0, M1 differs in 36 places; setup -38.7 ps at SS on 2 endpoints through the spare credit test | B0 on r31, run 10 (760cb0c) | open |
