@@ -139,7 +139,8 @@ Tag lifetime
 ~~~~~~~~~~~~
 
 The fabric tag has a two-bit epoch, so a slot's tag comes back at the fourth
-allocation of that slot after the one that used it. Each allocation holds the
+allocation of that slot to a request that goes to the fabric after the one
+that used it (interface specification, Tags). Each such allocation holds the
 slot for at least one fabric round trip plus the entry's minimum use inside
 the block, as derived in the specification (Tag recurrence). The partner must
 end every use of a tag before the tag can return.

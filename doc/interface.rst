@@ -541,12 +541,14 @@ Tags
 
 A new request takes the lowest free slot. Every tracker slot has a two-bit
 epoch, set to 0 by a core reset and incremented modulo 4 at each allocation of
-the slot, so the first request in a slot after a reset carries epoch 1. The
+the slot to a request that goes to the fabric, so the first such request in a
+slot after a reset carries epoch 1. An atomic answered at once with an error
+status is never sent, and its allocation leaves the epoch unchanged. The
 request in a slot is sent with the tag ``{epoch, slot}``, and keeps that tag
-when it is reissued.
-A slot's tag therefore recurs at the fourth allocation after the one that used
-it. The bound that the fabric must keep because of this is given in the
-integration notes (Tag lifetime).
+when it is reissued. A slot's tag therefore recurs at the fourth allocation of
+the slot to a request that goes to the fabric after the one that used it. The
+bound that the fabric must keep because of this is given in the integration
+notes (Tag lifetime).
 
 Credits
 ~~~~~~~

@@ -421,16 +421,20 @@ The rules below define the tracker, issue and reply stages.
 Tag recurrence
 ~~~~~~~~~~~~~~
 
-The fabric tag carries a two-bit epoch, so a slot's tag recurs at the fourth
+The fabric tag carries a two-bit epoch. A slot's epoch advances at every
+allocation of the slot except that of an atomic answered at once with an
+error status, which is never sent and needs no tag. Every advance therefore
+belongs to a request that goes to the fabric and whose entry is freed only
+once it has been answered, and a slot's tag recurs at the fourth such
 allocation after the one that used it. The tag width is fixed by the fabric
 at eight bits, so the epoch cannot be widened. The design instead relies on
 the fabric to bound how long a tag lives outside the block.
 
-Each use of a slot lasts at least one fabric round trip (``RTT_min``, from a
-flit at the east port to its reply at the east port) plus the entry's minimum
-use inside the block. That minimum is 7 cycles, from a reply at the port
-(reply cycle 0), through the freeing update (cycle 1) and the allocation of a
-request taken in the same cycle (request cycle 2), to the new flit at the
+Each such use of a slot lasts at least one fabric round trip (``RTT_min``,
+from a flit at the east port to its reply at the east port) plus the entry's
+minimum use inside the block. That minimum is 7 cycles, from a reply at the
+port (reply cycle 0), through the freeing update (cycle 1) and the allocation
+of a request taken in the same cycle (request cycle 2), to the new flit at the
 port (request cycle 7). A tag therefore recurs no sooner than four round trips
 plus four minimum uses, 4 × (``RTT_min`` + 7) cycles, after its first flit.
 Counted from the reply that answers a use, the slot's fourth next use can be
