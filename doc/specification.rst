@@ -171,13 +171,13 @@ see their reset edge. With ``test_mode`` at 1 the reset synchronizers pass the
 port through, so reset is controllable during test.
 
 The register handshake crosses the two domains with four-phase ``req`` and
-``ack`` levels, each through ``art_sync``. Each domain also receives the
-other's reset state through ``art_sync``. The handshake synchronizers have no
-reset, so each side follows the other through its own reset. The address,
-write data, read data and status registers of the handshake have no reset
-either. They load only when an access starts (address, write data) or is
-answered (read data, status), so a reset never changes data that the other
-side is sampling.
+``ack`` levels, each through ``art_sync``. The ring side also receives the
+core's reset state through ``art_sync``, while the core does not see the ring
+reset. The handshake synchronizers have no reset, so each side follows the
+other through its own reset. The address, write data, read data and status
+registers of the handshake have no reset either. They load only when an access
+starts (address, write data) or is answered (read data, status), so a reset
+never changes data that the other side is sampling.
 
 Register access
 ~~~~~~~~~~~~~~~
@@ -188,12 +188,15 @@ cycle. Each unit returns read data and a hit for its own addresses, and
 ``art_regs`` takes the first hit in the order local registers, event record,
 range table. A taken flag marks a ``req`` level that has been served. A core
 reset sets it, so a ``req`` that is still high after the reset is never served
-twice, and a rise of ``req`` seen while the ring side is in reset is ignored.
+twice. Every other rise of the synchronized ``req`` is served, also one that a
+ring reset has cleared since, because the node's address, write and data
+registers hold while the ring side is in reset.
 
 The ring node counts as busy while ``req``, a waiting response or the
-synchronized ``ack`` is high. ``core_irq`` is registered in the core domain
-before its synchronizer, and ``ring_irq`` takes one more ``ring_clk`` flop
-after it, so that a ring reset clears the output.
+synchronized ``ack`` is high, so after a ring reset it starts no access until
+the core has dropped the ``ack`` of the old one. ``core_irq`` is registered in
+the core domain before its synchronizer, and ``ring_irq`` takes one more
+``ring_clk`` flop after it, so that a ring reset clears the output.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -210,9 +213,9 @@ because its source is cleared.
 
 A ring reset alone clears the ring node. ``ring_out_valid`` and ``ring_irq``
 are held at 0, ring words are neither passed nor claimed, and ``req`` falls.
-The core completes an access it has already started, so a write takes effect,
-and then drops ``ack``. The response is lost. Traffic, registers and the event
-record in the core domain continue unchanged.
+The core completes the access that the node had started, so a write takes
+effect, and then drops ``ack``. The response is lost. Traffic, registers and
+the event record in the core domain continue unchanged.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -225,9 +228,9 @@ two ``clk`` edges after ``rst_n`` rises, so about 4 ``clk`` cycles of low
 ``rst_n`` cover one ``ring_clk`` edge. The figure taken for the logic is two
 ``ring_clk`` periods, 9 ``clk`` cycles.
 
-A ring reset needs one ``ring_clk`` edge to clear the ring node. Its
-synchronized form stays low for two more ``ring_clk`` edges, which the core
-domain samples many times over, so one ``ring_clk`` cycle is enough.
+A ring reset needs one ``ring_clk`` edge to clear the ring node. The core
+domain does not see it, and the node starts no access after it until the core
+has dropped ``ack``, so one ``ring_clk`` cycle is enough.
 
 .. list-table::
    :header-rows: 1
