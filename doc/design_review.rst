@@ -213,6 +213,10 @@ yet, its figure misses the target, or the case has no fix.
        the pattern lasts. This follows from the select rule and was not
        simulated.
      - low
-     - None yet. The interface promises no bounded wait for one request.
-     - none (the bench's watchdog only)
+     - Each class keeps a round-robin pointer for each flit count, and a
+       two-flit select while a one-flit request of its class is ready makes
+       the class drop its hold until a one-flit request has had its turn
+       (rule 5). The wait of a request is then bounded in selects of its class
+       (interface specification, Credits).
+     - bench run test=starvation
      - open

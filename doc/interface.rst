@@ -574,8 +574,12 @@ Requests are selected in this order:
    selected, even when the count could cover it.
 2. A request that is passed over because the count does not cover it holds
    back every request of its class (reissue or new) with fewer flits until it
-   has been sent. An open store counts as two flits here as well. The hold
-   may last one cycle after that.
+   has been sent. An open store counts as two flits here as well. The hold may
+   last one cycle after that. A two-flit select made while a one-flit request
+   of the same class is ready leaves the class owing its one-flit requests a
+   turn, which ends when one of them is selected or none is ready any more.
+   From the second cycle after that select up to and including the cycle after
+   the turn ends, the class holds nothing back.
 3. Otherwise, when a one-flit and a two-flit request of one class can both be
    selected, the class takes the other flit count than at its previous
    select, starting with one flit after a core reset. A request can be
@@ -584,19 +588,30 @@ Requests are selected in this order:
    slot is then selected round-robin.
 
 The round-robin select works on groups of eight slots (0 to 7, 8 to 15, and
-so on). Each class keeps its own state, which is the group of its last
-select and the slot that it last selected in each group. Both flit counts of
-a class share this state, and a select of one class never changes the other
-class's state. A select takes the first group after the class's last group
-that holds a request of the chosen flit count that can be selected, and in
-that group the first such slot after the class's last slot there. Both
-searches wrap around, so they end at the last group or slot itself. After a core reset the group search
-starts at the lowest group, and the search in a group starts at its lowest
-slot until the class has selected there. The state follows a select one
-cycle later, so a select in the next cycle still searches from the state
-before it. Which requests can be selected in a cycle depends on internal
-timing, so apart from this rule the order of requests to different lines on
-the fabric is free.
+so on). Each class keeps a separate state for each flit count, which is the
+group of its last select of that flit count and the slot that it last
+selected in each group. A select changes only the state of its own class and
+flit count. It takes the first group after the last group of that state that
+holds a request of the chosen flit count that can be selected, and in that
+group the first such slot after the last slot of that state there. Both
+searches wrap around, so they end at the last group or slot itself. After a
+core reset the group search starts at the lowest group, and the search in a
+group starts at its lowest slot until a select of that class and flit count
+has been made there. The state follows a select one cycle later, so a select
+in the next cycle still searches from the state before it. Which requests can
+be selected in a cycle depends on internal timing, so apart from this rule
+the order of requests to different lines on the fabric is free.
+
+These rules bound the wait of a request in selects of its class. A request
+that stays ready is selected within 8 × ceil(``TRACKER_DEPTH`` / 8) selects
+of its class and flit count (48 at depth 48) if no two of them come in
+consecutive cycles, and within 16 × ceil(``TRACKER_DEPTH`` / 8) - 2 (94)
+otherwise, because of the state's lag of one cycle. While a one-flit request
+waits, at most two two-flit selects of its class come between two one-flit
+selects of that class, and two only in consecutive cycles. While a two-flit
+request waits, at most two one-flit selects of its class come between two
+two-flit selects of that class. Reissues come before new requests (rule 1)
+and every select needs credits, so the bound is in selects, not in cycles.
 
 In A0 a new request may use the last credit. In B0 a new request is selected
 only if it leaves at least two credits for reissues, so a one-flit request

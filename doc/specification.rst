@@ -390,16 +390,22 @@ The rules below define the tracker, issue and reply stages.
    that cycle's charges and returns. An open store counts as two flits in
    every test. In A0 a request is selected when the credits cover its flits.
    In B0 a new request also leaves two credits for replays. Within a class the
-   flit count is chosen first, one-flit and two-flit requests taking turns when
-   both can go, and then the slot, round-robin in two levels over groups of
-   eight slots. A request is passed over when it fails its class's credit test
-   in a cycle in which the select is not idle. Until it has gone, no request of
-   its class with fewer flits is selected. The hold ends when the entry is
-   selected or leaves its state, and because the hold flags are registered it
-   can last one cycle longer. No new request is selected while any replay
+   flit count is chosen first, one-flit and two-flit requests taking turns
+   when both can go, and then the slot, round-robin in two levels over groups
+   of eight slots, with a pointer of its own for each class and flit count. A
+   request is passed over when it fails its class's credit test. Until it has
+   gone, no request of its class with fewer flits is selected. The hold ends
+   when the entry is selected or leaves its state, and because the hold flags
+   are registered it can last one cycle longer. A two-flit select while a
+   one-flit request of its class is ready sets the class's owed turn
+   (``owe_new_one``, ``owe_replay_one``), which drops the class's hold and
+   keeps it from starting a new one until one of its one-flit requests has
+   been selected or none is ready. No new request is selected while any replay
    waits, whether or not the credits cover the replay, so that in A0 a stream
    of one-flit atomics cannot take every returned credit ahead of a two-flit
-   replay. With no replay waiting, A0 still issues down to zero credits.
+   replay. With no replay waiting, A0 still issues down to zero credits. The
+   bound that these rules set on a request's wait is given in the interface
+   specification (Credits).
 6. A link error takes effect in the cycle after ``lnk_err_valid`` is at the
    port. In that cycle nothing is selected, the issue pipeline is flushed,
    the credit count and a pending refund are cleared, and every entry that

@@ -74,8 +74,8 @@ that the interface gives for each class, and catches both mutants of the
 issue select's round-robin pointer (mutants 2 and 111), so the mutant check
 catches 28 of 30 mutants, and 20 of 20 in control logic. That run checks
 one-flit atomics with selects spaced apart; the state's one-cycle lag,
-back-to-back selects and the state that both flit counts share are not
-checked, and a possible starvation of a one-flit request is open (design
+back-to-back selects, the separate state of each flit count and the bound
+that the interface gives on a request's wait are not checked yet (design
 review R22). Mutants 11 and 12 (a write-enable byte and the register ring's
 start flag) change nothing that legal inputs can reach.
 
