@@ -21,9 +21,15 @@ has not been accepted. The block holds ``host_rsp_valid`` and the reply payload
 stable until the reply is taken.
 
 Every output port is driven from a flop, and every input port is registered
-before any logic. The one exception is the ring node's claim decision, which
-is made on ``ring_in_data`` ahead of the flop that drives ``ring_out_data``,
-so that a word passes the node in one ``ring_clk`` cycle.
+before any logic, with these exceptions:
+
+* The ring node's claim decision is made on ``ring_in_data`` ahead of the
+  flop that drives ``ring_out_data``, so that a word passes the node in one
+  ``ring_clk`` cycle.
+* ``fab_rsp_valid`` and ``fab_rsp_tag`` are compared with the slot and epoch
+  of every tracker entry ahead of the reply registers.
+* ``host_req_valid`` feeds the ready logic of the input buffer.
+* ``host_rsp_ready`` feeds the load of the host reply register.
 
 Cycle *n* after a reset is the clock cycle that begins with the *n*-th rising
 edge of the domain's clock at which the reset port is sampled high. Cycle
@@ -231,8 +237,8 @@ Fabric request and credit (east, ``clk``)
      - 1
      - A flit is sent in this cycle. There is no ready. Every other
        ``fab_req_*`` output holds its value while this is 0, except in the
-       cycle in which a link error takes effect, when the fields of the
-       flushed flit may appear with this at 0.
+       second cycle after a cycle with ``lnk_err_valid`` at 1, when the fields
+       of the flushed flit may appear with this at 0.
    * - ``fab_req_opcode``
      - out
      - 4
@@ -422,14 +428,15 @@ The block takes at most one request per cycle. ``host_req_ready`` is 0 while
 In cycle 3 it may be either, depending on how the reset synchronizer
 resolves.
 
-A request is incomplete from its acceptance until the host takes its reply
-(an atomic), or until the block receives the fabric reply that answers the
-flits carrying its bytes (a store). A store dropped as malformed or unmapped
-is complete when it is accepted. Outside the reset window above,
-``host_req_ready`` is 1 in every cycle that follows four cycles in each of
-which at most ``TRACKER_DEPTH`` - 8 requests were incomplete. The block may
-lower ``host_req_ready`` at any other time. It stays low when the tracker is
-full, which includes the case of atomics whose replies the host does not take.
+A request is incomplete from the cycle of its acceptance up to and including
+the cycle in which the host takes its reply (an atomic), or in which the
+fabric reply that answers the flits carrying its bytes is at the port (a
+store). A store dropped as malformed or unmapped is complete when it is
+accepted. Outside the reset window above, ``host_req_ready`` is 1 in every
+cycle that follows four cycles in each of which at most ``TRACKER_DEPTH`` - 8
+requests were incomplete. The block may lower ``host_req_ready`` at any other
+time. It stays low when the tracker is full, which includes the case of
+atomics whose replies the host does not take.
 
 The sustained accept rate with free entries is one request per cycle.
 
@@ -534,12 +541,14 @@ Tags
 
 A new request takes the lowest free slot. Every tracker slot has a two-bit
 epoch, set to 0 by a core reset and incremented modulo 4 at each allocation of
-the slot, so the first request in a slot after a reset carries epoch 1. The
+the slot to a request that goes to the fabric, so the first such request in a
+slot after a reset carries epoch 1. An atomic answered at once with an error
+status is never sent, and its allocation leaves the epoch unchanged. The
 request in a slot is sent with the tag ``{epoch, slot}``, and keeps that tag
-when it is reissued.
-A slot's tag therefore recurs at the fourth allocation after the one that used
-it. The bound that the fabric must keep because of this is given in the
-integration notes (Tag lifetime).
+when it is reissued. A slot's tag therefore recurs at the fourth allocation of
+the slot to a request that goes to the fabric after the one that used it. The
+bound that the fabric must keep because of this is given in the integration
+notes (Tag lifetime).
 
 Credits
 ~~~~~~~
@@ -565,7 +574,12 @@ Requests are selected in this order:
    selected, even when the count could cover it.
 2. A request that is passed over because the count does not cover it holds
    back every request of its class (reissue or new) with fewer flits until it
-   has been sent. The hold may last one cycle after that.
+   has been sent. An open store counts as two flits here as well. The hold may
+   last one cycle after that. A two-flit select made while a one-flit request
+   of the same class is ready leaves the class owing its one-flit requests a
+   turn, which ends when one of them is selected or none is ready any more.
+   From the second cycle after that select up to and including the cycle after
+   the turn ends, the class holds nothing back.
 3. Otherwise, when a one-flit and a two-flit request of one class can both be
    selected, the class takes the other flit count than at its previous
    select, starting with one flit after a core reset. A request can be
@@ -574,19 +588,30 @@ Requests are selected in this order:
    slot is then selected round-robin.
 
 The round-robin select works on groups of eight slots (0 to 7, 8 to 15, and
-so on). Each class keeps its own state, which is the group of its last
-select and the slot that it last selected in each group. Both flit counts of
-a class share this state, and a select of one class never changes the other
-class's state. A select takes the first group after the class's last group
-that holds a request of the chosen flit count that can be selected, and in
-that group the first such slot after the class's last slot there. Both
-searches wrap around, so they end at the last group or slot itself. After a core reset the group search
-starts at the lowest group, and the search in a group starts at its lowest
-slot until the class has selected there. The state follows a select one
-cycle later, so a select in the next cycle still searches from the state
-before it. Which requests can be selected in a cycle depends on internal
-timing, so apart from this rule the order of requests to different lines on
-the fabric is free.
+so on). Each class keeps a separate state for each flit count, which is the
+group of its last select of that flit count and the slot that it last
+selected in each group. A select changes only the state of its own class and
+flit count. It takes the first group after the last group of that state that
+holds a request of the chosen flit count that can be selected, and in that
+group the first such slot after the last slot of that state there. Both
+searches wrap around, so they end at the last group or slot itself. After a
+core reset the group search starts at the lowest group, and the search in a
+group starts at its lowest slot until a select of that class and flit count
+has been made there. The state follows a select one cycle later, so a select
+in the next cycle still searches from the state before it. Which requests can
+be selected in a cycle depends on internal timing, so apart from this rule
+the order of requests to different lines on the fabric is free.
+
+These rules bound the wait of a request in selects of its class. A request
+that stays ready is selected within 8 × ceil(``TRACKER_DEPTH`` / 8) selects
+of its class and flit count (48 at depth 48) if no two of them come in
+consecutive cycles, and within 16 × ceil(``TRACKER_DEPTH`` / 8) - 2 (94)
+otherwise, because of the state's lag of one cycle. While a one-flit request
+waits, at most two two-flit selects of its class come between two one-flit
+selects of that class, and two only in consecutive cycles. While a two-flit
+request waits, at most two one-flit selects of its class come between two
+two-flit selects of that class. Reissues come before new requests (rule 1)
+and every select needs credits, so the bound is in selects, not in cycles.
 
 In A0 a new request may use the last credit. In B0 a new request is selected
 only if it leaves at least two credits for reissues, so a one-flit request
@@ -634,11 +659,13 @@ Latency
 ~~~~~~~
 
 Without contention, the first flit of a request leaves at most 8 cycles after
-the request is accepted, and a host reply is offered at most 8 cycles after the
-fabric reply that answers it. Contention here means any of the following: an
-earlier request on the same line that is not answered, a count that does not
-cover the request, another ready request or a reissue, a link error, an
-earlier atomic whose host reply has not been taken, or ``host_rsp_ready`` at 0.
+the request is accepted, and a host reply is offered at most 8 cycles after
+the fabric reply that answers it. Without contention, the host reply of a
+malformed or unmapped atomic is offered at most 8 cycles after its acceptance.
+Contention here means any of the following: an earlier request on the same
+line that is not answered, a count that does not cover the request, another
+ready request or a reissue, a link error, an earlier atomic whose host reply
+has not been taken, or ``host_rsp_ready`` at 0.
 
 Ordering and conflicts
 ----------------------
@@ -671,7 +698,8 @@ testbench must accept both.
        line carries the merge of a run of host stores that follow each other
        on that line with no atomic between them, merged in acceptance order.
        Its enables are the union of theirs, and every store's bytes reach the
-       fabric exactly once.
+       fabric exactly once. An atomic answered with an error status does not
+       end a run.
    * - A store is accepted while the tracker is full.
      - The store waits in the block and is matched against its line once an
        entry is free. Whether it then combines depends on the state of the
@@ -950,10 +978,13 @@ section 12 (Three Numbers, Not One).
 Info bits not listed are 0. An event entry is the word ``{class[3:0], 4'b0,
 info[23:0]}``, so class 0 never appears in an entry.
 
-At most one event of each source (link, reply, request) occurs per cycle, so
-a class counter advances by at most one per cycle and ``COUNT_DROP`` by up to
+At most one event of each source (link, reply, request) occurs per cycle, so a
+class counter advances by at most one per cycle and ``COUNT_DROP`` by up to
 three. Events of one cycle enter the queue in the order link, reply, request.
-An event that finds the queue full is dropped. A read of ``EVENT_QUEUE``
+A LINK event is raised in the cycle after ``lnk_err_valid`` is 1, a reply's
+event in the second cycle after the reply is at the port, and a request's
+event in the second cycle after its acceptance, or later while the tracker is
+full. An event that finds the queue full is dropped. A read of ``EVENT_QUEUE``
 removes the oldest entry at the end of the cycle in which the core performs
 the read.
 
@@ -1000,8 +1031,8 @@ The ring carries 64-bit words from node to node, one per ``ring_clk`` cycle.
      - Register byte address. A response repeats the request's value.
    * - 31:0
      - data
-     - Write data in a write request. Read data in an OK read response. 0 in
-       every other response.
+     - Write data in a write request, ignored in a read request. Read data in
+       an OK read response. 0 in every other response.
 
 .. list-table::
    :header-rows: 1
@@ -1040,9 +1071,9 @@ later, except in these cases:
   ``ring_in_valid`` is 0. A claimed slot always carries its own request's
   refusal or leaves empty.
 
-The node is free for a new access once its response has left and the
-register handshake has returned to idle, which can take a few ``ring_clk``
-cycles more. A request claimed before then is answered BUSY.
+The node is free from the ``ring_clk`` cycle that follows the one in which its
+response is on ``ring_out_data``. A request claimed before then is answered
+BUSY.
 
 A BUSY or CORE_RESET response touches no register. The core performs each
 started access exactly once.
@@ -1078,7 +1109,8 @@ are given in the integration notes.
        and are undefined until the first flit. The others are held at 0.
    * - ``fab_rsp_valid``, ``lnk_err_valid``, ``fab_crd_return``
      - Ignored. The partner must not deliver replies to requests sent before
-       the reset.
+       the reset. The partner drives none of them before cycle 4 after
+       ``rst_n`` rises.
    * - Credit count, tracker, epochs, event record, registers
      - 0, with all ranges disabled.
    * - Ring accesses

@@ -78,7 +78,10 @@ which is read over the register ring.
 
 ``TRACKER_DEPTH`` may be set from 32 to 56. The SRAMs are 64 words deep, so
 every legal depth fits, and the sustained rate of atomics per fabric round
-trip scales with it.
+trip scales with it. The rate is measured with a fixed latency of 400 cycles
+from flit to reply, credits to spare, atomics to distinct lines and the host
+taking every reply, counted after the tracker has filled. Its goal is
+43 × ``TRACKER_DEPTH`` / 48 atomics per round trip.
 
 Clocks, resets and modes
 ------------------------
@@ -118,10 +121,12 @@ Port budgets
 ~~~~~~~~~~~~
 
 Every input port is registered before logic, apart from the ring claim below,
-and every output comes from a flop, so each port path has one side inside the
-block. The budget is the
-share of the period given to the outside. The internal share is what remains
-after the budget and the 30 ps setup uncertainty.
+the reply compare on ``fab_rsp_valid`` and ``fab_rsp_tag``, the input buffer's
+ready logic on ``host_req_valid`` and the host reply register's load on
+``host_rsp_ready``. Every output comes from a flop, so each port path has one
+side inside the block. The budget is the share of the period given to the
+outside. The internal share is what remains after the budget and the 30 ps
+setup uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -166,13 +171,13 @@ see their reset edge. With ``test_mode`` at 1 the reset synchronizers pass the
 port through, so reset is controllable during test.
 
 The register handshake crosses the two domains with four-phase ``req`` and
-``ack`` levels, each through ``art_sync``. Each domain also receives the
-other's reset state through ``art_sync``. The handshake synchronizers have no
-reset, so each side follows the other through its own reset. The address,
-write data, read data and status registers of the handshake have no reset
-either. They load only when an access starts (address, write data) or is
-answered (read data, status), so a reset never changes data that the other
-side is sampling.
+``ack`` levels, each through ``art_sync``. The ring side also receives the
+core's reset state through ``art_sync``, while the core does not see the ring
+reset. The handshake synchronizers have no reset, so each side follows the
+other through its own reset. The address, write data, read data and status
+registers of the handshake have no reset either. They load only when an access
+starts (address, write data) or is answered (read data, status), so a reset
+never changes data that the other side is sampling.
 
 Register access
 ~~~~~~~~~~~~~~~
@@ -183,12 +188,15 @@ cycle. Each unit returns read data and a hit for its own addresses, and
 ``art_regs`` takes the first hit in the order local registers, event record,
 range table. A taken flag marks a ``req`` level that has been served. A core
 reset sets it, so a ``req`` that is still high after the reset is never served
-twice, and a rise of ``req`` seen while the ring side is in reset is ignored.
+twice. Every other rise of the synchronized ``req`` is served, also one that a
+ring reset has cleared since, because the node's address, write and data
+registers hold while the ring side is in reset.
 
 The ring node counts as busy while ``req``, a waiting response or the
-synchronized ``ack`` is high. ``core_irq`` is registered in the core domain
-before its synchronizer, and ``ring_irq`` takes one more ``ring_clk`` flop
-after it, so that a ring reset clears the output.
+synchronized ``ack`` is high, so after a ring reset it starts no access until
+the core has dropped the ``ack`` of the old one. ``core_irq`` is registered in
+the core domain before its synchronizer, and ``ring_irq`` takes one more
+``ring_clk`` flop after it, so that a ring reset clears the output.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -205,9 +213,9 @@ because its source is cleared.
 
 A ring reset alone clears the ring node. ``ring_out_valid`` and ``ring_irq``
 are held at 0, ring words are neither passed nor claimed, and ``req`` falls.
-The core completes an access it has already started, so a write takes effect,
-and then drops ``ack``. The response is lost. Traffic, registers and the event
-record in the core domain continue unchanged.
+The core completes the access that the node had started, so a write takes
+effect, and then drops ``ack``. The response is lost. Traffic, registers and
+the event record in the core domain continue unchanged.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -220,9 +228,9 @@ two ``clk`` edges after ``rst_n`` rises, so about 4 ``clk`` cycles of low
 ``rst_n`` cover one ``ring_clk`` edge. The figure taken for the logic is two
 ``ring_clk`` periods, 9 ``clk`` cycles.
 
-A ring reset needs one ``ring_clk`` edge to clear the ring node. Its
-synchronized form stays low for two more ``ring_clk`` edges, which the core
-domain samples many times over, so one ``ring_clk`` cycle is enough.
+A ring reset needs one ``ring_clk`` edge to clear the ring node. The core
+domain does not see it, and the node starts no access after it until the core
+has dropped ``ack``, so one ``ring_clk`` cycle is enough.
 
 .. list-table::
    :header-rows: 1
@@ -382,16 +390,22 @@ The rules below define the tracker, issue and reply stages.
    that cycle's charges and returns. An open store counts as two flits in
    every test. In A0 a request is selected when the credits cover its flits.
    In B0 a new request also leaves two credits for replays. Within a class the
-   flit count is chosen first, one-flit and two-flit requests taking turns when
-   both can go, and then the slot, round-robin in two levels over groups of
-   eight slots. A request is passed over when it fails its class's credit test
-   in a cycle in which the select is not idle. Until it has gone, no request of
-   its class with fewer flits is selected. The hold ends when the entry is
-   selected or leaves its state, and because the hold flags are registered it
-   can last one cycle longer. No new request is selected while any replay
+   flit count is chosen first, one-flit and two-flit requests taking turns
+   when both can go, and then the slot, round-robin in two levels over groups
+   of eight slots, with a pointer of its own for each class and flit count. A
+   request is passed over when it fails its class's credit test. Until it has
+   gone, no request of its class with fewer flits is selected. The hold ends
+   when the entry is selected or leaves its state, and because the hold flags
+   are registered it can last one cycle longer. A two-flit select while a
+   one-flit request of its class is ready sets the class's owed turn
+   (``owe_new_one``, ``owe_replay_one``), which drops the class's hold and
+   keeps it from starting a new one until one of its one-flit requests has
+   been selected or none is ready. No new request is selected while any replay
    waits, whether or not the credits cover the replay, so that in A0 a stream
    of one-flit atomics cannot take every returned credit ahead of a two-flit
-   replay. With no replay waiting, A0 still issues down to zero credits.
+   replay. With no replay waiting, A0 still issues down to zero credits. The
+   bound that these rules set on a request's wait is given in the interface
+   specification (Credits).
 6. A link error takes effect in the cycle after ``lnk_err_valid`` is at the
    port. In that cycle nothing is selected, the issue pipeline is flushed,
    the credit count and a pending refund are cleared, and every entry that
@@ -416,16 +430,20 @@ The rules below define the tracker, issue and reply stages.
 Tag recurrence
 ~~~~~~~~~~~~~~
 
-The fabric tag carries a two-bit epoch, so a slot's tag recurs at the fourth
+The fabric tag carries a two-bit epoch. A slot's epoch advances at every
+allocation of the slot except that of an atomic answered at once with an
+error status, which is never sent and needs no tag. Every advance therefore
+belongs to a request that goes to the fabric and whose entry is freed only
+once it has been answered, and a slot's tag recurs at the fourth such
 allocation after the one that used it. The tag width is fixed by the fabric
 at eight bits, so the epoch cannot be widened. The design instead relies on
 the fabric to bound how long a tag lives outside the block.
 
-Each use of a slot lasts at least one fabric round trip (``RTT_min``, from a
-flit at the east port to its reply at the east port) plus the entry's minimum
-use inside the block. That minimum is 7 cycles, from a reply at the port
-(reply cycle 0), through the freeing update (cycle 1) and the allocation of a
-request taken in the same cycle (request cycle 2), to the new flit at the
+Each such use of a slot lasts at least one fabric round trip (``RTT_min``,
+from a flit at the east port to its reply at the east port) plus the entry's
+minimum use inside the block. That minimum is 7 cycles, from a reply at the
+port (reply cycle 0), through the freeing update (cycle 1) and the allocation
+of a request taken in the same cycle (request cycle 2), to the new flit at the
 port (request cycle 7). A tag therefore recurs no sooner than four round trips
 plus four minimum uses, 4 × (``RTT_min`` + 7) cycles, after its first flit.
 Counted from the reply that answers a use, the slot's fourth next use can be
@@ -602,9 +620,9 @@ latter from the typical-only SRAM view, which would bring the placed count to
 about 62,000 before the clock buffers. This is an estimate. No legal depth
 brings the count near the 48,000 planned, since one entry moves about 400
 cells and depth 32 still projects above 58,000 (r01). Below about 46 entries
-the sustained rate of atomics per fabric round trip falls under its goal, so
-``TRACKER_DEPTH`` stays at 48 and the instance count is an open target
-(design review, R11).
+the sustained rate of atomics per fabric round trip falls under 43, its goal
+at depth 48, so ``TRACKER_DEPTH`` stays at 48 and the instance count is an
+open target (design review, R11).
 
 Outline
 ~~~~~~~
