@@ -66,7 +66,8 @@
       "+test=ring",
       "+test=resets",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=tag_recurrence"
     ]
   },
   "spec": "doc/specification.rst",

@@ -962,6 +962,12 @@ module honeydew_art_tb;
   endtask
 
   task automatic finish_test();
+    final_checks();
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  task automatic final_checks();
     traffic_mode = 0;
     wait_idle();
     check_memory();
@@ -970,8 +976,6 @@ module honeydew_art_tb;
     progress($sformatf("%0d accepted, %0d flits, %0d replies taken, %0d host replies, latency checks %0d/%0d, irq checks %0d, combined stores %0d (%0d required)",
                        accept_count, flit_count, reply_taken_count, host_reply_count, issue_latency_checked,
                        reply_latency_checked, irq_checks, reference.combined_stores, reference.required_combines));
-    $display("BENCH PASS");
-    $finish;
   endtask
 
   // traffic
@@ -2814,8 +2818,115 @@ module honeydew_art_tb;
     finish_test();
   endtask
 
+  // directed cases
+
+  // a store in slot 0 is answered while its reissue is on the way, then three malformed atomics and a new
+  // atomic take slot 0 in turn, and the reissue is answered from the store's record. Every flit is answered
+  // one round trip after it leaves, so the late answer comes well within the tag lifetime and must be
+  // dropped. Round 0 finds when the reissue leaves, and later rounds place the store's reply before that.
+  task automatic recurrence_case(int round, int distance, inout int calibration);
+    localparam int ROUND_TRIP = 60;
+    localparam int TAG_LIFETIME = 3 * ROUND_TRIP + 24;
+    logic [7:0] store_tag;
+    logic [7:0] atomic_slot;
+    logic [31:0] duplicates_before;
+    logic [31:0] duplicates_after;
+    longint store_edge;
+    longint grant_edge;
+    longint reissue_edge;
+    longint answer_edge;
+    longint late_edge;
+    int replies;
+    operation atomic;
+    partner.round_trip = ROUND_TRIP;
+    partner.jitter = 0;
+    wait_idle();
+    drain_events();
+    reg_read(ADDRESS_COUNT_BASE + 12'h00C, duplicates_before);
+
+    // store in slot 0, its reply held in the link across a link error
+    partner.hold_replies = 1;
+    partner.keep_held = 1;
+    partner.regrant_credits = 0;
+    start_trace();
+    send_and_wait(stimulus.random_store(stimulus.host_address(0, 110, round, 0)));
+    wait_sent(last_accepted);
+    store_tag = last_tag();
+    store_edge = last_flit_edge;
+    if (store_tag[5:0] != 6'd0) fail($sformatf("bench: the store took slot %0d, not 0", store_tag[5:0]));
+    link_error_at(cycle + 8, 2'd1);
+    wait_cycles(12);
+    partner.hold_replies = 0;
+    partner.keep_held = 0;
+
+    // credits back a round trip after the store, and its reply around the reissue
+    grant_edge = store_edge + ROUND_TRIP;
+    wait_until(grant_edge - 4);
+    partner.grant(partner.total_credits, grant_edge - 1);
+    if (calibration < 0) begin
+      while (!(traced_flits.size() > 1 && traced_flits[traced_flits.size() - 1].retry)) begin
+        if (cycle > grant_edge + 40) fail("no reissue of a store lost to a link error");
+        @(negedge clk);
+      end
+      reissue_edge = traced_cycles[traced_cycles.size() - 1];
+      calibration = int'(reissue_edge - grant_edge);
+    end else begin
+      reissue_edge = grant_edge + calibration;
+    end
+    answer_edge = reissue_edge + distance;
+    partner.release_one(store_tag, answer_edge - 1);
+    wait_until(answer_edge + 8);
+    if (traced_flits.size() != 2 || traced_flits[1].retry !== 1'b1 || traced_flits[1].tag !== store_tag || traced_cycles[1] != reissue_edge)
+      fail($sformatf("bench: the store's reissue did not leave at cycle %0d as calibrated (%0d flits)", reissue_edge, traced_flits.size()));
+    trace_flits = 0;
+
+    // malformed atomics, each answered before the next
+    for (int i = 0; i < 3; i++) begin
+      replies = host_reply_count;
+      send_and_wait(stimulus.make_atomic(4'(11 + i), 2'd0, stimulus.host_address(0, 111, 4 * round + i, 0), stimulus.random_data()));
+      while (host_reply_count == replies) begin
+        if (cycle > last_accepted.accept_cycle + 20) fail("no host reply for a malformed atomic");
+        @(negedge clk);
+      end
+    end
+
+    // a new atomic in slot 0 leaves before the late answer comes
+    send_and_wait(stimulus.random_atomic(stimulus.host_address(0, 112, round, 0)));
+    atomic = last_accepted;
+    wait_sent(atomic, 100);
+    late_edge = reissue_edge + ROUND_TRIP;
+    atomic_slot = last_tag();
+    if (atomic_slot[5:0] != 6'd0) fail($sformatf("bench: the atomic took slot %0d, not 0", atomic_slot[5:0]));
+    if (atomic.issue_cycle >= late_edge) fail("bench: the atomic left after the late answer");
+    if (late_edge - answer_edge > TAG_LIFETIME) fail("bench: the late answer comes after the tag lifetime");
+    wait_idle();
+    reg_read(ADDRESS_COUNT_BASE + 12'h00C, duplicates_after);
+    if (duplicates_after - duplicates_before != 1)
+      fail($sformatf("COUNT_DUPLICATE rose by %0d for the late answer to a reissue of tag %02h, expected 1",
+                     duplicates_after - duplicates_before, store_tag));
+    partner.regrant_credits = -1;
+    drain_events();
+  endtask
+
+  task automatic test_tag_recurrence();
+    int calibration;
+    int distances [3] = '{2, -1, -2};
+    partner.total_credits = 16;
+    partner.credit_delay = 2;
+    partner.retrain_cycles = 12;
+    power_on_reset();
+    setup_ranges(0);
+    calibration = -1;
+    foreach (distances[round]) recurrence_case(round, distances[round], calibration);
+    final_checks();
+  endtask
+
   // each test runs in its own process, which keeps the generated code of each one small
   bit started;
+
+  // directed tests may be listed with commas, so that several of them share one bench run
+  string directed_tests [$];
+  bit directed_known = 1;
 
   initial begin
     reference = new;
@@ -2827,9 +2938,36 @@ module honeydew_art_tb;
     reference.events.revision_b0 = revision_b0;
     partner.new_reserve = reserve();
     void'($urandom(seed));
-    if (!(test_name inside {"workload", "ordering", "credits", "select", "atomics", "errors", "link", "ring", "resets", "random"}))
+    split_names(test_name, directed_tests);
+    foreach (directed_tests[i]) if (!(directed_tests[i] inside {"tag_recurrence"})) directed_known = 0;
+    if (!directed_known) directed_tests.delete();
+    if (!(test_name inside {"workload", "ordering", "credits", "select", "atomics", "errors", "link", "ring", "resets", "random"})
+        && directed_tests.size() == 0)
       fail("unknown test");
     started = 1;
+  end
+
+  function automatic void split_names(string names, ref string list [$]);
+    int first;
+    first = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        list.push_back(names.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endfunction
+
+  initial begin
+    wait (started);
+    if (directed_tests.size() != 0) begin
+      foreach (directed_tests[i]) begin
+        test_name = directed_tests[i];
+        test_tag_recurrence();
+      end
+      $display("BENCH PASS");
+      $finish;
+    end
   end
 
   initial begin
