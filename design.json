@@ -67,7 +67,7 @@
       "+test=resets",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=tag_recurrence"
+      "+test=tag_recurrence,ring_reset_write"
     ]
   },
   "spec": "doc/specification.rst",

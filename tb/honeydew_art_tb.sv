@@ -2921,6 +2921,47 @@ module honeydew_art_tb;
     final_checks();
   endtask
 
+  // a write of 1 to CONTROL claimed just before a ring reset, with the reset at phases over one clk period
+  task automatic test_ring_reset_write();
+    logic [1:0] status;
+    logic [31:0] data;
+    longint low;
+    longint high;
+    realtime phase;
+    power_on_reset();
+    ring_background_percent = 0;
+    for (int step = 0; step < 24; step++) begin
+      phase = 0.003 + 0.05 * step;
+      reg_write(ADDRESS_CONTROL, 32'h0);
+      wait_ring_cycles(2);
+      ring_responses.delete();
+      ring_access_active = 1;
+      @(negedge ring_clk);
+      ring_send_now(ring_request_word(1, ADDRESS_CONTROL, 32'h1));
+
+      // the word is on ring_in after the next edge and claimed at the one after
+      @(posedge ring_clk);
+      @(posedge ring_clk);
+      #(phase);
+      ring_rst_n = 1'b0;
+      #(8 * ring_period_ns);
+      ring_rst_n = 1'b1;
+      wait_ring_cycles(4);
+      ring_access_active = 0;
+      if (ring_responses.size() > 1 || (ring_responses.size() == 1 && ring_responses[0].word[59:58] != RING_OK))
+        fail($sformatf("write claimed %0d ps before a ring reset answered %0d times, first %016h", int'(phase * 1000.0),
+                       ring_responses.size(), ring_responses[0].word));
+      reference.irq_enable = 1'b1;
+      reference.irq_known = 1'b1;
+      ring_transfer(0, ADDRESS_CONTROL, 0, 0, status, data, low, high);
+      if (status !== RING_OK || data !== 32'h1)
+        fail($sformatf("CONTROL reads %08h (status %0d) after a ring reset %0d ps after the claim of a write of 1", data, status,
+                       int'(phase * 1000.0)));
+    end
+    ring_background_percent = 30;
+    final_checks();
+  endtask
+
   // each test runs in its own process, which keeps the generated code of each one small
   bit started;
 
@@ -2939,7 +2980,7 @@ module honeydew_art_tb;
     partner.new_reserve = reserve();
     void'($urandom(seed));
     split_names(test_name, directed_tests);
-    foreach (directed_tests[i]) if (!(directed_tests[i] inside {"tag_recurrence"})) directed_known = 0;
+    foreach (directed_tests[i]) if (!(directed_tests[i] inside {"tag_recurrence", "ring_reset_write"})) directed_known = 0;
     if (!directed_known) directed_tests.delete();
     if (!(test_name inside {"workload", "ordering", "credits", "select", "atomics", "errors", "link", "ring", "resets", "random"})
         && directed_tests.size() == 0)
@@ -2963,7 +3004,8 @@ module honeydew_art_tb;
     if (directed_tests.size() != 0) begin
       foreach (directed_tests[i]) begin
         test_name = directed_tests[i];
-        test_tag_recurrence();
+        if (test_name == "tag_recurrence") test_tag_recurrence();
+        else test_ring_reset_write();
       end
       $display("BENCH PASS");
       $finish;
