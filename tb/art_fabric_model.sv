@@ -31,6 +31,7 @@ package art_fabric_model;
     int round_trip = 24;
     int jitter = 0;
     int credit_delay = 2;
+    int credit_jitter;
     int credit_interval = 1;
     int grant_delay = 3;
     int retrain_cycles = 12;
@@ -127,7 +128,8 @@ package art_fabric_model;
           return;
         end
         balance--;
-        if (auto_return) credit_due.push_back(now + credit_delay);
+        if (auto_return && credit_jitter == 0) credit_due.push_back(now + credit_delay);
+        else if (auto_return) return_later(now + credit_delay + $urandom_range(credit_jitter, 0));
         else owed++;
       end
       if (first_waiting) begin
@@ -152,6 +154,14 @@ package art_fabric_model;
         group.push_back(flit);
       end
       accept_request(group, now);
+    endfunction
+
+    // returns leave in the order of their due cycles
+    function void return_later(longint due);
+      int position;
+      position = credit_due.size();
+      while (position > 0 && credit_due[position - 1] > due) position--;
+      credit_due.insert(position, due);
     endfunction
 
     // a first flit whose second did not follow

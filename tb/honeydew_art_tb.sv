@@ -2962,6 +2962,89 @@ module honeydew_art_tb;
     final_checks();
   endtask
 
+  // pairs of half-line stores to a rotation of lines keep a two-flit store ready in every cycle while one
+  // atomic waits. The flit counts of a class take turns whenever both can go, and a request held back behind
+  // a two-flit store waits only until that store has gone, so the atomic should go within a few store turns
+  // of about 20 cycles each. The bound of 400 cycles leaves a wide margin.
+  task automatic starvation_case(int pool, int credit_delay, int credit_jitter, bit exhaust, int page);
+    localparam int ISSUE_BOUND = 400;
+    localparam int REPLY_BOUND = 40;
+    logic [9:0] atomic_tag;
+    operation atomic;
+    longint start;
+    int replies;
+    int next_line;
+    bit atomic_sent;
+    bit stop;
+    partner.total_credits = pool;
+    partner.credit_delay = credit_delay;
+    partner.credit_jitter = credit_jitter;
+    partner.round_trip = 4;
+    partner.jitter = 4;
+    power_on_reset();
+    setup_ranges(0);
+    wait_idle();
+    if (partner.balance != pool) fail($sformatf("bench: %0d credits held, expected %0d", partner.balance, pool));
+    replies = host_reply_count;
+
+    // the atomic after the first pair, or once the stream has used the pool up
+    start = cycle + 4;
+    atomic_sent = 0;
+    stop = 0;
+    next_line = 0;
+    fork
+      while (!stop) begin
+        if (host_queue.size() < 4) begin
+          if (!atomic_sent && (exhaust ? partner.balance < 2 + reserve() && next_line > 0 : next_line == 1)) begin
+            host_send(stimulus.random_atomic(stimulus.host_address(0, page, 0, 0)));
+            atomic_tag = host_queue[host_queue.size() - 1].request.tag;
+            atomic_sent = 1;
+          end else begin
+            two_flit_store(stimulus.host_address(0, page, 1 + next_line % 60, 0));
+            if (next_line == 0) begin
+              host_queue[0].not_before = start;
+              host_queue[1].not_before = start + 1;
+            end
+            next_line++;
+          end
+        end
+        @(negedge clk);
+      end
+      begin
+        while (atomic == null) begin
+          if (cycle > start + 4000) fail("bench: the atomic was not taken");
+          @(negedge clk);
+          if (atomic_sent && accept_count != 0) begin
+            if (last_accepted.atomic && last_accepted.request.tag == atomic_tag) atomic = last_accepted;
+          end
+        end
+        if (!exhaust && (atomic.accept_cycle != start + 2 || accepted_log[accepted_log.size() - 3].accept_cycle != start))
+          fail("bench: the first stores and the atomic were not taken in consecutive cycles");
+        while (!atomic.issued) begin
+          if (cycle > atomic.accept_cycle + ISSUE_BOUND)
+            fail($sformatf("atomic taken at cycle %0d not sent within %0d cycles while two-flit stores keep going (%0d credits, %0d flits)",
+                           atomic.accept_cycle, ISSUE_BOUND, pool, flit_count));
+          @(negedge clk);
+        end
+        while (host_reply_count == replies) begin
+          if (cycle > atomic.issue_cycle + REPLY_BOUND) fail($sformatf("no host reply within %0d cycles of the atomic's flit", REPLY_BOUND));
+          @(negedge clk);
+        end
+        progress($sformatf("atomic sent %0d cycles after it was taken, on %0d credits", atomic.issue_cycle - atomic.accept_cycle, pool));
+        stop = 1;
+      end
+    join
+    wait_idle();
+    check_memory();
+    partner.credit_jitter = 0;
+  endtask
+
+  task automatic test_one_flit_starvation();
+    starvation_case(2 + reserve(), 2, 3, 0, 120);
+    starvation_case(16, 39, 0, 1, 121);
+    final_checks();
+  endtask
+
   // each test runs in its own process, which keeps the generated code of each one small
   bit started;
 
@@ -2980,7 +3063,7 @@ module honeydew_art_tb;
     partner.new_reserve = reserve();
     void'($urandom(seed));
     split_names(test_name, directed_tests);
-    foreach (directed_tests[i]) if (!(directed_tests[i] inside {"tag_recurrence", "ring_reset_write"})) directed_known = 0;
+    foreach (directed_tests[i]) if (!(directed_tests[i] inside {"tag_recurrence", "ring_reset_write", "one_flit_starvation"})) directed_known = 0;
     if (!directed_known) directed_tests.delete();
     if (!(test_name inside {"workload", "ordering", "credits", "select", "atomics", "errors", "link", "ring", "resets", "random"})
         && directed_tests.size() == 0)
@@ -3004,8 +3087,11 @@ module honeydew_art_tb;
     if (directed_tests.size() != 0) begin
       foreach (directed_tests[i]) begin
         test_name = directed_tests[i];
-        if (test_name == "tag_recurrence") test_tag_recurrence();
-        else test_ring_reset_write();
+        case (test_name)
+          "tag_recurrence": test_tag_recurrence();
+          "ring_reset_write": test_ring_reset_write();
+          default: test_one_flit_starvation();
+        endcase
       end
       $display("BENCH PASS");
       $finish;
