@@ -3045,6 +3045,69 @@ module honeydew_art_tb;
     final_checks();
   endtask
 
+  // reissues in slot 0, slot 6 and a two-flit store in slot 7, with three credits after each link error and
+  // another link error before anything is answered. Slots 1 to 5 hold answered atomics whose host replies
+  // wait behind slot 0, so nothing else can be selected in the group. Slot 6 is the next one-flit reissue
+  // after slot 0 in round-robin order, so it should go in the second round. Four rounds leave a margin.
+  task automatic test_round_robin_starvation();
+    localparam int ROUNDS = 4;
+    int victim_round;
+    int taken;
+    logic [7:0] slot_tags [8];
+    string slots;
+    partner.total_credits = 16;
+    partner.round_trip = 12;
+    partner.jitter = 0;
+    power_on_reset();
+    setup_ranges(0);
+    credit_reset(0);
+    partner.auto_return = 0;
+    partner.hold_replies = 1;
+
+    // atomics in slots 0 to 6 and the store in slot 7, all sent
+    for (int slot = 0; slot < 7; slot++) host_send(stimulus.random_atomic(stimulus.host_address(0, 126, slot, 0)));
+    two_flit_store(stimulus.host_address(0, 126, 7, 0));
+    wait_accepted(0);
+    wait_cycles(20);
+    start_trace();
+    partner.grant(9 + reserve(), cycle);
+    wait_traced(9, 200);
+    foreach (traced_flits[i]) begin
+      if (traced_flits[i].tag[5:3] != 3'd0) fail($sformatf("bench: a flit from slot %0d", traced_flits[i].tag[5:0]));
+      slot_tags[traced_flits[i].tag[2:0]] = traced_flits[i].tag;
+    end
+
+    // slots 1 to 5 answered
+    taken = reply_taken_count;
+    for (int slot = 1; slot <= 5; slot++) partner.release_reply(slot_tags[slot], cycle + slot);
+    while (reply_taken_count < taken + 5) @(negedge clk);
+    wait_cycles(8);
+
+    victim_round = -1;
+    for (int round = 0; round < ROUNDS && victim_round < 0; round++) begin
+      start_trace();
+      partner.regrant_credits = 3;
+      link_error_at(cycle + 2, 2'd1);
+      wait_cycles(60);
+      slots = "";
+      foreach (traced_flits[i]) begin
+        if (traced_flits[i].tag[5:0] == 6'd6) victim_round = round;
+        slots = {slots, $sformatf(" %0d", traced_flits[i].tag[5:0])};
+      end
+      progress($sformatf("round %0d: reissued flits from slots%s", round, slots));
+    end
+    if (victim_round < 0)
+      fail($sformatf("one-flit reissue in slot 6 not sent in %0d rounds of three credits", ROUNDS));
+    trace_flits = 0;
+
+    partner.hold_replies = 0;
+    partner.release_all(cycle);
+    partner.regrant_credits = -1;
+    partner.auto_return = 1;
+    partner.grant(16, cycle);
+    final_checks();
+  endtask
+
   // each test runs in its own process, which keeps the generated code of each one small
   bit started;
 
@@ -3063,7 +3126,7 @@ module honeydew_art_tb;
     partner.new_reserve = reserve();
     void'($urandom(seed));
     split_names(test_name, directed_tests);
-    foreach (directed_tests[i]) if (!(directed_tests[i] inside {"tag_recurrence", "ring_reset_write", "one_flit_starvation"})) directed_known = 0;
+    foreach (directed_tests[i]) if (!(directed_tests[i] inside {"tag_recurrence", "ring_reset_write", "one_flit_starvation", "round_robin_starvation"})) directed_known = 0;
     if (!directed_known) directed_tests.delete();
     if (!(test_name inside {"workload", "ordering", "credits", "select", "atomics", "errors", "link", "ring", "resets", "random"})
         && directed_tests.size() == 0)
@@ -3090,7 +3153,8 @@ module honeydew_art_tb;
         case (test_name)
           "tag_recurrence": test_tag_recurrence();
           "ring_reset_write": test_ring_reset_write();
-          default: test_one_flit_starvation();
+          "one_flit_starvation": test_one_flit_starvation();
+          default: test_round_robin_starvation();
         endcase
       end
       $display("BENCH PASS");
