@@ -962,6 +962,12 @@ module honeydew_art_tb;
   endtask
 
   task automatic finish_test();
+    final_checks();
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  task automatic final_checks();
     traffic_mode = 0;
     wait_idle();
     check_memory();
@@ -970,8 +976,6 @@ module honeydew_art_tb;
     progress($sformatf("%0d accepted, %0d flits, %0d replies taken, %0d host replies, latency checks %0d/%0d, irq checks %0d, combined stores %0d (%0d required)",
                        accept_count, flit_count, reply_taken_count, host_reply_count, issue_latency_checked,
                        reply_latency_checked, irq_checks, reference.combined_stores, reference.required_combines));
-    $display("BENCH PASS");
-    $finish;
   endtask
 
   // traffic
@@ -2814,8 +2818,302 @@ module honeydew_art_tb;
     finish_test();
   endtask
 
+  // directed cases
+
+  // a store in slot 0 is answered while its reissue is on the way, then three malformed atomics and a new
+  // atomic take slot 0 in turn, and the reissue is answered from the store's record. Every flit is answered
+  // one round trip after it leaves, so the late answer comes well within the tag lifetime and must be
+  // dropped. Round 0 finds when the reissue leaves, and later rounds place the store's reply before that.
+  task automatic recurrence_case(int round, int distance, inout int calibration);
+    localparam int ROUND_TRIP = 60;
+    localparam int TAG_LIFETIME = 3 * ROUND_TRIP + 24;
+    logic [7:0] store_tag;
+    logic [7:0] atomic_slot;
+    logic [31:0] duplicates_before;
+    logic [31:0] duplicates_after;
+    longint store_edge;
+    longint grant_edge;
+    longint reissue_edge;
+    longint answer_edge;
+    longint late_edge;
+    int replies;
+    operation atomic;
+    partner.round_trip = ROUND_TRIP;
+    partner.jitter = 0;
+    wait_idle();
+    drain_events();
+    reg_read(ADDRESS_COUNT_BASE + 12'h00C, duplicates_before);
+
+    // store in slot 0, its reply held in the link across a link error
+    partner.hold_replies = 1;
+    partner.keep_held = 1;
+    partner.regrant_credits = 0;
+    start_trace();
+    send_and_wait(stimulus.random_store(stimulus.host_address(0, 110, round, 0)));
+    wait_sent(last_accepted);
+    store_tag = last_tag();
+    store_edge = last_flit_edge;
+    if (store_tag[5:0] != 6'd0) fail($sformatf("bench: the store took slot %0d, not 0", store_tag[5:0]));
+    link_error_at(cycle + 8, 2'd1);
+    wait_cycles(12);
+    partner.hold_replies = 0;
+    partner.keep_held = 0;
+
+    // credits back a round trip after the store, and its reply around the reissue
+    grant_edge = store_edge + ROUND_TRIP;
+    wait_until(grant_edge - 4);
+    partner.grant(partner.total_credits, grant_edge - 1);
+    if (calibration < 0) begin
+      while (!(traced_flits.size() > 1 && traced_flits[traced_flits.size() - 1].retry)) begin
+        if (cycle > grant_edge + 40) fail("no reissue of a store lost to a link error");
+        @(negedge clk);
+      end
+      reissue_edge = traced_cycles[traced_cycles.size() - 1];
+      calibration = int'(reissue_edge - grant_edge);
+    end else begin
+      reissue_edge = grant_edge + calibration;
+    end
+    answer_edge = reissue_edge + distance;
+    partner.release_one(store_tag, answer_edge - 1);
+    wait_until(answer_edge + 8);
+    if (traced_flits.size() != 2 || traced_flits[1].retry !== 1'b1 || traced_flits[1].tag !== store_tag || traced_cycles[1] != reissue_edge)
+      fail($sformatf("bench: the store's reissue did not leave at cycle %0d as calibrated (%0d flits)", reissue_edge, traced_flits.size()));
+    trace_flits = 0;
+
+    // malformed atomics, each answered before the next
+    for (int i = 0; i < 3; i++) begin
+      replies = host_reply_count;
+      send_and_wait(stimulus.make_atomic(4'(11 + i), 2'd0, stimulus.host_address(0, 111, 4 * round + i, 0), stimulus.random_data()));
+      while (host_reply_count == replies) begin
+        if (cycle > last_accepted.accept_cycle + 20) fail("no host reply for a malformed atomic");
+        @(negedge clk);
+      end
+    end
+
+    // a new atomic in slot 0 leaves before the late answer comes
+    send_and_wait(stimulus.random_atomic(stimulus.host_address(0, 112, round, 0)));
+    atomic = last_accepted;
+    wait_sent(atomic, 100);
+    late_edge = reissue_edge + ROUND_TRIP;
+    atomic_slot = last_tag();
+    if (atomic_slot[5:0] != 6'd0) fail($sformatf("bench: the atomic took slot %0d, not 0", atomic_slot[5:0]));
+    if (atomic.issue_cycle >= late_edge) fail("bench: the atomic left after the late answer");
+    if (late_edge - answer_edge > TAG_LIFETIME) fail("bench: the late answer comes after the tag lifetime");
+    wait_idle();
+    reg_read(ADDRESS_COUNT_BASE + 12'h00C, duplicates_after);
+    if (duplicates_after - duplicates_before != 1)
+      fail($sformatf("COUNT_DUPLICATE rose by %0d for the late answer to a reissue of tag %02h, expected 1",
+                     duplicates_after - duplicates_before, store_tag));
+    partner.regrant_credits = -1;
+    drain_events();
+  endtask
+
+  task automatic test_tag_recurrence();
+    int calibration;
+    int distances [3] = '{2, -1, -2};
+    partner.total_credits = 16;
+    partner.credit_delay = 2;
+    partner.retrain_cycles = 12;
+    power_on_reset();
+    setup_ranges(0);
+    calibration = -1;
+    foreach (distances[round]) recurrence_case(round, distances[round], calibration);
+    final_checks();
+  endtask
+
+  // a write of 1 to CONTROL claimed just before a ring reset, with the reset at phases over one clk period
+  task automatic test_ring_reset_write();
+    logic [1:0] status;
+    logic [31:0] data;
+    longint low;
+    longint high;
+    realtime phase;
+    power_on_reset();
+    ring_background_percent = 0;
+    for (int step = 0; step < 24; step++) begin
+      phase = 0.003 + 0.05 * step;
+      reg_write(ADDRESS_CONTROL, 32'h0);
+      wait_ring_cycles(2);
+      ring_responses.delete();
+      ring_access_active = 1;
+      @(negedge ring_clk);
+      ring_send_now(ring_request_word(1, ADDRESS_CONTROL, 32'h1));
+
+      // the word is on ring_in after the next edge and claimed at the one after
+      @(posedge ring_clk);
+      @(posedge ring_clk);
+      #(phase);
+      ring_rst_n = 1'b0;
+      #(8 * ring_period_ns);
+      ring_rst_n = 1'b1;
+      wait_ring_cycles(4);
+      ring_access_active = 0;
+      if (ring_responses.size() > 1 || (ring_responses.size() == 1 && ring_responses[0].word[59:58] != RING_OK))
+        fail($sformatf("write claimed %0d ps before a ring reset answered %0d times, first %016h", int'(phase * 1000.0),
+                       ring_responses.size(), ring_responses[0].word));
+      reference.irq_enable = 1'b1;
+      reference.irq_known = 1'b1;
+      ring_transfer(0, ADDRESS_CONTROL, 0, 0, status, data, low, high);
+      if (status !== RING_OK || data !== 32'h1)
+        fail($sformatf("CONTROL reads %08h (status %0d) after a ring reset %0d ps after the claim of a write of 1", data, status,
+                       int'(phase * 1000.0)));
+    end
+    ring_background_percent = 30;
+    final_checks();
+  endtask
+
+  // pairs of half-line stores to a rotation of lines keep a two-flit store ready in every cycle while one
+  // atomic waits. The flit counts of a class take turns whenever both can go, and a request held back behind
+  // a two-flit store waits only until that store has gone, so the atomic should go within a few store turns
+  // of about 20 cycles each. The bound of 400 cycles leaves a wide margin.
+  task automatic starvation_case(int pool, int credit_delay, int credit_jitter, bit exhaust, int page);
+    localparam int ISSUE_BOUND = 400;
+    localparam int REPLY_BOUND = 40;
+    logic [9:0] atomic_tag;
+    operation atomic;
+    longint start;
+    int replies;
+    int next_line;
+    bit atomic_sent;
+    bit stop;
+    partner.total_credits = pool;
+    partner.credit_delay = credit_delay;
+    partner.credit_jitter = credit_jitter;
+    partner.round_trip = 4;
+    partner.jitter = 4;
+    power_on_reset();
+    setup_ranges(0);
+    wait_idle();
+    if (partner.balance != pool) fail($sformatf("bench: %0d credits held, expected %0d", partner.balance, pool));
+    replies = host_reply_count;
+
+    // the atomic after the first pair, or once the stream has used the pool up
+    start = cycle + 4;
+    atomic_sent = 0;
+    stop = 0;
+    next_line = 0;
+    fork
+      while (!stop) begin
+        if (host_queue.size() < 4) begin
+          if (!atomic_sent && (exhaust ? partner.balance < 2 + reserve() && next_line > 0 : next_line == 1)) begin
+            host_send(stimulus.random_atomic(stimulus.host_address(0, page, 0, 0)));
+            atomic_tag = host_queue[host_queue.size() - 1].request.tag;
+            atomic_sent = 1;
+          end else begin
+            two_flit_store(stimulus.host_address(0, page, 1 + next_line % 60, 0));
+            if (next_line == 0) begin
+              host_queue[0].not_before = start;
+              host_queue[1].not_before = start + 1;
+            end
+            next_line++;
+          end
+        end
+        @(negedge clk);
+      end
+      begin
+        while (atomic == null) begin
+          if (cycle > start + 4000) fail("bench: the atomic was not taken");
+          @(negedge clk);
+          if (atomic_sent && accept_count != 0) begin
+            if (last_accepted.atomic && last_accepted.request.tag == atomic_tag) atomic = last_accepted;
+          end
+        end
+        if (!exhaust && (atomic.accept_cycle != start + 2 || accepted_log[accepted_log.size() - 3].accept_cycle != start))
+          fail("bench: the first stores and the atomic were not taken in consecutive cycles");
+        while (!atomic.issued) begin
+          if (cycle > atomic.accept_cycle + ISSUE_BOUND)
+            fail($sformatf("atomic taken at cycle %0d not sent within %0d cycles while two-flit stores keep going (%0d credits, %0d flits)",
+                           atomic.accept_cycle, ISSUE_BOUND, pool, flit_count));
+          @(negedge clk);
+        end
+        while (host_reply_count == replies) begin
+          if (cycle > atomic.issue_cycle + REPLY_BOUND) fail($sformatf("no host reply within %0d cycles of the atomic's flit", REPLY_BOUND));
+          @(negedge clk);
+        end
+        progress($sformatf("atomic sent %0d cycles after it was taken, on %0d credits", atomic.issue_cycle - atomic.accept_cycle, pool));
+        stop = 1;
+      end
+    join
+    wait_idle();
+    check_memory();
+    partner.credit_jitter = 0;
+  endtask
+
+  task automatic test_one_flit_starvation();
+    starvation_case(2 + reserve(), 2, 3, 0, 120);
+    starvation_case(16, 39, 0, 1, 121);
+    final_checks();
+  endtask
+
+  // reissues in slot 0, slot 6 and a two-flit store in slot 7, with three credits after each link error and
+  // another link error before anything is answered. Slots 1 to 5 hold answered atomics whose host replies
+  // wait behind slot 0, so nothing else can be selected in the group. Slot 6 is the next one-flit reissue
+  // after slot 0 in round-robin order, so it should go in the second round. Four rounds leave a margin.
+  task automatic test_round_robin_starvation();
+    localparam int ROUNDS = 4;
+    int victim_round;
+    int taken;
+    logic [7:0] slot_tags [8];
+    string slots;
+    partner.total_credits = 16;
+    partner.round_trip = 12;
+    partner.jitter = 0;
+    power_on_reset();
+    setup_ranges(0);
+    credit_reset(0);
+    partner.auto_return = 0;
+    partner.hold_replies = 1;
+
+    // atomics in slots 0 to 6 and the store in slot 7, all sent
+    for (int slot = 0; slot < 7; slot++) host_send(stimulus.random_atomic(stimulus.host_address(0, 126, slot, 0)));
+    two_flit_store(stimulus.host_address(0, 126, 7, 0));
+    wait_accepted(0);
+    wait_cycles(20);
+    start_trace();
+    partner.grant(9 + reserve(), cycle);
+    wait_traced(9, 200);
+    foreach (traced_flits[i]) begin
+      if (traced_flits[i].tag[5:3] != 3'd0) fail($sformatf("bench: a flit from slot %0d", traced_flits[i].tag[5:0]));
+      slot_tags[traced_flits[i].tag[2:0]] = traced_flits[i].tag;
+    end
+
+    // slots 1 to 5 answered
+    taken = reply_taken_count;
+    for (int slot = 1; slot <= 5; slot++) partner.release_reply(slot_tags[slot], cycle + slot);
+    while (reply_taken_count < taken + 5) @(negedge clk);
+    wait_cycles(8);
+
+    victim_round = -1;
+    for (int round = 0; round < ROUNDS && victim_round < 0; round++) begin
+      start_trace();
+      partner.regrant_credits = 3;
+      link_error_at(cycle + 2, 2'd1);
+      wait_cycles(60);
+      slots = "";
+      foreach (traced_flits[i]) begin
+        if (traced_flits[i].tag[5:0] == 6'd6) victim_round = round;
+        slots = {slots, $sformatf(" %0d", traced_flits[i].tag[5:0])};
+      end
+      progress($sformatf("round %0d: reissued flits from slots%s", round, slots));
+    end
+    if (victim_round < 0)
+      fail($sformatf("one-flit reissue in slot 6 not sent in %0d rounds of three credits", ROUNDS));
+    trace_flits = 0;
+
+    partner.hold_replies = 0;
+    partner.release_all(cycle);
+    partner.regrant_credits = -1;
+    partner.auto_return = 1;
+    partner.grant(16, cycle);
+    final_checks();
+  endtask
+
   // each test runs in its own process, which keeps the generated code of each one small
   bit started;
+
+  // directed tests may be listed with commas, so that several of them share one bench run
+  string directed_tests [$];
+  bit directed_known = 1;
 
   initial begin
     reference = new;
@@ -2827,9 +3125,41 @@ module honeydew_art_tb;
     reference.events.revision_b0 = revision_b0;
     partner.new_reserve = reserve();
     void'($urandom(seed));
-    if (!(test_name inside {"workload", "ordering", "credits", "select", "atomics", "errors", "link", "ring", "resets", "random"}))
+    split_names(test_name, directed_tests);
+    foreach (directed_tests[i]) if (!(directed_tests[i] inside {"tag_recurrence", "ring_reset_write", "one_flit_starvation", "round_robin_starvation"})) directed_known = 0;
+    if (!directed_known) directed_tests.delete();
+    if (!(test_name inside {"workload", "ordering", "credits", "select", "atomics", "errors", "link", "ring", "resets", "random"})
+        && directed_tests.size() == 0)
       fail("unknown test");
     started = 1;
+  end
+
+  function automatic void split_names(string names, ref string list [$]);
+    int first;
+    first = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        list.push_back(names.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endfunction
+
+  initial begin
+    wait (started);
+    if (directed_tests.size() != 0) begin
+      foreach (directed_tests[i]) begin
+        test_name = directed_tests[i];
+        case (test_name)
+          "tag_recurrence": test_tag_recurrence();
+          "ring_reset_write": test_ring_reset_write();
+          "one_flit_starvation": test_one_flit_starvation();
+          default: test_round_robin_starvation();
+        endcase
+      end
+      $display("BENCH PASS");
+      $finish;
+    end
   end
 
   initial begin
