@@ -210,13 +210,14 @@ yet, its figure misses the target, or the case has no fix.
        select at the last slot of a group sends that group's next search back
        to its lowest slot, so with that slot and the last one refilled between
        turns, a one-flit request in between can be passed over for as long as
-       the pattern lasts. This follows from the select rule and was not
-       simulated.
+       the pattern lasts. A steady stream of two-flit stores on few credits
+       also held back a one-flit request for good, since each store that was
+       passed over started a new hold.
      - low
      - Each class keeps a round-robin pointer for each flit count, and a
        two-flit select while a one-flit request of its class is ready makes
        the class drop its hold until a one-flit request has had its turn
        (rule 5). The wait of a request is then bounded in selects of its class
        (interface specification, Credits).
-     - bench run test=starvation
-     - open
+     - bench directed run (round_robin_starvation, one_flit_starvation)
+     - closed
