@@ -478,12 +478,8 @@ package art_ref_model;
     issue_record answered_recently [$];
     bit slot_busy [64];
     int slot_epoch [64];
-    bit slot_epoch_known [64];
-    int epoch_first = -1;
     int unsigned next_id;
     int pending_replays;
-    longint slot_accept [64];
-    longint last_error_atomic;
     bit irq_enable;
     bit irq_known;
     longint link_error_cycle;
@@ -509,11 +505,8 @@ package art_ref_model;
       for (int s = 0; s < 64; s++) begin
         slot_busy[s] = 0;
         slot_epoch[s] = 0;
-        slot_epoch_known[s] = 0;
-        slot_accept[s] = -1;
       end
       pending_replays = 0;
-      last_error_atomic = -2;
       irq_enable = 0;
       irq_known = 1;
       link_error_cycle = -1000;
@@ -592,7 +585,6 @@ package art_ref_model;
           op.answer_cycle = now;
           host_expected.push_back(op);
           incomplete++;
-          last_error_atomic = now;
         end
         return op;
       end
@@ -693,18 +685,10 @@ package art_ref_model;
       end
       if (slot >= TRACKER_DEPTH) return $sformatf("tag %02h names a slot beyond the tracker", tag);
       if (slot_busy[slot] && !issued.exists(tag)) return $sformatf("slot %0d reused before its request completed", slot);
-      // epochs are checked only while every allocation of the slot has been seen, and an atomic
-      // answered with an error takes a slot unseen, in acceptance order
-      if (last_error_atomic < slot_accept[slot]) begin
-        if (slot_epoch_known[slot] && int'(tag[7:6]) != ((slot_epoch[slot] + 1) % 4))
-          return $sformatf("slot %0d epoch %0d follows epoch %0d", slot, tag[7:6], slot_epoch[slot]);
-        if (!slot_epoch_known[slot] && epoch_first >= 0 && int'(tag[7:6]) != epoch_first)
-          return $sformatf("slot %0d starts at epoch %0d after reset, other slots at %0d", slot, tag[7:6], epoch_first);
-        if (!slot_epoch_known[slot] && epoch_first < 0) begin
-          if (tag[7:6] > 2'd1) return $sformatf("slot %0d starts at epoch %0d after reset", slot, tag[7:6]);
-          epoch_first = int'(tag[7:6]);
-        end
-      end
+      // the epoch starts at 0 after a core reset and steps once for each request that the slot sends, so an
+      // atomic answered with an error in between leaves no gap
+      if (int'(tag[7:6]) != (slot_epoch[slot] + 1) % 4)
+        return $sformatf("slot %0d sends epoch %0d after epoch %0d", slot, tag[7:6], slot_epoch[slot]);
 
       // the request must be the oldest waiting one on its line
       if (!lines.exists(key) || lines[key].waiting.size() + lines[key].optional.size() == 0)
@@ -815,8 +799,6 @@ package art_ref_model;
       issued[tag] = record;
       slot_busy[slot] = 1;
       slot_epoch[slot] = int'(tag[7:6]);
-      slot_epoch_known[slot] = 1;
-      slot_accept[slot] = record.operations[0].accept_cycle;
       if (pre_error || first.retry) begin
         if (pre_error) begin
           record.replay_pending = 1;

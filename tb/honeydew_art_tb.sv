@@ -3108,6 +3108,56 @@ module honeydew_art_tb;
     final_checks();
   endtask
 
+  // every slot takes atomics answered at once with an error between requests that go to the fabric, over five
+  // rounds that fill the tracker: all errors, all sent, errors in the even slots, in the odd slots, all sent.
+  // Host replies wait until a round is in, so the k-th request of a round takes slot k, and the reference model
+  // checks the epoch of every fabric request.
+  task automatic test_error_epochs();
+    operation round_ops [$];
+    bit fabric;
+    logic [51:0] line_addr;
+    longint start;
+    partner.total_credits = 32;
+    partner.round_trip = 12;
+    partner.jitter = 0;
+    power_on_reset();
+    setup_ranges(0);
+    for (int round = 0; round < 5; round++) begin
+      wait_idle();
+      rsp_ready_hold = 1;
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        case (round)
+          0: fabric = 0;
+          2: fabric = slot % 2 == 1;
+          3: fabric = slot % 2 == 0;
+          default: fabric = 1;
+        endcase
+        line_addr = stimulus.host_address(0, 130 + round, slot, 0);
+        if (fabric) host_send(stimulus.random_atomic(line_addr));
+        else if (slot % 4 < 2) host_send(stimulus.make_atomic(4'($urandom_range(15, 11)), 2'($urandom), line_addr, stimulus.random_data()));
+        else host_send(stimulus.random_atomic(stimulus.host_address(7, 0, slot, 0)));
+      end
+      wait_accepted(0);
+      round_ops = accepted_log[accepted_log.size() - DEPTH:accepted_log.size() - 1];
+
+      // the sent ones answered while the tracker is full
+      start = cycle;
+      foreach (round_ops[slot]) begin
+        while (!round_ops[slot].answered) begin
+          if (cycle - start > 2000) fail($sformatf("request %0d of round %0d not answered with the tracker full", slot, round));
+          @(negedge clk);
+        end
+        if (round_ops[slot].format_status == STATUS_OK && round_ops[slot].slot != slot)
+          fail($sformatf("request %0d of round %0d took slot %0d of an empty tracker", slot, round, round_ops[slot].slot));
+      end
+      wait_cycles(20);
+      reg_check(ADDRESS_STATUS);
+      rsp_ready_hold = 0;
+      drain_events();
+    end
+    final_checks();
+  endtask
+
   // each test runs in its own process, which keeps the generated code of each one small
   bit started;
 
@@ -3126,7 +3176,8 @@ module honeydew_art_tb;
     partner.new_reserve = reserve();
     void'($urandom(seed));
     split_names(test_name, directed_tests);
-    foreach (directed_tests[i]) if (!(directed_tests[i] inside {"tag_recurrence", "ring_reset_write", "one_flit_starvation", "round_robin_starvation"})) directed_known = 0;
+    foreach (directed_tests[i]) if (!(directed_tests[i] inside {"tag_recurrence", "ring_reset_write", "one_flit_starvation", "round_robin_starvation",
+                                                           "error_epochs"})) directed_known = 0;
     if (!directed_known) directed_tests.delete();
     if (!(test_name inside {"workload", "ordering", "credits", "select", "atomics", "errors", "link", "ring", "resets", "random"})
         && directed_tests.size() == 0)
@@ -3154,7 +3205,8 @@ module honeydew_art_tb;
           "tag_recurrence": test_tag_recurrence();
           "ring_reset_write": test_ring_reset_write();
           "one_flit_starvation": test_one_flit_starvation();
-          default: test_round_robin_starvation();
+          "round_robin_starvation": test_round_robin_starvation();
+          default: test_error_epochs();
         endcase
       end
       $display("BENCH PASS");
