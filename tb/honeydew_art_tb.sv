@@ -136,6 +136,11 @@ module honeydew_art_tb;
   logic [367:0] fab_fields_previous;
   bit fab_fields_known;
 
+  // reissue selects of each flit count (index flits - 1) since the last one of the other count, counted while
+  // a reissue of the other count waits, and the first flit of the last one counted
+  int reissue_turns [2];
+  longint reissue_turn_edge [2];
+
   // latency watches
   operation issue_watch [$];
   longint issue_deadline [$];
@@ -278,6 +283,7 @@ module honeydew_art_tb;
       if (partner.error != "") fail(partner.error);
       if (group.size() != 0) begin
         string message;
+        if (group[0].retry && !partner.pre_error(cycle - group.size() + 1)) check_reissue_turns(group);
         message = reference.check_request(group, cycle, partner.pre_error(cycle), 12);
         if (message != "") fail(message);
       end
@@ -310,6 +316,7 @@ module honeydew_art_tb;
       last_activity = cycle;
     end
     if (link_valid) begin
+      reissue_turns = '{0, 0};
       reference.link_error(link_code, cycle + 1);
       link_port_edge = cycle + 1;
       last_activity = cycle;
@@ -335,6 +342,7 @@ module honeydew_art_tb;
     reply_watch = null;
     rsp_pending_check = 0;
     incomplete_history.delete();
+    reissue_turns = '{0, 0};
   endfunction
 
   // host_req_ready against the acceptance rules
@@ -454,6 +462,35 @@ module honeydew_art_tb;
     if (reference.host_expected.size() != 0 && reference.host_expected[0].answered && host_rsp_ready
         && cycle - reference.host_expected[0].answer_cycle > 3000)
       fail($sformatf("host reply for tag %03h is overdue", reference.host_expected[0].request.tag));
+  endfunction
+
+  // while a reissue of one flit count waits, at most two reissues of the other count come between two of its
+  // own, and two only back to back
+  function automatic void check_reissue_turns(flit_t group [$]);
+    int own;
+    int other;
+    longint first_edge;
+    bit other_waits;
+    string flit_names [2] = '{"one-flit", "two-flit"};
+    own = group.size() - 1;
+    other = 1 - own;
+    first_edge = cycle - own;
+    reissue_turns[other] = 0;
+    other_waits = 0;
+    foreach (reference.issued[tag])
+      if (reference.issued[tag].replay_pending && reference.issued[tag].flits.size() == other + 1) other_waits = 1;
+    if (!other_waits) begin
+      reissue_turns[own] = 0;
+      return;
+    end
+    reissue_turns[own]++;
+    if (reissue_turns[own] > 2)
+      fail($sformatf("%0d %s reissues in a row, the last from slot %0d, while a %s reissue waits", reissue_turns[own],
+                     flit_names[own], group[0].tag[5:0], flit_names[other]));
+    if (reissue_turns[own] == 2 && first_edge - reissue_turn_edge[own] > own + 1)
+      fail($sformatf("2 %s reissues in a row and not back to back, the last from slot %0d, while a %s reissue waits",
+                     flit_names[own], group[0].tag[5:0], flit_names[other]));
+    reissue_turn_edge[own] = first_edge;
   endfunction
 
   // host request driver
@@ -3158,6 +3195,202 @@ module honeydew_art_tb;
     final_checks();
   endtask
 
+  // reissue select order
+
+  // round-robin state of the reissue class for each flit count (index flits - 1), -1 before its first select
+  int reissue_group [2];
+  int reissue_slot [2][8];
+
+  // flit count of the request that each slot has sent and not had answered, and of the reissue that it waits to
+  // send, 0 for none
+  int pending_flits [64];
+  int reissue_flits [64];
+  logic [7:0] pending_tag [64];
+
+  function automatic void reissue_state_reset();
+    for (int flits = 0; flits < 2; flits++) begin
+      reissue_group[flits] = -1;
+      for (int group = 0; group < 8; group++) reissue_slot[flits][group] = -1;
+    end
+    for (int slot = 0; slot < 64; slot++) begin
+      pending_flits[slot] = 0;
+      reissue_flits[slot] = 0;
+    end
+  endfunction
+
+  function automatic int reissue_expected(int flits);
+    for (int step = 1; step <= 8; step++) begin
+      int group;
+      group = (reissue_group[flits - 1] + step) % 8;
+      for (int offset = 1; offset <= 8; offset++) begin
+        int slot;
+        slot = 8 * group + (reissue_slot[flits - 1][group] + offset) % 8;
+        if (reissue_flits[slot] == flits) return slot;
+      end
+    end
+    return -1;
+  endfunction
+
+  // requests in the lowest slots of an empty tracker, built while no credit is held and then sent: 0 an atomic
+  // answered at once, 1 a store to one half, 2 a store to both halves, 3 an atomic kept unanswered
+  task automatic reissue_setup(int kinds [$], int page);
+    int credits;
+    int fillers;
+    int taken;
+    logic [51:0] line_addr;
+    longint start;
+    credit_reset(reserve());
+    partner.auto_return = 0;
+    partner.hold_replies = 1;
+    credits = 0;
+    foreach (kinds[slot]) begin
+      line_addr = stimulus.host_address(0, page, slot, 0);
+      case (kinds[slot])
+        1: host_send(stimulus.random_store(line_addr));
+        2: two_flit_store(line_addr);
+        default: host_send(stimulus.random_atomic(line_addr));
+      endcase
+      credits += (kinds[slot] == 1 || kinds[slot] == 2) ? 2 : 1;
+    end
+    wait_accepted(0);
+    wait_cycles(20);
+
+    start_trace();
+    partner.grant(credits, cycle);
+    start = cycle;
+    while (partner.outstanding.size() < kinds.size()) begin
+      if (cycle - start > 1000) fail($sformatf("%0d of %0d requests sent", partner.outstanding.size(), kinds.size()));
+      @(negedge clk);
+    end
+    wait_cycles(8);
+    trace_flits = 0;
+    foreach (traced_flits[i]) begin
+      int slot;
+      slot = int'(traced_flits[i].tag[5:0]);
+      if (slot >= kinds.size()) fail($sformatf("a request took slot %0d of a tracker holding %0d", slot, kinds.size()));
+      if (kinds[slot] == 2 && traced_flits[i].addr[5] !== traced_flits[i].last
+          || kinds[slot] != 2 && traced_flits[i].last !== 1'b1)
+        fail($sformatf("slot %0d does not hold the request that took it as the lowest free slot: %s", slot,
+                       flit_text(traced_flits[i])));
+      pending_tag[slot] = traced_flits[i].tag;
+    end
+
+    // the atomics that fill the gaps answered
+    taken = reply_taken_count;
+    fillers = 0;
+    foreach (kinds[slot]) begin
+      if (kinds[slot] == 0) begin
+        partner.release_reply(pending_tag[slot], cycle + 1 + fillers);
+        fillers++;
+      end else begin
+        pending_flits[slot] = (kinds[slot] == 2) ? 2 : 1;
+      end
+    end
+    start = cycle;
+    while (reply_taken_count < taken + fillers) begin
+      if (cycle - start > 200) fail("bench: released replies not taken");
+      @(negedge clk);
+    end
+    wait_cycles(8);
+  endtask
+
+  task automatic reissue_answer(int slots [$]);
+    int taken;
+    longint start;
+    taken = reply_taken_count;
+    foreach (slots[i]) begin
+      partner.release_reply(pending_tag[slots[i]], cycle + 1 + i);
+      pending_flits[slots[i]] = 0;
+    end
+    start = cycle;
+    while (reply_taken_count < taken + slots.size()) begin
+      if (cycle - start > 200) fail("bench: released replies not taken");
+      @(negedge clk);
+    end
+    wait_cycles(8);
+  endtask
+
+  // a link error, then one credit every 12 cycles, so that every select sees the state of the one before. Each
+  // reissue must come from the slot that the round-robin state of its flit count gives.
+  task automatic reissue_round(string name);
+    int seen;
+    int idle_grants;
+    int remaining;
+    int flits;
+    int slot;
+    int expected;
+    string order;
+    partner.regrant_credits = 0;
+    link_error_at(cycle + 2, 2'd1);
+    wait_cycles(12);
+    remaining = 0;
+    foreach (pending_flits[slot]) begin
+      reissue_flits[slot] = pending_flits[slot];
+      if (pending_flits[slot] != 0) remaining++;
+    end
+    start_trace();
+    seen = 0;
+    idle_grants = 0;
+    order = "";
+    while (remaining > 0) begin
+      if (idle_grants == 4) fail($sformatf("%s: no reissue on four credits, %0d waiting", name, remaining));
+      partner.grant(1, cycle);
+      wait_cycles(12);
+      idle_grants++;
+      while (seen < traced_flits.size()) begin
+        flit_t flit;
+        flit = traced_flits[seen];
+        flits = flit.last ? 1 : 2;
+        seen += flits;
+        slot = int'(flit.tag[5:0]);
+        if (!flit.retry || reissue_flits[slot] != flits)
+          fail($sformatf("%s: unexpected flit while reissues wait: %s", name, flit_text(flit)));
+        expected = reissue_expected(flits);
+        if (slot != expected)
+          fail($sformatf("%s: %0d-flit reissue from slot %0d, expected slot %0d by the round-robin order: %s", name, flits, slot,
+                         expected, flit_text(flit)));
+        reissue_group[flits - 1] = slot / 8;
+        reissue_slot[flits - 1][slot / 8] = slot % 8;
+        reissue_flits[slot] = 0;
+        remaining--;
+        idle_grants = 0;
+        order = {order, $sformatf(" %0d/%0d", slot, flits)};
+      end
+    end
+    trace_flits = 0;
+    partner.regrant_credits = -1;
+    progress($sformatf("%s: reissues by slot/flits%s", name, order));
+  endtask
+
+  task automatic reissue_finish();
+    partner.hold_replies = 0;
+    partner.release_all(cycle);
+    partner.auto_return = 1;
+    partner.grant(partner.total_credits, cycle);
+    for (int slot = 0; slot < 64; slot++) pending_flits[slot] = 0;
+    wait_idle();
+  endtask
+
+  // two-flit stores with one atomic among them, reissued on credits that come back one at a time. Each store
+  // that passes over the atomic holds it back, and the turn owed to the atomic must let it go after at most two
+  // of them. The converse case has atomics around one store.
+  task automatic test_reissue_turn();
+    partner.total_credits = 16;
+    partner.round_trip = 12;
+    partner.jitter = 0;
+    power_on_reset();
+    setup_ranges(0);
+    reissue_state_reset();
+    reissue_setup('{2, 2, 3, 2, 2, 2}, 133);
+    reissue_round("atomic among stores");
+    reissue_round("atomic among stores again");
+    reissue_finish();
+    reissue_setup('{3, 3, 2, 3, 3}, 134);
+    reissue_round("store among atomics");
+    reissue_finish();
+    final_checks();
+  endtask
+
   // each test runs in its own process, which keeps the generated code of each one small
   bit started;
 
@@ -3177,7 +3410,7 @@ module honeydew_art_tb;
     void'($urandom(seed));
     split_names(test_name, directed_tests);
     foreach (directed_tests[i]) if (!(directed_tests[i] inside {"tag_recurrence", "ring_reset_write", "one_flit_starvation", "round_robin_starvation",
-                                                           "error_epochs"})) directed_known = 0;
+                                                           "error_epochs", "reissue_turn"})) directed_known = 0;
     if (!directed_known) directed_tests.delete();
     if (!(test_name inside {"workload", "ordering", "credits", "select", "atomics", "errors", "link", "ring", "resets", "random"})
         && directed_tests.size() == 0)
@@ -3206,7 +3439,8 @@ module honeydew_art_tb;
           "ring_reset_write": test_ring_reset_write();
           "one_flit_starvation": test_one_flit_starvation();
           "round_robin_starvation": test_round_robin_starvation();
-          default: test_error_epochs();
+          "error_epochs": test_error_epochs();
+          default: test_reissue_turn();
         endcase
       end
       $display("BENCH PASS");
