@@ -3371,6 +3371,33 @@ module honeydew_art_tb;
     wait_idle();
   endtask
 
+  // two-flit stores in groups 0, 2 and 5 and one-flit stores in groups 1, 3, 4 and 5, reissued after four link
+  // errors with some answered between them. Each flit count of the class keeps its own state, so the stores of
+  // one flit count do not follow the groups of the other.
+  task automatic test_reissue_order();
+    int kinds [$];
+    partner.total_credits = 16;
+    partner.round_trip = 12;
+    partner.jitter = 0;
+    power_on_reset();
+    setup_ranges(0);
+    reissue_state_reset();
+    for (int slot = 0; slot <= 44; slot++) begin
+      if (slot inside {1, 6, 18, 41}) kinds.push_back(2);
+      else if (slot inside {12, 27, 29, 36, 44}) kinds.push_back(1);
+      else kinds.push_back(0);
+    end
+    reissue_setup(kinds, 132);
+    reissue_round("round 0");
+    reissue_round("round 1");
+    reissue_answer('{6, 36});
+    reissue_round("round 2");
+    reissue_answer('{27, 41});
+    reissue_round("round 3");
+    reissue_finish();
+    final_checks();
+  endtask
+
   // two-flit stores with one atomic among them, reissued on credits that come back one at a time. Each store
   // that passes over the atomic holds it back, and the turn owed to the atomic must let it go after at most two
   // of them. The converse case has atomics around one store.
@@ -3410,7 +3437,7 @@ module honeydew_art_tb;
     void'($urandom(seed));
     split_names(test_name, directed_tests);
     foreach (directed_tests[i]) if (!(directed_tests[i] inside {"tag_recurrence", "ring_reset_write", "one_flit_starvation", "round_robin_starvation",
-                                                           "error_epochs", "reissue_turn"})) directed_known = 0;
+                                                           "error_epochs", "reissue_order", "reissue_turn"})) directed_known = 0;
     if (!directed_known) directed_tests.delete();
     if (!(test_name inside {"workload", "ordering", "credits", "select", "atomics", "errors", "link", "ring", "resets", "random"})
         && directed_tests.size() == 0)
@@ -3440,6 +3467,7 @@ module honeydew_art_tb;
           "one_flit_starvation": test_one_flit_starvation();
           "round_robin_starvation": test_round_robin_starvation();
           "error_epochs": test_error_epochs();
+          "reissue_order": test_reissue_order();
           default: test_reissue_turn();
         endcase
       end
