@@ -3145,10 +3145,10 @@ module honeydew_art_tb;
     final_checks();
   endtask
 
-  // every slot takes atomics answered at once with an error between requests that go to the fabric, over five
-  // rounds that fill the tracker: all errors, all sent, errors in the even slots, in the odd slots, all sent.
-  // Host replies wait until a round is in, so the k-th request of a round takes slot k, and the reference model
-  // checks the epoch of every fabric request.
+  // five rounds of one atomic per slot fill the tracker. Atomics answered at once with an error take every slot
+  // in the first round, those in even slots in the third and those in odd slots in the fourth, and all others are
+  // sent. Host replies wait until a round is in, so the k-th atomic of a round takes slot k, and the reference
+  // model checks the epoch of every fabric request.
   task automatic test_error_epochs();
     operation round_ops [$];
     bit fabric;
@@ -3232,7 +3232,7 @@ module honeydew_art_tb;
   endfunction
 
   // requests in the lowest slots of an empty tracker, built while no credit is held and then sent: 0 an atomic
-  // answered at once, 1 a store to one half, 2 a store to both halves, 3 an atomic kept unanswered
+  // answered once all are sent, 1 a store to one half, 2 a store to both halves, 3 an atomic left unanswered
   task automatic reissue_setup(int kinds [$], int page);
     int credits;
     int fillers;
@@ -3398,9 +3398,9 @@ module honeydew_art_tb;
     final_checks();
   endtask
 
-  // two-flit stores with one atomic among them, reissued on credits that come back one at a time. Each store
-  // that passes over the atomic holds it back, and the turn owed to the atomic must let it go after at most two
-  // of them. The converse case has atomics around one store.
+  // two-flit stores with one atomic among them, reissued on credits that come back one at a time. A store that
+  // the count does not cover holds the atomic back, and the turn owed to the atomic must let it go after at most
+  // two stores. The converse case has atomics around one store.
   task automatic test_reissue_turn();
     partner.total_credits = 16;
     partner.round_trip = 12;
