@@ -373,13 +373,27 @@ means the stage was not reached or the figure was not taken.
      - clean; 36 M1 changes against A0
      - 62,483
      - 9,345.8
+   * - r32 first pass on the mended RTL, r31's command, empty build folder
+     - 8ae6887
+     - clock tree; first full global route still removing overflow after an hour (``runs/r32_mended_rtl.rst``)
+     - +1.09
+     - 0
+     - +9.80
+     - 5,732 at placement
+     - -
+     - 50,445 synthesized
+     - 12,791 (design area)
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 0f04acf, which r11 to r14 were built from,
+The RTL was frozen at commit 0f04acf, which r11 to r31 were built from,
 after the first pass to GDS and sign-off in both modes (r13). A later RTL
-change needs a reason from a report, a review or a failing test. The cells
+change needs a reason from a report, a review or a failing test. Three
+faults that failing tests showed (the epoch of a slot advanced by error
+atomics, a claimed ring write lost at a ring reset, and one-flit requests
+held back for good by two-flit ones) are mended at 8ae6887, which r32 is
+built from; the tests are in the bench's directed run. The cells
 of the frozen RTL with 2.5% of spares and the 14 SRAMs (3,277.1 um2), over
 52% utilization at about 4:1, give a core of 297.378 x 74.250 um and a die of
 301.698 x 78.570 um (23,704 um2). On r13's layout the start utilization is

@@ -11,10 +11,22 @@ register ring. B0 is a metal-only change of A0.
 
 ![routed A0 layout, r31](runs/r31_final.png)
 
-**Status: A0 is signed off (SIGNOFF PASS); B0 is open.** The full-size
-design (all units, all 14 SRAMs, depth 48) is built through synthesis,
-placement, clock trees, routing, the ECO stages, fill and GDS. The layout of
-record is r31 (RTL 0f04acf; flow at 120d2ef), made by
+**Status: the RTL at 8ae6887 is not signed off. The last signed-off layout,
+r31, is of the earlier RTL 0f04acf; B0 is open.** The RTL at 8ae6887 mends
+three faults that the bench's directed run shows on 0f04acf: an atomic
+answered with an error status no longer advances its slot's epoch, so a
+slot's tag cannot come back within the tag lifetime; the core completes a
+ring access that the node claimed just before a ring reset, so the write
+takes effect; and a one-flit request can no longer be held back for good by
+two-flit requests (interface specification, Credits, which gives the bound).
+A new pass on 8ae6887 from an empty build folder (r32, `make final` with
+r31's variables, `runs/r32_mended_rtl.rst`) has been placed and its clock
+tree built; its global route, detailed route, ECO stages, fill and GDS, B0 on
+it, and the sign-off of both levels are open (`signoff/pending`).
+
+The full-size design (all units, all 14 SRAMs, depth 48) was built through
+synthesis, placement, clock trees, routing, the ECO stages, fill and GDS on
+RTL 0f04acf. That layout is r31 (flow at 120d2ef), made by
 `make signoff THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=5 ECO_SCOPE=timing`
 (`runs/r30_r31_repair_round_on_r27c.rst`): r22's routed layout (flow
 7f91482, `runs/r22_routed.rst`), the ECO stage repairing setup and hold
@@ -70,19 +82,30 @@ M2, the outputs are on no net) and the router picks new access points on
 each net that it reroutes.
 
 The bench's select run checks at the fabric port the round-robin order
-that the interface gives for each class, and catches both mutants of the
-issue select's round-robin pointer (mutants 2 and 111), so the mutant check
-catches 28 of 30 mutants, and 20 of 20 in control logic. That run checks
-one-flit atomics with selects spaced apart; the state's one-cycle lag,
-back-to-back selects, the separate state of each flit count and the bound
-that the interface gives on a request's wait are not checked yet (design
-review R22). Mutants 11 and 12 (a write-enable byte and the register ring's
-start flag) change nothing that legal inputs can reach.
+that the interface gives for each class, with one-flit atomics and selects
+spaced apart. Its directed run (the last of the twelve) adds tag_recurrence,
+ring_reset_write, one_flit_starvation and round_robin_starvation, one for
+each mended fault, which fail on 0f04acf and pass on 8ae6887, and
+error_epochs, reissue_turn and reissue_order, which check the epoch of every
+slot around error atomics, the owed one-flit turn of reissues and their
+round-robin order for each flit count. Every run also checks each request's
+epoch against its slot's last one and, for reissues, the interface's bound
+on a request's wait. On 8ae6887 the mutant check catches 29 of 30 mutants,
+and 20 of 20 in control logic (`signoff run ... --only
+lock,design,bench,coverage,mutants` at 20ee593); survivor 11, a write-enable
+byte, changes nothing that legal inputs can reach. Not checked: the wait
+bound of new requests (their readiness is not visible at the ports), and
+which flit count of reissues goes first after a link error, which the
+interface leaves open when the count covers nothing. The second case of the
+tag fault, where the target answers a reissue from the record of an earlier
+request with the same tag, has no test of its own: the bench's fabric partner
+drops a tag's record when a new request with that tag arrives.
 
 ## Targets and measured results
 
 Figures come from the runs named in the last column (see `runs/runs.rst`).
-Figures on the routed layout come from r31's sign-off run (the layout built
+The layout figures are of RTL 0f04acf; the bench figures hold on 8ae6887 too
+(function checks at 20ee593). Figures on the routed layout come from r31's sign-off run (the layout built
 and signed off at 120d2ef and recorded there by `signoff run --record`),
 with extracted parasitics; r22's from its sign-off run at ca880a7, r27c's
 from its run at 18c9cf3; B0's from its sign-off run named in its rows.
@@ -111,7 +134,7 @@ Power and IR figures rest on the typical-only SRAM view and are estimates.
 | Accepts per 100 cycles | >= 99 | 100 | r31 sign-off | met |
 | Atomics per fabric round trip (fixed 400-cycle flit-to-reply latency, credits to spare, atomics to distinct lines, every host reply taken, counted after the tracker has filled) | >= 43 × TRACKER_DEPTH / 48 (43 at depth 48) | 48 | r31 sign-off | met |
 | Host accept to fabric request, fabric reply to host reply | <= 8 cycles | asserted in every bench run (7 and 5 cycles) | r31 sign-off | met |
-| Sign-off (`signoff run`) | SIGNOFF PASS | A0: SIGNOFF PASS, 28 checks pass; B0: SIGNOFF OPEN, 27 pass, frozen (M1) and slack open, each listed in `signoff/pending` | r31 (120d2ef, recorded there); B0 run 10 (760cb0c, recorded at 7d12ed4) | A0 met; B0 open |
+| Sign-off (`signoff run`) | SIGNOFF PASS | on RTL 0f04acf, A0: SIGNOFF PASS, 28 checks pass; B0: SIGNOFF OPEN, 27 pass, frozen (M1) and slack open, each listed in `signoff/pending`; on the mended RTL 8ae6887 neither level has a routed layout yet (r32) | r31 (120d2ef, recorded there); B0 run 10 (760cb0c, recorded at 7d12ed4) | open on 8ae6887 |
 | B0 changes and XOR against A0 | each change within 30 spare gates, XOR clean | 9 spare gates for the credit tests (a NOR2 of the top credit bits for each of two AOI21s), one spare flop and 7 gates for the drop flag (`eco/b0_eco.tcl`); routed clean on r31, equivalence, RTL check, LVS and DRC pass; base layers, placement, M8 and M9 match A0, M1 differs in 36 places; setup -38.7 ps at SS on 2 endpoints through the spare credit test | B0 on r31, run 10 (760cb0c) | open |
 
 ## Building and testing
@@ -130,7 +153,7 @@ what it needs and runs it.
 | `make model` | the Murphi protocol models (about ten minutes; needs `rumur`) |
 | `make b0-rtl` | B0's RTL (`eco/apply_b0.sh`, the patch applied to a copy of A0's RTL) and a design file that runs the bench in its B0 mode |
 | `make b0-synth`, `b0`, `b0-signoff` | B0's netlist, its layout (`eco/b0_eco.tcl` rewires spare cells on A0's final database and routes them; `B0_END_ITER` sets the last router pass) with its GDS, and B0's sign-off against A0's frozen layers |
-| `make signoff` | the project's checks and the sign-off run on the final layout |
+| `make signoff` | A0's final layout, the project's checks and A0's sign-off run, then B0's RTL, netlist, layout and GDS and B0's sign-off run (`make b0-signoff`); it fails when either level fails, and B0's listed misses keep its verdict at SIGNOFF OPEN |
 | `make signoff THREADS=14 DROUTE_END_ITER=12 ECO=0` | at ca880a7 or later, the pass as r22's final layout was made: the head's flow up to the global route, the detailed route (at most thirteen router passes, nine were needed, 3 h 36 min at 14 threads), then fill, GDS, the project's checks and sign-off without the ECO stage |
 | `make signoff THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO=1 ECO_SCOPE=full` | at 4d8d376, r23: r22's path, then the ECO stage in full scope (20 min of routing) |
 | `make b0 THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=5 ECO_SCOPE=timing` | at 760cb0c or later, B0 on r31 (run 10), then `signoff run signoff/honeydew_art_b0.toml -j 14 --out build/signoff_b0`; with `ECO=2` at ec29319 to 9f94f3c, B0 on r27c (run 9); with `ECO=0` and r22's variables, B0 on r22 (run 8 at 79721b2 had the older credit arrangement) |
@@ -197,5 +220,6 @@ r27c's (its routers ran at 14 threads; a rebuild of r27c itself was not run). r3
 copies of r27c's stages up to the router cleanup and its extraction (no stage up to the cleanup ran again);
 a rebuild from 120d2ef or later with r31's command takes r22's path, r27c's and then r31's (the routers ran
 at 14 threads; a rebuild of r31 itself from an empty build folder was not run). r16, r16b and r18 ran earlier versions of the ECO stage. The figures of the table above come from the commit named in each
-row. The RTL is frozen at 0f04acf. `runs/signoff.csv` is written by
+row. The RTL was frozen at 0f04acf for r31 and at 8ae6887 for the three
+mends above. `runs/signoff.csv` is written by
 `signoff run --record`.
