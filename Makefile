@@ -98,7 +98,7 @@ $(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.inputs
 	touch $@
 
 # placement, spares and scan stitching
-$(BUILD)/4_place.inputs: $(BUILD)/3_pdn.odb flow/place.tcl $(SDC) $(SETTINGS) FORCE | $(BUILD)
+$(BUILD)/4_place.inputs: $(BUILD)/3_pdn.odb flow/place.tcl flow/place_seed.txt $(SDC) $(SETTINGS) FORCE | $(BUILD)
 	$(call inputs,$(shell openroad -version))
 
 $(BUILD)/4_place.odb: $(BUILD)/4_place.inputs

@@ -41,12 +41,43 @@ proc logic_cells {} {
 }
 
 # global placement
-# Routability mode stays off: its inflation was 0.2% of the cell area and changed little.
+# Routability mode stays off: its inflation was 0.2% of the cell area and changed little, and on
+# 8ae6887 it left 5,887 overflow on the congestion route below against 5,732 without it.
 # The detailed router's misses lie over the tracker, whose match logic takes a broadcast of the
 # request to every entry. Two sites of padding on every cell, kept by each legalization, and a
 # density of 0.55 cut the global-route overflow there from 508 to 198 at an adjustment of 0.5.
 set_placement_padding -global -right 2
-global_placement -density $place_density -timing_driven
+
+# register seed
+# Global placement starts from the register positions of 0f04acf's placement, which routed in
+# r22 and r31, and places the rest incrementally. Unseeded, the netlist of 8ae6887 (about 1,200
+# more instances in the issue select) took the tracker's entry registers into the channel
+# between the SRAM rows and the issue unit west under them: 979,965 um of wire and 5,732
+# overflow on the congestion route below, against 811,077 um and none for 0f04acf. Seeded, it
+# keeps 0f04acf's arrangement (880,676 um, no overflow). Registers that 0f04acf lacks, and any
+# whose name has changed, start unplaced.
+set seed_file flow/place_seed.txt
+set seeded 0
+set seed [open $seed_file]
+foreach line [split [read $seed] "\n"] {
+    set fields [split [string trim $line] " "]
+    if {[string match "#*" $line] || [llength $fields] != 3} {
+        continue
+    }
+    lassign $fields name x y
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst getPlacementStatus] ni {NONE UNPLACED}} {
+        continue
+    }
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2.0)}] \
+        [expr {round($y * $dbu - [$master getHeight] / 2.0)}]
+    $inst setPlacementStatus PLACED
+    incr seeded
+}
+close $seed
+puts "place: $seeded registers seeded from $seed_file"
+global_placement -density $place_density -timing_driven -incremental
 foreach tie [list $tie_low $tie_high] {
     repair_tie_fanout [join $tie /]
 }
