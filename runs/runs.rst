@@ -375,7 +375,7 @@ means the stage was not reached or the figure was not taken.
      - 9,345.8
    * - r32 first pass on the mended RTL, r31's command, empty build folder
      - 8ae6887
-     - clock tree; first full global route still removing overflow after an hour (``runs/r32_mended_rtl.rst``)
+     - clock tree; first full global route stopped after 3 h 38 min, still removing overflow (``runs/r32_mended_rtl.rst``)
      - +1.09
      - 0
      - +9.80
@@ -383,6 +383,16 @@ means the stage was not reached or the figure was not taken.
      - -
      - 50,445 synthesized
      - 12,791 (design area)
+   * - r33 placement seeded with 0f04acf's register positions (05155bf)
+     - 8ae6887
+     - placement (``runs/r32_mended_rtl.rst``; a trial in its own folder read no overflow at placement)
+     - -107.3 (trial, before repair)
+     - -
+     - -
+     - 0 at placement (trial)
+     - -
+     - 50,445 synthesized
+     - 12,114 (trial, design area)
 
 RTL freeze
 ----------

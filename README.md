@@ -19,10 +19,14 @@ slot's tag cannot come back within the tag lifetime; the core completes a
 ring access that the node claimed just before a ring reset, so the write
 takes effect; and a one-flit request can no longer be held back for good by
 two-flit requests (interface specification, Credits, which gives the bound).
-A new pass on 8ae6887 from an empty build folder (r32, `make final` with
-r31's variables, `runs/r32_mended_rtl.rst`) has been placed and its clock
-tree built; its global route, detailed route, ECO stages, fill and GDS, B0 on
-it, and the sign-off of both levels are open (`signoff/pending`).
+The first pass on 8ae6887 from an empty build folder (r32, `make final`
+with r31's variables, `runs/r32_mended_rtl.rst`) placed the tracker's entry
+registers in the channel between the SRAM rows, and its global route did not
+remove its overflow in 3 h 38 min. Placement now starts from the register
+positions of 0f04acf's placement (`flow/place_seed.txt`), which in a trial
+gave no overflow at placement; r33, the pass with it, is running. Its global
+route, detailed route, ECO stages, fill and GDS, B0 on it, and the sign-off
+of both levels are open (`signoff/pending`).
 
 The full-size design (all units, all 14 SRAMs, depth 48) was built through
 synthesis, placement, clock trees, routing, the ECO stages, fill and GDS on
@@ -177,7 +181,7 @@ needed for `make ci` and `make signoff`. The flow uses Yosys (with
 | `verif/murphi/` | protocol models of the fabric messages and of the tracker pipeline |
 | `sdc/` | constraints for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | the project's own checks, and four diagnostics: `wire_calibration.tcl` (placement estimate of wire capacitance and resistance against an extraction, signal and clock nets), `clock_slew_leaves.tcl` (register clock pins over a slew bound, by leaf), `reroute_check.tcl` (the router's first pass over an unchanged routed layout) and `b0_credit_timing.tcl` (B0's credit tests timed on placement estimates, to rank spare arrangements) |
+| `scripts/` | the project's own checks, `place_seed.tcl` (writes `flow/place_seed.txt`, the register positions that placement starts from, from a placed database), and four diagnostics: `wire_calibration.tcl` (placement estimate of wire capacitance and resistance against an extraction, signal and clock nets), `clock_slew_leaves.tcl` (register clock pins over a slew bound, by leaf), `reroute_check.tcl` (the router's first pass over an unchanged routed layout) and `b0_credit_timing.tcl` (B0's credit tests timed on placement estimates, to rank spare arrangements) |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, integration notes and design review |
 | `eco/` | the B0 RTL patch and its ECO script |
