@@ -269,7 +269,7 @@ include scripts/checks.mk
 # landing checks
 ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/ci/function
-	$(MAKE) place
+	PLACE_CONGESTION=0 $(MAKE) place
 	$(MAKE) check-place
 	$(SIGNOFF) --early $(BUILD)/4_place.odb --out build/ci/early
 	$(MAKE) check-floorplan

@@ -431,14 +431,17 @@ set supplies_hidden [list -display_option {Nets/Power false} -display_option {Ne
 save_image -area $die_um -width 2400 {*}$supplies_hidden $report_dir/4_place.png
 
 # congestion on a throwaway global route
-dict for {layer adjustment} $routing_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
+# The test command leaves it out (PLACE_CONGESTION=0), since none of its checks reads it.
+if {![info exists ::env(PLACE_CONGESTION)] || $::env(PLACE_CONGESTION)} {
+    dict for {layer adjustment} $routing_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    # the clock nets have no tree yet and are left out. Ten rip-up rounds bound the run time, so
+    # the overflow reads somewhat above what a full global route would leave.
+    tee -file $report_dir/4_place_congestion.rpt [list global_route -allow_congestion -verbose \
+        -congestion_iterations 10 -skip_large_fanout_nets 1000 -congestion_report_file $report_dir/4_place_congestion.drc]
+    # the heat map is filled only on request outside the gui
+    gui::set_heatmap Routing rebuild
+    save_image -area $die_um -width 2400 {*}$supplies_hidden -display_option {{Heat Maps/Routing Congestion} true} \
+        $report_dir/4_place_congestion.png
 }
-# the clock nets have no tree yet and are left out. Ten rip-up rounds bound the run time, so
-# the overflow reads somewhat above what a full global route would leave.
-tee -file $report_dir/4_place_congestion.rpt [list global_route -allow_congestion -verbose \
-    -congestion_iterations 10 -skip_large_fanout_nets 1000 -congestion_report_file $report_dir/4_place_congestion.drc]
-# the heat map is filled only on request outside the gui
-gui::set_heatmap Routing rebuild
-save_image -area $die_um -width 2400 {*}$supplies_hidden -display_option {{Heat Maps/Routing Congestion} true} \
-    $report_dir/4_place_congestion.png
