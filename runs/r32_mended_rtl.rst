@@ -155,12 +155,24 @@ clock tree and global route stages must repair.
 
 r32 was stopped in its first full global route, after 50 extra iterations and
 part of the further round that drops the clock nets' non-default rule (3 h 38
-min). r33 runs r31's command on 05155bf in the same build folder; synthesis
+min). r33 runs r31's command on 05155bf in the same build folder. Synthesis
 ran again (the design file changed) and gave the same netlist, so floorplan
-and power grid were kept.
+and power grid were kept. Its placement is the seeded trial's, bit for bit,
+and the test command's placement at 3f3e8bf (8 threads) is r33's (14
+threads), bit for bit. The clock tree's repair ended at -0.05 ps of setup and
++9.48 ps of hold on the placement estimate (r21: -0.35 / +9.41 ps), with
+12,734 um2 of design area (``runs/r33_place_congestion.png`` is its placement
+stage's congestion route).
+
+0f04acf's netlist, taken on through its clock tree and global route at
+0ee3e1f in a folder of its own, repeated r21 and r22 line for line where they
+were recorded: its first full route ended without overflow at 46.14% after
+13 extra iterations (10 min), and the port registers read -80.1 to +59.7 ps
+about the mean before their leaves were moved and -45.3 to +50.8 ps after.
+So the tools and flow still give r22's path on 0f04acf.
 
 Open
 ----
 
-r33's clock tree, global route, detailed route, ECO stages, fill, GDS, B0 on
-it, and the sign-off of both levels have not run yet.
+r33's global route, detailed route, ECO stages, fill, GDS, B0 on it, and the
+sign-off of both levels have not run to their end.

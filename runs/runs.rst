@@ -385,14 +385,14 @@ means the stage was not reached or the figure was not taken.
      - 12,791 (design area)
    * - r33 placement seeded with 0f04acf's register positions (05155bf)
      - 8ae6887
-     - placement (``runs/r32_mended_rtl.rst``; a trial in its own folder read no overflow at placement)
-     - -107.3 (trial, before repair)
+     - clock tree; global route running (``runs/r32_mended_rtl.rst``)
+     - -0.05
      - -
-     - -
-     - 0 at placement (trial)
+     - +9.48
+     - 0 at placement
      - -
      - 50,445 synthesized
-     - 12,114 (trial, design area)
+     - 12,734 (design area)
 
 RTL freeze
 ----------
