@@ -23,9 +23,12 @@ The first pass on 8ae6887 from an empty build folder (r32, `make final`
 with r31's variables, `runs/r32_mended_rtl.rst`) placed the tracker's entry
 registers in the channel between the SRAM rows, and its global route did not
 remove its overflow in 3 h 38 min. Placement now starts from the register
-positions of 0f04acf's placement (`flow/place_seed.txt`), which in a trial
-gave no overflow at placement; r33, the pass with it, is running. Its global
-route, detailed route, ECO stages, fill and GDS, B0 on it, and the sign-off
+positions of 0f04acf's placement (`flow/place_seed.txt`). r33, the pass with
+it (flow at 05155bf), placed without overflow on the placement stage's
+congestion route and built its clock tree (-0.05 ps of setup, +9.48 ps of
+hold on the placement estimate); its global route had not ended when this
+was committed. The global route,
+detailed route, ECO stages, fill and GDS of r33, B0 on it, and the sign-off
 of both levels are open (`signoff/pending`).
 
 The full-size design (all units, all 14 SRAMs, depth 48) was built through
@@ -150,7 +153,7 @@ what it needs and runs it.
 
 | Target | What it does |
 |---|---|
-| `make ci` | the test command (about 20 minutes at 8 threads) |
+| `make ci` | the test command (22 min at 8 threads at 2ef58ec, beside a global route at 14 threads) |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final` | the flow stages, into `build/honeydew_art/`; a stage reruns only when its inputs' content changes. `eco` repairs timing on the routed layout and reroutes the nets it touches (the router still works over the whole die; `ECO_SCOPE=timing` repairs setup and hold alone; `ECO_ROUTE=0` stops after the repair, `ECO_ROUTE=global` after the incremental global route) |
 | `make check-place`, `check-floorplan`, `check-spares` | the project's own checks of the placed design |
 | `make scan-flush`, `check-cells`, `xprop-sim` | the project's own checks of the final layout and RTL, each with a `-selftest` target that must see it fail on a bad input |
@@ -216,8 +219,11 @@ stage, which `ECO=0` leaves out, scripts that no stage runs, and documents). `.c
 database, bit for bit, as r15, r17b and r19 both times; at 53c179a it passed
 in 21 min 27 s (with a global route running beside it) and placed that
 database again; at ff92a2c it passed in 16 min 35 s, at a1f4d2c in 17 min 59 s (beside B0's sign-off run), and at 5594bb4 in 19 min 46 s (beside B0's
-sign-off run at 8 threads). The commits after 5594bb4 change the pending rows, the record file and
-documents. r27c ran in a build folder that held
+sign-off run at 8 threads). On the mended RTL it passed at 52bb1f9 in 44 min 38 s (beside a global
+route, two placement trials and a mutant check), at 3f3e8bf in 33 min 57 s (beside r33's placement
+and clock tree) and at 2ef58ec, which leaves the placement stage's congestion route out of the test
+command, in 22 min 20 s (beside r33's global route); at 3f3e8bf and 2ef58ec it placed r33's
+database bit for bit. r27c ran in a build folder that held
 copies of r22's stages (their hashes matched at 304d74b and a4e051c, so no stage up to the detailed route
 ran again); a rebuild from a4e051c or later with its command in the table above takes r22's path and then
 r27c's (its routers ran at 14 threads; a rebuild of r27c itself was not run). r30 and r31 ran in a build folder that held
