@@ -94,5 +94,11 @@ set min_clock_routing_layer M4
 # M2 and M3 carry the cell pins and take most of the router's end-of-line misses, and M5 and M7
 # were 29% and 7% used at 0.25 throughout. M6 is not derated, since it is the only
 # horizontal layer over the SRAM rows, and at 0.10 the crossing over the old-value column overflowed.
-set routing_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.0 M7 0.1}
+# M2 to M4 were held back by 0.5, 0.4 and 0.3 up to r33. 8ae6887's netlist needs about 5% more
+# wire than 0f04acf's, most of it over the tracker: on the first global route after the clock tree
+# its demand was 1,393,866 against 1,328,492 and its overflow 17,790 against 7,231, and r33's global
+# route had not removed it after 40 minutes and 32 extra iterations (0f04acf's took 13 in about 10).
+# At 0.4, 0.35 and 0.2 the same tree routed without overflow after 9 extra iterations in 4 minutes,
+# at 45.3% of the resources (0f04acf's: 46.1% at the old values).
+set routing_adjustments {M2 0.4 M3 0.35 M4 0.2 M5 0.2 M6 0.0 M7 0.1}
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
