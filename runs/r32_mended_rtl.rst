@@ -174,5 +174,7 @@ So the tools and flow still give r22's path on 0f04acf.
 Open
 ----
 
-r33's global route, detailed route, ECO stages, fill, GDS, B0 on it, and the
-sign-off of both levels have not run to their end.
+r33's first full global route did not remove its overflow: it was cut in
+extra iteration 32 after 40 minutes, and stopped in extra iteration 27 after
+31 minutes when run again. r34 (``runs/r34_eased_global_route.rst``) takes
+r33's clock tree on with less capacity held back on M2 to M4.

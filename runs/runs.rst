@@ -385,14 +385,24 @@ means the stage was not reached or the figure was not taken.
      - 12,791 (design area)
    * - r33 placement seeded with 0f04acf's register positions (05155bf)
      - 8ae6887
-     - clock tree; global route running (``runs/r32_mended_rtl.rst``)
+     - clock tree; first full global route stopped twice, still removing overflow (``runs/r32_mended_rtl.rst``)
      - -0.05
      - -
      - +9.48
-     - 0 at placement
+     - 17,790 on the first route after the tree
      - -
      - 50,445 synthesized
      - 12,734 (design area)
+   * - r34 r33's clock tree, global route holding back 0.4 / 0.35 / 0.2 of M2 to M4 (eefd975)
+     - 8ae6887
+     - global route; detailed route running (``runs/r34_eased_global_route.rst``)
+     - +10.09
+     - 0
+     - -4.37
+     - 0
+     - -
+     - 50,445 synthesized
+     - 12,822 (design area)
 
 RTL freeze
 ----------

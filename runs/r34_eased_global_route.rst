@@ -1,0 +1,117 @@
+r34: r33's clock tree, globally routed at lower layer adjustments
+=================================================================
+
+r33 (``runs/r32_mended_rtl.rst``) placed 8ae6887's netlist from 0f04acf's
+register positions and built its clock tree. Its first full global route did
+not converge: it was cut at the end of the session in extra iteration 32 of 50
+after 40 minutes, and started again on the same tree it was in extra
+iteration 27 after 31 minutes when it was stopped. 0f04acf's tree had needed
+13 extra iterations and about 10 minutes.
+
+Cause
+-----
+
+Three global routes were run on r33's tree (``5_cts.odb``) in a scratch
+folder, each at one or two threads beside the stage: the first route alone
+(no extra iterations, congestion allowed), the same for 0f04acf's tree from
+0ee3e1f's flow, and a full route at lower adjustments on M2 to M4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - First route after the tree
+     - 0f04acf, 0.5 / 0.4 / 0.3
+     - 8ae6887 (r33), 0.5 / 0.4 / 0.3
+   * - Demand (all layers)
+     - 1,328,492
+     - 1,393,866
+   * - Overflow M2 / M4 / M6 (horizontal)
+     - 3,205 / 2,503 / 1,510
+     - 7,912 / 6,688 / 3,187
+   * - Overflow, all layers
+     - 7,231
+     - 17,790
+   * - Wire length
+     - (not printed for this route)
+     - 928,849 um
+
+``runs/r33_first_route_overflow.png`` is r33's first route. Binned by 20 um,
+15,931 of the 17,790 overflow units lie at x = 100 to 160 um, y = 20 to
+80 um: the tracker, whose match logic takes the request's line and
+destination to every entry, and its gated entry clocks. Of the 116,108 net
+listings in the overflowing gcells there, 103,403 are unnamed logic nets; the
+named ones are chiefly the entry clock trees (4,883), the old-value SRAMs'
+read data (3,676) and the broadcast match line and destination (2,042). The sum of the
+nets' bounding boxes after the tree is 715,570 um against 683,164 um for
+0f04acf (+4.7%), spread over every unit; the count of cells in each 20 um
+bin of the logic area is within a few percent of 0f04acf's, so the added
+demand is wire over the same cells, not a denser placement. Global placement
+already spreads the cells to its target everywhere (53.4% of the free area
+against a target of 0.544), which leaves no room to pad the tracker's cells
+alone.
+
+With the capacity held back on M2, M3 and M4 lowered to 0.4, 0.35 and 0.2
+(M5 to M7 as before), the same tree routed without overflow after 9 extra
+iterations in 3 min 55 s, at 45.34% of the resources and 975,041 um of wire.
+A route of r33's tree with the clock nets' non-default rule removed (727
+nets) was started alongside and stopped once the lower adjustments had
+converged; its figures were not taken.
+
+Change and run
+--------------
+
+``flow/settings.tcl`` holds back 0.4, 0.35 and 0.2 of M2, M3 and M4 (eefd975);
+every stage that routes reads them (global route, the ECO stages, and the
+placement stage's congestion route, which is a report only). The stages up to
+the clock tree read the settings file but not these values, so r33's
+synthesis, floorplan, power grid, placement and tree were kept: the recorded
+input hashes in the build folder were brought up to date by hand rather than
+the five stages run again. The test command's placement of eefd975 in a
+fresh clone (8 threads) equals r33's ``4_place.odb`` bit for bit. The flow then
+ran in the same folder with r31's variables::
+
+    make final THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=5 ECO_SCOPE=timing
+
+Global route
+------------
+
+The first route took 10 min 38 s and ended without overflow at 45.39% of
+the resources (M2 60.07%, M3 54.90%, M4 58.78%) with 975,786 um of wire
+(``runs/r34_groute_congestion.png``). On its estimate setup read -192.72 ps
+(worst endpoint ``u_tracker.entry_open[26]``, 960 failing endpoints) and hold
+-20.25 ps. The port registers read -60.9 to +34.3 ps about the mean clock
+arrival (495.6 ps); with 136 early ones on 14 leaves buffered they read -37.8
+to +33.9 ps about 496.0 ps, none beyond 5% of the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair round
+     - 1
+     - 2
+     - 3
+   * - Slew buffers; setup buffers, resized cells
+     - 230; 323, 1,781 (1,452 threshold swaps)
+     - 7; 6, 42
+     - 0; 4, 0
+   * - Setup after the reroute (ps)
+     - -59.51
+     - +4.63
+     - +10.09
+   * - Hold after the reroute (ps)
+     - -4.37
+     - -4.37
+     - -4.37
+
+No incremental route ended congested. The stage took 57 minutes and ended
+at +10.09 ps of setup (TNS 0) and -4.37 ps of hold, with 12,822 um2 of
+design area (57%; r22: 12,697 um2). The hold miss is one scan path, from
+``entry_line[1844]``'s QN straight to the SI pin of
+``u_tracker.g_entry[4].half`` at the fast corner (-2.21 ps without the
+repair's 5 ps margin): the hold repair left it in all three rounds
+(RSZ-0064). The ECO stage repairs hold on the extracted layout.
+
+Detailed route
+--------------
+
+Started at 02:54 with 12 passes at most (``DROUTE_END_ITER=12``), 14 threads.

@@ -26,10 +26,15 @@ remove its overflow in 3 h 38 min. Placement now starts from the register
 positions of 0f04acf's placement (`flow/place_seed.txt`). r33, the pass with
 it (flow at 05155bf), placed without overflow on the placement stage's
 congestion route and built its clock tree (-0.05 ps of setup, +9.48 ps of
-hold on the placement estimate); its global route had not ended when this
-was committed. The global route,
-detailed route, ECO stages, fill and GDS of r33, B0 on it, and the sign-off
-of both levels are open (`signoff/pending`).
+hold on the placement estimate), but its first full global route did not
+converge at the layer adjustments that 0f04acf had routed with: the new
+netlist needs about 5% more wire, most of it over the tracker. With less
+capacity held back on M2 to M4 (eefd975), r34 routed r33's tree globally
+without overflow and repaired it to +10.09 ps of setup and -4.37 ps of hold
+(one scan path) on the global route's estimate
+(`runs/r34_eased_global_route.rst`); its detailed route had not ended when
+this was committed. The detailed route, ECO stages, fill and GDS of r34, B0
+on it, and the sign-off of both levels are open (`signoff/pending`).
 
 The full-size design (all units, all 14 SRAMs, depth 48) was built through
 synthesis, placement, clock trees, routing, the ECO stages, fill and GDS on
@@ -141,7 +146,7 @@ Power and IR figures rest on the typical-only SRAM view and are estimates.
 | Accepts per 100 cycles | >= 99 | 100 | r31 sign-off | met |
 | Atomics per fabric round trip (fixed 400-cycle flit-to-reply latency, credits to spare, atomics to distinct lines, every host reply taken, counted after the tracker has filled) | >= 43 × TRACKER_DEPTH / 48 (43 at depth 48) | 48 | r31 sign-off | met |
 | Host accept to fabric request, fabric reply to host reply | <= 8 cycles | asserted in every bench run (7 and 5 cycles) | r31 sign-off | met |
-| Sign-off (`signoff run`) | SIGNOFF PASS | on RTL 0f04acf, A0: SIGNOFF PASS, 28 checks pass; B0: SIGNOFF OPEN, 27 pass, frozen (M1) and slack open, each listed in `signoff/pending`; on the mended RTL 8ae6887 neither level has a routed layout yet (r32) | r31 (120d2ef, recorded there); B0 run 10 (760cb0c, recorded at 7d12ed4) | open on 8ae6887 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | on RTL 0f04acf, A0: SIGNOFF PASS, 28 checks pass; B0: SIGNOFF OPEN, 27 pass, frozen (M1) and slack open, each listed in `signoff/pending`; on the mended RTL 8ae6887 neither level has a routed layout yet (r34 in detailed route) | r31 (120d2ef, recorded there); B0 run 10 (760cb0c, recorded at 7d12ed4) | open on 8ae6887 |
 | B0 changes and XOR against A0 | each change within 30 spare gates, XOR clean | 9 spare gates for the credit tests (a NOR2 of the top credit bits for each of two AOI21s), one spare flop and 7 gates for the drop flag (`eco/b0_eco.tcl`); routed clean on r31, equivalence, RTL check, LVS and DRC pass; base layers, placement, M8 and M9 match A0, M1 differs in 36 places; setup -38.7 ps at SS on 2 endpoints through the spare credit test | B0 on r31, run 10 (760cb0c) | open |
 
 ## Building and testing
@@ -222,8 +227,8 @@ database again; at ff92a2c it passed in 16 min 35 s, at a1f4d2c in 17 min 59 s (
 sign-off run at 8 threads). On the mended RTL it passed at 52bb1f9 in 44 min 38 s (beside a global
 route, two placement trials and a mutant check), at 3f3e8bf in 33 min 57 s (beside r33's placement
 and clock tree) and at 2ef58ec, which leaves the placement stage's congestion route out of the test
-command, in 22 min 20 s (beside r33's global route); at 3f3e8bf and 2ef58ec it placed r33's
-database bit for bit. r27c ran in a build folder that held
+command, in 22 min 20 s (beside r33's global route), and at eefd975 in 27 min 29 s (beside r34's global
+route); at 3f3e8bf, 2ef58ec and eefd975 it placed r33's database bit for bit. r27c ran in a build folder that held
 copies of r22's stages (their hashes matched at 304d74b and a4e051c, so no stage up to the detailed route
 ran again); a rebuild from a4e051c or later with its command in the table above takes r22's path and then
 r27c's (its routers ran at 14 threads; a rebuild of r27c itself was not run). r30 and r31 ran in a build folder that held
