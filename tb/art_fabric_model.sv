@@ -44,6 +44,12 @@ package art_fabric_model;
     int owed;
     int new_reserve;
 
+    // a target that keeps every record for record_lifetime cycles after its reply and answers any retry of the
+    // tag from it, however old the retried request is
+    bit keep_records;
+    int record_lifetime;
+    int applications [logic [57:0]];
+
     int balance;
     longint credit_due [$];
     longint last_return;
@@ -186,7 +192,8 @@ package art_fabric_model;
           request = new;
         end else begin
           // a reissue the target never saw must not meet the outcome of an older use of the tag
-          if (saved.exists(tag) && !(saved[tag].awaiting_retry && saved[tag].reply_cycle <= now && now - saved[tag].reply_cycle <= 16))
+          if (!keep_records && saved.exists(tag)
+              && !(saved[tag].awaiting_retry && saved[tag].reply_cycle <= now && now - saved[tag].reply_cycle <= 16))
             saved.delete(tag);
           request = new;
         end
@@ -195,7 +202,7 @@ package art_fabric_model;
           error = $sformatf("new request with tag %02h while that tag is outstanding", tag);
           return;
         end
-        if (saved.exists(tag)) saved.delete(tag);
+        if (!keep_records && saved.exists(tag)) saved.delete(tag);
         request = new;
       end
       request.tag = group[0].tag;
@@ -225,22 +232,27 @@ package art_fabric_model;
     endfunction
 
     // the target applies each tag once and keeps the outcome for a reissue
-    function void apply(target_request request);
+    function void apply(target_request request, longint now);
       logic [57:0] key;
       logic [511:0] line;
       flit_t flit;
       int half_index;
       int tag;
       tag = int'(request.tag);
-      if (saved.exists(tag)) begin
+      flit = request.flits[0];
+      if (keep_records && saved.exists(tag) && saved[tag].reply_cycle <= now && now - saved[tag].reply_cycle > record_lifetime)
+        saved.delete(tag);
+      if (saved.exists(tag) && (!keep_records || flit.retry)) begin
         request.applied = 1;
         request.status = saved[tag].status;
         request.data = saved[tag].data;
+        if (keep_records && saved[tag].reply_cycle > now) saved[tag].reply_cycle = now;
         return;
       end
-      flit = request.flits[0];
       key = {flit.dest, flit.addr[51:6]};
       line = line_value(key);
+      if (!applications.exists(key)) applications[key] = 0;
+      applications[key]++;
       request.status = target_status(flit.dest);
       request.data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
       if (request.status == 2'd0) begin
@@ -272,7 +284,7 @@ package art_fabric_model;
         reply.due = now + 2 + $urandom_range(12, 0);
         replies.push_back(reply);
       end else if ($urandom_range(99, 0) >= loss_percent) begin
-        apply(request);
+        apply(request, now);
       end
       request.awaiting_retry = 1;
     endfunction
@@ -386,7 +398,7 @@ package art_fabric_model;
           target_request request;
           request = reply.request;
           if (outstanding.exists(int'(reply.tag)) && outstanding[int'(reply.tag)] == request) outstanding.delete(int'(reply.tag));
-          apply(request);
+          apply(request, now);
           request.reply_cycle = now;
           reply.status = request.status;
           reply.data = request.data;
