@@ -67,7 +67,7 @@
       "+test=resets",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=tag_recurrence,ring_reset_write,one_flit_starvation,round_robin_starvation,error_epochs,reissue_order,reissue_turn"
+      "+test=tag_recurrence,ring_reset_write,one_flit_starvation,round_robin_starvation,error_epochs,reissue_order,reissue_turn,tag_record"
     ]
   },
   "spec": "doc/specification.rst",

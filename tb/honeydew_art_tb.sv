@@ -1049,6 +1049,22 @@ module honeydew_art_tb;
     partner.regrant_credits = -1;
   endtask
 
+  task automatic wait_host_reply(int count, int limit);
+    longint start;
+    start = cycle;
+    while (host_reply_count < count) begin
+      if (cycle - start > limit) fail($sformatf("%0d host replies expected, %0d seen in %0d cycles", count, host_reply_count, limit));
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic send_and_wait_reply(host_request_t request);
+    int count;
+    count = host_reply_count + 1;
+    send_and_wait(request);
+    wait_host_reply(count, 20);
+  endtask
+
   task automatic send_at(host_request_t request, longint edge_index);
     host_send(request, edge_index);
     wait_accepted(0);
@@ -2958,6 +2974,91 @@ module honeydew_art_tb;
     final_checks();
   endtask
 
+  // fetch-add X in slot 0 is answered, three reserved-opcode atomics take and free slot 0 in turn, and about
+  // 50 cycles after X's answer fetch-add Y to X's line takes slot 0. A link error comes while Y's flit is in the
+  // link, and the target keeps X's record for the whole tag lifetime and answers any retry of its tag from it.
+  // In round 0 the link loses Y's flit before the target, so only the reissue reaches it. In round 1 the target
+  // applies Y and the link loses the reply, so the reissue must be answered from Y's own record. Either way the
+  // reference model holds Y's host reply to Y's own old value, and the target must have applied Y once.
+  task automatic record_case(int round, bit reply_lost);
+    localparam int ROUND_TRIP = 60;
+    localparam int TAG_LIFETIME = 3 * ROUND_TRIP + 24;
+    logic [51:0] line_addr;
+    logic [255:0] operand;
+    logic [7:0] first_tag;
+    logic [7:0] second_tag;
+    longint answer_edge;
+    int applications_before;
+    operation first;
+    operation second;
+    wait_idle();
+    drain_events();
+    line_addr = stimulus.host_address(0, 142, round, 0);
+
+    // X in slot 0
+    operand = stimulus.random_data();
+    operand[0] = 1'b1;
+    start_trace();
+    send_and_wait(stimulus.make_atomic(OPCODE_ADD, 2'd1, line_addr, operand));
+    first = last_accepted;
+    wait_sent(first, 100);
+    first_tag = last_tag();
+    if (first_tag[5:0] != 6'd0) fail($sformatf("bench: X took slot %0d, not 0", first_tag[5:0]));
+    wait_host_reply(host_reply_count + 1, ROUND_TRIP + 40);
+    answer_edge = first.answer_cycle;
+
+    // reserved-opcode atomics, each answered before the next
+    for (int i = 0; i < 3; i++)
+      send_and_wait_reply(stimulus.make_atomic(4'(11 + i), 2'd0, stimulus.host_address(0, 143, 4 * round + i, 0), stimulus.random_data()));
+
+    // Y in slot 0, and a link error behind its flit
+    operand = stimulus.random_data();
+    operand[0] = 1'b1;
+    send_at(stimulus.make_atomic(OPCODE_ADD, 2'd1, line_addr, operand), answer_edge + 50);
+    second = last_accepted;
+    wait_sent(second, 100);
+    second_tag = last_tag();
+    if (second_tag[5:0] != 6'd0) fail($sformatf("bench: Y took slot %0d, not 0", second_tag[5:0]));
+    applications_before = partner.applications[second.line_key];
+    partner.loss_percent = reply_lost ? 0 : 100;
+    link_error_at(second.issue_cycle + 10, 2'd1);
+
+    // the reissue, answered while X's record is kept
+    while (!second.answered) begin
+      if (cycle > second.issue_cycle + 4 * ROUND_TRIP) fail($sformatf("no answer to the reissue of tag %02h", second_tag));
+      @(negedge clk);
+    end
+    if (traced_flits.size() != 3 || traced_flits[2].retry !== 1'b1 || traced_flits[2].tag !== second_tag)
+      fail($sformatf("bench: %0d flits, expected X, Y and Y's reissue", traced_flits.size()));
+    if (second.answer_cycle - answer_edge > TAG_LIFETIME)
+      fail($sformatf("bench: Y's reissue is answered %0d cycles after X, past the tag lifetime", second.answer_cycle - answer_edge));
+    trace_flits = 0;
+    wait_idle();
+    if (partner.applications[second.line_key] - applications_before != 1)
+      fail($sformatf("the target applied atomic tag %02h (host tag %03h) %0d times, expected once", second_tag,
+                     second.request.tag, partner.applications[second.line_key] - applications_before));
+    progress($sformatf("round %0d: X tag %02h answered at %0d, Y tag %02h taken at %0d and answered at %0d", round, first_tag,
+                       answer_edge, second_tag, second.accept_cycle, second.answer_cycle));
+    drain_events();
+  endtask
+
+  task automatic test_tag_record();
+    partner.total_credits = 16;
+    partner.round_trip = 60;
+    partner.jitter = 0;
+    partner.credit_delay = 2;
+    partner.retrain_cycles = 12;
+    partner.keep_records = 1;
+    partner.record_lifetime = 3 * partner.round_trip + 24;
+    power_on_reset();
+    setup_ranges(0);
+    record_case(0, 0);
+    record_case(1, 1);
+    final_checks();
+    partner.keep_records = 0;
+    partner.loss_percent = 50;
+  endtask
+
   // a write of 1 to CONTROL claimed just before a ring reset, with the reset at phases over one clk period
   task automatic test_ring_reset_write();
     logic [1:0] status;
@@ -3437,7 +3538,7 @@ module honeydew_art_tb;
     void'($urandom(seed));
     split_names(test_name, directed_tests);
     foreach (directed_tests[i]) if (!(directed_tests[i] inside {"tag_recurrence", "ring_reset_write", "one_flit_starvation", "round_robin_starvation",
-                                                           "error_epochs", "reissue_order", "reissue_turn"})) directed_known = 0;
+                                                           "error_epochs", "reissue_order", "reissue_turn", "tag_record"})) directed_known = 0;
     if (!directed_known) directed_tests.delete();
     if (!(test_name inside {"workload", "ordering", "credits", "select", "atomics", "errors", "link", "ring", "resets", "random"})
         && directed_tests.size() == 0)
@@ -3468,6 +3569,7 @@ module honeydew_art_tb;
           "round_robin_starvation": test_round_robin_starvation();
           "error_epochs": test_error_epochs();
           "reissue_order": test_reissue_order();
+          "tag_record": test_tag_record();
           default: test_reissue_turn();
         endcase
       end
