@@ -143,7 +143,9 @@ yet, its figure misses the target, or the case has no fix.
      - None inside the block, because the 8-bit fabric tag is fixed. The
        fabric partner must end each use of a tag within the bound given in
        the integration notes (Tag lifetime) and must be reset with the core.
-     - bench run test=errors (late duplicates within the bound)
+     - bench run test=errors (late duplicates within the bound), bench
+       directed run (tag_recurrence for a late answer, tag_record for a
+       retry answered from a kept record)
      - open
    * - R15
      - A refund for an open store lands after a link error has cleared the

@@ -100,18 +100,23 @@ ring_reset_write, one_flit_starvation and round_robin_starvation, one for
 each mended fault, which fail on 0f04acf and pass on 8ae6887, and
 error_epochs, reissue_turn and reissue_order, which check the epoch of every
 slot around error atomics, the owed one-flit turn of reissues and their
-round-robin order for each flit count. Every run also checks each request's
-epoch against its slot's last one and, for reissues, the interface's bound
-on a request's wait. On 8ae6887 the mutant check catches 29 of 30 mutants,
-and 20 of 20 in control logic (`signoff run ... --only
+round-robin order for each flit count. tag_record covers the second case of
+the tag fault, in which a request whose first flit is lost in the link is
+reissued to a target that still keeps the record of an earlier request with
+the same tag. Its fabric partner keeps every record for the tag lifetime of
+the integration notes and answers a retried request from it, and the test
+checks the reissued atomic's old value and that the target applied it once.
+It passes on 8ae6887 at depths 48 and 32. On 0f04acf the epoch check stops it
+at the reissued atomic's first flit, and with that check left out the host
+reply carries the earlier atomic's old value. Every run also checks each
+request's epoch against its slot's last one and, for reissues, the
+interface's bound on a request's wait. On 8ae6887 the mutant check catches
+29 of 30 mutants, and 20 of 20 in control logic (`signoff run ... --only
 lock,design,bench,coverage,mutants` at 20ee593); survivor 11, a write-enable
 byte, changes nothing that legal inputs can reach. Not checked: the wait
 bound of new requests (their readiness is not visible at the ports), and
 which flit count of reissues goes first after a link error, which the
-interface leaves open when the count covers nothing. The second case of the
-tag fault, where the target answers a reissue from the record of an earlier
-request with the same tag, has no test of its own: the bench's fabric partner
-drops a tag's record when a new request with that tag arrives.
+interface leaves open when the count covers nothing.
 
 ## Targets and measured results
 
