@@ -246,6 +246,7 @@ package art_fabric_model;
         request.applied = 1;
         request.status = saved[tag].status;
         request.data = saved[tag].data;
+        // a record whose reply the link lost starts its lifetime at this answer
         if (keep_records && saved[tag].reply_cycle > now) saved[tag].reply_cycle = now;
         return;
       end
