@@ -108,7 +108,9 @@ the integration notes and answers a retried request from it, and the test
 checks the reissued atomic's old value and that the target applied it once.
 It passes on 8ae6887 at depths 48 and 32. On 0f04acf the epoch check stops it
 at the reissued atomic's first flit, and with that check left out the host
-reply carries the earlier atomic's old value. Every run also checks each
+reply carries the earlier atomic's old value. The directed run as a whole
+needs a depth of at least 45, since reissue_order fills slots 0 to 44; at
+depth 32 it stops there, and the reference model's depth is fixed at 48. Every run also checks each
 request's epoch against its slot's last one and, for reissues, the
 interface's bound on a request's wait. On 8ae6887 the mutant check catches
 29 of 30 mutants, and 20 of 20 in control logic (`signoff run ... --only
