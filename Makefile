@@ -10,7 +10,9 @@ LOGS := $(BUILD)/logs
 
 THREADS ?= 8
 TRACKER_DEPTH ?= 48
-# last detailed-route pass of the route and ECO stages, counted from 0
+# last detailed-route pass of the route and ECO stages, counted from 0; the route's first stage
+# stops after DROUTE_FIRST_END_ITER, and its second stage runs DROUTE_END_ITER more
+DROUTE_FIRST_END_ITER ?= 1
 DROUTE_END_ITER ?= 64
 ECO_END_ITER ?= 64
 ECO_CLEAN_END_ITER ?= 64
@@ -128,11 +130,18 @@ $(BUILD)/6_groute.odb: $(BUILD)/6_groute.inputs
 	$(call run,$(OPENROAD) flow/global_route.tcl,6_groute)
 	touch $@
 
-$(BUILD)/7_droute.inputs: $(BUILD)/6_groute.odb flow/detail_route.tcl $(SETTINGS) FORCE | $(BUILD)
+$(BUILD)/7_droute_first.inputs: $(BUILD)/6_groute.odb flow/detail_route.tcl $(SETTINGS) FORCE | $(BUILD)
+	$(call inputs,$(shell openroad -version) passes $(DROUTE_FIRST_END_ITER))
+
+$(BUILD)/7_droute_first.odb: $(BUILD)/7_droute_first.inputs
+	$(call run,DROUTE_STAGE=7_droute_first DROUTE_START=6_groute DROUTE_END_ITER=$(DROUTE_FIRST_END_ITER) $(OPENROAD) flow/detail_route.tcl,7_droute_first)
+	touch $@
+
+$(BUILD)/7_droute.inputs: $(BUILD)/7_droute_first.odb flow/detail_route.tcl flow/route_restart.tcl $(SETTINGS) FORCE | $(BUILD)
 	$(call inputs,$(shell openroad -version) passes $(DROUTE_END_ITER))
 
 $(BUILD)/7_droute.odb: $(BUILD)/7_droute.inputs
-	$(call run,$(OPENROAD) flow/detail_route.tcl,7_droute)
+	$(call run,DROUTE_STAGE=7_droute DROUTE_START=7_droute_first $(OPENROAD) flow/detail_route.tcl,7_droute)
 	touch $@
 
 # timing repair on the routed layout, from parasitics extracted in a session of their own

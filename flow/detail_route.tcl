@@ -1,20 +1,34 @@
 source flow/settings.tcl
 set_thread_count $threads
 
-read_db $build_dir/6_groute.odb
+# The route runs in two stages, each written to its own database: the first from the global route
+# (7_droute_first), the second from the first (7_droute). On r34's global route the router's first
+# pass took about an hour, 2.4 times r22's, and the whole route would outlast a working session;
+# a second stage that starts from the first stage's database keeps the passes done.
+set stage [expr {[info exists ::env(DROUTE_STAGE)] ? $::env(DROUTE_STAGE) : "7_droute"}]
+set start [expr {[info exists ::env(DROUTE_START)] ? $::env(DROUTE_START) : "6_groute"}]
+read_db $build_dir/$start.odb
 file mkdir $report_dir
 if {![grt::have_routes]} {
-    error "6_groute.odb holds no global route"
+    error "$start.odb holds no global route"
+}
+
+# A stage that starts from a routed database takes the clock tree's non-default rule off first,
+# as the ECO stages do (flow/route_restart.tcl): a route of a routed layout counts every clock
+# wire at a pin against the rule's double spacing.
+if {$start ne "6_groute"} {
+    source flow/route_restart.tcl
+    clear_nondefault_rules $stage
 }
 
 # detailed route
 # DROUTE_END_ITER cuts the router's passes short for a first pass whose violations are listed.
 set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-detailed_route -output_drc $report_dir/7_droute_drc.rpt -droute_end_iter $end_iteration -verbose 1
+detailed_route -output_drc $report_dir/${stage}_drc.rpt -droute_end_iter $end_iteration -verbose 1
 # ASAP7's technology LEF has no antenna rules, so this reads zero and no diode is inserted
-check_antennas -report_file $report_dir/7_droute_antenna.rpt
+check_antennas -report_file $report_dir/${stage}_antenna.rpt
 
 set violations [detailed_route_num_drvs]
 puts "droute: $violations violations after the last iteration"
-write_db $build_dir/7_droute.odb
+write_db $build_dir/$stage.odb
