@@ -32,8 +32,11 @@ netlist needs about 5% more wire, most of it over the tracker. With less
 capacity held back on M2 to M4 (eefd975), r34 routed r33's tree globally
 without overflow and repaired it to +10.09 ps of setup and -4.37 ps of hold
 (one scan path) on the global route's estimate
-(`runs/r34_eased_global_route.rst`); its detailed route had not ended when
-this was committed. The detailed route, ECO stages, fill and GDS of r34, B0
+(`runs/r34_eased_global_route.rst`). Its first detailed route needed about
+an hour for the router's first pass, 2.4 times r22's, which puts the whole
+route beyond a working session; it was stopped, and the route now runs in
+two stages with a database after each (903f7a8). Neither stage had ended
+when this was committed. The detailed route, ECO stages, fill and GDS of r34, B0
 on it, and the sign-off of both levels are open (`signoff/pending`).
 
 The full-size design (all units, all 14 SRAMs, depth 48) was built through
@@ -173,12 +176,13 @@ what it needs and runs it.
 | `make b0-rtl` | B0's RTL (`eco/apply_b0.sh`, the patch applied to a copy of A0's RTL) and a design file that runs the bench in its B0 mode |
 | `make b0-synth`, `b0`, `b0-signoff` | B0's netlist, its layout (`eco/b0_eco.tcl` rewires spare cells on A0's final database and routes them; `B0_END_ITER` sets the last router pass) with its GDS, and B0's sign-off against A0's frozen layers |
 | `make signoff` | A0's final layout, the project's checks and A0's sign-off run, then B0's RTL, netlist, layout and GDS and B0's sign-off run (`make b0-signoff`); it fails when either level fails, and B0's listed misses keep its verdict at SIGNOFF OPEN |
-| `make signoff THREADS=14 DROUTE_END_ITER=12 ECO=0` | at ca880a7 or later, the pass as r22's final layout was made: the head's flow up to the global route, the detailed route (at most thirteen router passes, nine were needed, 3 h 36 min at 14 threads), then fill, GDS, the project's checks and sign-off without the ECO stage |
+| `make signoff THREADS=14 DROUTE_END_ITER=12 ECO=0` | at ca880a7 to 0ee3e1f, the pass as r22's final layout was made: the head's flow up to the global route, the detailed route (at most thirteen router passes, nine were needed, 3 h 36 min at 14 threads), then fill, GDS, the project's checks and sign-off without the ECO stage |
 | `make signoff THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO=1 ECO_SCOPE=full` | at 4d8d376, r23: r22's path, then the ECO stage in full scope (20 min of routing) |
-| `make b0 THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=5 ECO_SCOPE=timing` | at 760cb0c or later, B0 on r31 (run 10), then `signoff run signoff/honeydew_art_b0.toml -j 14 --out build/signoff_b0`; with `ECO=2` at ec29319 to 9f94f3c, B0 on r27c (run 9); with `ECO=0` and r22's variables, B0 on r22 (run 8 at 79721b2 had the older credit arrangement) |
+| `make b0 THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=5 ECO_SCOPE=timing` | at 760cb0c to 0ee3e1f, B0 on r31 (run 10), then `signoff run signoff/honeydew_art_b0.toml -j 14 --out build/signoff_b0`; with `ECO=2` at ec29319 to 9f94f3c, B0 on r27c (run 9); with `ECO=0` and r22's variables, B0 on r22 (run 8 at 79721b2 had the older credit arrangement) |
+| `make final THREADS=14 DROUTE_FIRST_END_ITER=1 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=5 ECO_SCOPE=timing` | at 903f7a8 or later, r34 on the mended RTL: r33's placement and clock tree, the global route at the lower layer adjustments (57 min), the detailed route in two stages (passes 0 and 1, then up to thirteen more from the first stage's database), then r31's ECO chain, fill and GDS; `make signoff` with the same variables adds the checks and both levels' sign-off |
 | `make signoff THREADS=14 DROUTE_END_ITER=10 ECO_END_ITER=16` | at 1453d80 to 9b3a816, the pass as r19's final layout was made: r17b's route, then the ECO stage of that time (thirteen router passes, 3 h 33 min at 14 threads) |
-| `make signoff THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=5 ECO_SCOPE=timing` | at 120d2ef or later, r31, the layout of record: r22's path, the ECO stage repairing setup and hold alone (57 min with two route restarts), the router cleanup (`flow/eco_clean.tcl`, 16 min), the repair round (`flow/eco_round.tcl`: far clock sinks, slow nets' drivers, setup and hold; 18 min of routing), the last setup and hold fix on its extraction (`flow/eco_fix.tcl`, 16 min of routing), the last slew fix (`flow/eco_slew.tcl`, 13 min of routing), fill, GDS, the project's checks and sign-off; `ECO=5` and `ECO_SCOPE=timing` are the defaults. From a build folder that holds r22's stages the chain after the route takes about 2 h 30 min at 14 threads, and the first route 3 h 36 min |
-| `make signoff ... ECO=2`, `ECO=3`, `ECO=4` | the chain up to the router cleanup (r27c, at a4e051c or later), the repair round, or the last fix; r28 and r29 (`runs/r28_r29_repair_round.rst`) were the repair round with its far-sink buffers on the leaf, which lost setup once routed |
+| `make signoff THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=5 ECO_SCOPE=timing` | at 120d2ef to 0ee3e1f, r31, the last layout signed off: r22's path, the ECO stage repairing setup and hold alone (57 min with two route restarts), the router cleanup (`flow/eco_clean.tcl`, 16 min), the repair round (`flow/eco_round.tcl`: far clock sinks, slow nets' drivers, setup and hold; 18 min of routing), the last setup and hold fix on its extraction (`flow/eco_fix.tcl`, 16 min of routing), the last slew fix (`flow/eco_slew.tcl`, 13 min of routing), fill, GDS, the project's checks and sign-off; `ECO=5` and `ECO_SCOPE=timing` are the defaults. From a build folder that holds r22's stages the chain after the route takes about 2 h 30 min at 14 threads, and the first route 3 h 36 min |
+| `make signoff ... ECO=2`, `ECO=3`, `ECO=4` | the chain up to the router cleanup (r27c, at a4e051c to 0ee3e1f), the repair round, or the last fix; r28 and r29 (`runs/r28_r29_repair_round.rst`) were the repair round with its far-sink buffers on the leaf, which lost setup once routed |
 | `make views` | the hand-off views (Liberty at three corners, LEF, netlist, SPEF, SDC, GDS) |
 
 Tools: the machine's `signoff` command is the project's sign-off and is
@@ -224,7 +228,7 @@ folder), so the stages behind them kept r17b's files and the ECO stage ran on
 r17b's route. A rebuild from 1453d80 (or any commit up to 9b3a816) with
 the command in the table above takes r19's path (the routers ran at 14
 threads; other thread counts were not compared); from 53c179a on, the clock
-tree and global route stages differ, and a rebuild from ca880a7 or later with
+tree and global route stages differ, and a rebuild from ca880a7 (or any commit up to 0ee3e1f) with
 `ECO=0` takes r22's path (flow 7f91482; the commits after it change the ECO
 stage, which `ECO=0` leaves out, scripts that no stage runs, and documents). `.ci/run` from a fresh clone with an empty HOME passed at
 1453d80 in 15 min 35 s and at 36781d2 in 13 min 21 s, and placed the same
@@ -237,11 +241,12 @@ and clock tree) and at 2ef58ec, which leaves the placement stage's congestion ro
 command, in 22 min 20 s (beside r33's global route), and at eefd975 in 27 min 29 s (beside r34's global
 route); at 3f3e8bf, 2ef58ec and eefd975 it placed r33's database bit for bit. r27c ran in a build folder that held
 copies of r22's stages (their hashes matched at 304d74b and a4e051c, so no stage up to the detailed route
-ran again); a rebuild from a4e051c or later with its command in the table above takes r22's path and then
+ran again); a rebuild from a4e051c (or any commit up to 0ee3e1f) with its command in the table above takes r22's path and then
 r27c's (its routers ran at 14 threads; a rebuild of r27c itself was not run). r30 and r31 ran in a build folder that held
 copies of r27c's stages up to the router cleanup and its extraction (no stage up to the cleanup ran again);
-a rebuild from 120d2ef or later with r31's command takes r22's path, r27c's and then r31's (the routers ran
+a rebuild from 120d2ef (or any commit up to 0ee3e1f) with r31's command takes r22's path, r27c's and then r31's (the routers ran
 at 14 threads; a rebuild of r31 itself from an empty build folder was not run). r16, r16b and r18 ran earlier versions of the ECO stage. The figures of the table above come from the commit named in each
 row. The RTL was frozen at 0f04acf for r31 and at 8ae6887 for the three
-mends above. `runs/signoff.csv` is written by
+mends above; 8ae6887 and every later commit give another netlist, so none of the rebuilds of r19 to r31
+above holds there. `runs/signoff.csv` is written by
 `signoff run --record`.
