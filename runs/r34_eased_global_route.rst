@@ -114,4 +114,66 @@ repair's 5 ps margin): the hold repair left it in all three rounds
 Detailed route
 --------------
 
-Started at 02:54 with 12 passes at most (``DROUTE_END_ITER=12``), 14 threads.
+The first detailed route (``DROUTE_END_ITER=12``, 14 threads) was stopped in
+its first pass, which had reached 90% after 56 minutes with 30,869
+violations; r22's whole first pass took 25 minutes and left 35,336. At r22's
+ratio of the whole route to its first pass (8.6), the route would have needed
+about eight and a half hours. The route now runs in two stages (903f7a8): ``7_droute_first`` stops
+after passes 0 and 1 and writes its database, and ``7_droute`` routes on from
+it, with the clock tree's non-default rule taken off as in the ECO stages.
+
+Placement trials
+----------------
+
+The router's time follows the tracker's congestion, so five placements of
+8ae6887 were tried in build folders of their own (7 threads), each judged by
+one global route without extra iterations at the old adjustments (0.5, 0.4
+and 0.3 on M2 to M4), large-fanout nets left out, before the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Overflow
+     - Sum of net bounding boxes
+     - Setup at placement
+   * - 0f04acf, as placed at 0ee3e1f
+     - 1,216
+     - 599,720 um
+     - -
+   * - r33 (seeded, timing-driven, incremental)
+     - 7,411
+     - 628,522 um
+     - -107.3 ps
+   * - seeded registers held in place during global placement
+     - 8,746
+     - 663,272 um
+     - -52.3 ps
+   * - seeded, without timing-driven mode
+     - 17,276
+     - 707,589 um
+     - -487.4 ps
+   * - r33's placement placed again in full from its positions
+     - 24,054
+     - 662,370 um
+     - -212.9 ps
+   * - seeded, twice as many timing-critical nets
+     - 7,411 (r33's placement)
+     - 628,522 um
+     - -107.3 ps
+   * - seeded, net weights up to 3 (1.9)
+     - 7,107
+     - 628,814 um
+     - -69.3 ps
+   * - routability mode, unseeded (r32's trial)
+     - 19,911
+     - -
+     - -79.5 ps
+
+The cells over the tracker are the same in r33 and 0f04acf's placement
+(4,612 and 4,602 in x = 120 to 160 um, y = 40 to 80 um, the entry line and
+destination registers and their comparators), but the nets of the entry
+line registers are 30% longer (21.5 um against 16.6 um of bounding box, at
+the same 4.2 pins a net), and the seeded registers moved a median 7.9 um
+from their seeds. None of the trials came near 0f04acf's figure, and the
+best (net weights up to 3) gained 4%, so r33's placement was kept.
