@@ -612,6 +612,10 @@ selects of that class, and two only in consecutive cycles. While a two-flit
 request waits, at most two one-flit selects of its class come between two
 two-flit selects of that class. Reissues come before new requests (rule 1)
 and every select needs credits, so the bound is in selects, not in cycles.
+A reissue is also not ready in a cycle in which a reply whose tag carries its
+slot is checked, whatever the reply's epoch, so a stream of replies to that
+slot, duplicates included, delays the reissue beyond this bound for as long
+as it lasts.
 
 In A0 a new request may use the last credit. In B0 a new request is selected
 only if it leaves at least two credits for reissues, so a one-flit request
