@@ -130,7 +130,7 @@ $(BUILD)/6_groute.odb: $(BUILD)/6_groute.inputs
 	$(call run,$(OPENROAD) flow/global_route.tcl,6_groute)
 	touch $@
 
-$(BUILD)/7_droute_first.inputs: $(BUILD)/6_groute.odb flow/detail_route.tcl $(SETTINGS) FORCE | $(BUILD)
+$(BUILD)/7_droute_first.inputs: $(BUILD)/6_groute.odb flow/detail_route.tcl flow/route_restart.tcl $(SETTINGS) FORCE | $(BUILD)
 	$(call inputs,$(shell openroad -version) passes $(DROUTE_FIRST_END_ITER))
 
 $(BUILD)/7_droute_first.odb: $(BUILD)/7_droute_first.inputs

@@ -15,9 +15,10 @@ if {![grt::have_routes]} {
 
 # A stage that starts from a routed database takes the clock tree's non-default rule off first,
 # as the ECO stages do (flow/route_restart.tcl): a route of a routed layout counts every clock
-# wire at a pin against the rule's double spacing.
+# wire at a pin against the rule's double spacing. A pin that the router finds without an access
+# point (DRT-1231) has its net's wire taken off and the route starts again.
+source flow/route_restart.tcl
 if {$start ne "6_groute"} {
-    source flow/route_restart.tcl
     clear_nondefault_rules $stage
 }
 
@@ -25,7 +26,9 @@ if {$start ne "6_groute"} {
 # DROUTE_END_ITER cuts the router's passes short for a first pass whose violations are listed.
 set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-detailed_route -output_drc $report_dir/${stage}_drc.rpt -droute_end_iter $end_iteration -verbose 1
+set restarts [detailed_route_restarting $stage {} 20 -output_drc $report_dir/${stage}_drc.rpt \
+    -droute_end_iter $end_iteration -verbose 1]
+puts "droute: $restarts route restarts"
 # ASAP7's technology LEF has no antenna rules, so this reads zero and no diode is inserted
 check_antennas -report_file $report_dir/${stage}_antenna.rpt
 
