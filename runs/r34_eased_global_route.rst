@@ -121,6 +121,12 @@ ratio of the whole route to its first pass (8.6), the route would have needed
 about eight and a half hours. The route now runs in two stages (903f7a8): ``7_droute_first`` stops
 after passes 0 and 1 and writes its database, and ``7_droute`` routes on from
 it, with the clock tree's non-default rule taken off as in the ECO stages.
+The first stage was started at 903f7a8 with r34's variables and
+``DROUTE_FIRST_END_ITER=1``. 66b9366 then put both stages through the router
+restart on pins without access points (``flow/route_restart.tcl``); since
+that changes the first stage's route only when such a pin is met, the
+stage's recorded input hashes were brought up to date by hand rather than
+the stage run again.
 
 Placement trials
 ----------------
