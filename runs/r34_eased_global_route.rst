@@ -121,7 +121,8 @@ ratio of the whole route to its first pass (8.6), the route would have needed
 about eight and a half hours. The route now runs in two stages (903f7a8): ``7_droute_first`` stops
 after passes 0 and 1 and writes its database, and ``7_droute`` routes on from
 it, with the clock tree's non-default rule taken off as in the ECO stages.
-The first stage was started at 903f7a8 with r34's variables and
+The first stage's first pass ended with 43,192 violations after 58 minutes
+(r22: 35,336 after 25). The first stage was started at 903f7a8 with r34's variables and
 ``DROUTE_FIRST_END_ITER=1``. 66b9366 then put both stages through the router
 restart on pins without access points (``flow/route_restart.tcl``); since
 that changes the first stage's route only when such a pin is met, the
@@ -131,7 +132,7 @@ the stage run again.
 Placement trials
 ----------------
 
-The router's time follows the tracker's congestion, so five placements of
+The router's time follows the tracker's congestion, so six placements of
 8ae6887 were tried in build folders of their own (7 threads), each judged by
 one global route without extra iterations at the old adjustments (0.5, 0.4
 and 0.3 on M2 to M4), large-fanout nets left out, before the clock tree.
@@ -171,6 +172,10 @@ and 0.3 on M2 to M4), large-fanout nets left out, before the clock tree.
      - 7,107
      - 628,814 um
      - -69.3 ps
+   * - seeded, seven timing-driven reweights (two by default from the seed)
+     - 7,240
+     - 628,321 um
+     - -40.2 ps
    * - routability mode, unseeded (r32's trial)
      - 19,911
      - -
@@ -182,4 +187,8 @@ destination registers and their comparators), but the nets of the entry
 line registers are 30% longer (21.5 um against 16.6 um of bounding box, at
 the same 4.2 pins a net), and the seeded registers moved a median 7.9 um
 from their seeds. None of the trials came near 0f04acf's figure, and the
-best (net weights up to 3) gained 4%, so r33's placement was kept.
+best (net weights up to 3) gained 4%, so r33's placement was kept. The
+timing-driven reweights matter most: without them the overflow more than
+doubles, and with seven of them setup at placement improves from -107.3 to
+-40.2 ps while the overflow barely moves (that trial ran at one thread beside
+the route, after the route had started).
