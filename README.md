@@ -241,7 +241,8 @@ and clock tree) and at 2ef58ec, which leaves the placement stage's congestion ro
 command, in 22 min 20 s (beside r33's global route), and at eefd975 in 27 min 29 s (beside r34's global
 route); at 3f3e8bf, 2ef58ec and eefd975 it placed r33's database bit for bit. At 97e26dd (the bench with
 tag_record) it passed in 39 min 47 s at a lower priority beside r34's detailed route and two placement
-trials, with survivor 11 the only mutant left. r27c ran in a build folder that held
+trials, with survivor 11 the only mutant left, and at 8319467 in 59 min 42 s, also at a lower priority
+beside the router at 14 threads and a placement trial; unloaded it took 22 min 20 s at 2ef58ec. r27c ran in a build folder that held
 copies of r22's stages (their hashes matched at 304d74b and a4e051c, so no stage up to the detailed route
 ran again); a rebuild from a4e051c (or any commit up to 0ee3e1f) with its command in the table above takes r22's path and then
 r27c's (its routers ran at 14 threads; a rebuild of r27c itself was not run). r30 and r31 ran in a build folder that held
