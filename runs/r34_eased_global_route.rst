@@ -122,7 +122,8 @@ about eight and a half hours. The route now runs in two stages (903f7a8): ``7_dr
 after passes 0 and 1 and writes its database, and ``7_droute`` routes on from
 it, with the clock tree's non-default rule taken off as in the ECO stages.
 The first stage's first pass ended with 43,192 violations after 58 minutes
-(r22: 35,336 after 25). The first stage was started at 903f7a8 with r34's variables and
+(r22: 35,336 after 25); its second pass had reached 60% after 56 minutes,
+with 25,629 violations, when this record was last written. The first stage was started at 903f7a8 with r34's variables and
 ``DROUTE_FIRST_END_ITER=1``. 66b9366 then put both stages through the router
 restart on pins without access points (``flow/route_restart.tcl``); since
 that changes the first stage's route only when such a pin is met, the
