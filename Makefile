@@ -11,8 +11,10 @@ LOGS := $(BUILD)/logs
 THREADS ?= 8
 TRACKER_DEPTH ?= 48
 # last detailed-route pass of the route and ECO stages, counted from 0; the route's first stage
-# stops after DROUTE_FIRST_END_ITER, and its second stage runs DROUTE_END_ITER more
+# stops after DROUTE_FIRST_END_ITER, its second stage runs DROUTE_SECOND_END_ITER more, and its
+# third DROUTE_END_ITER more
 DROUTE_FIRST_END_ITER ?= 1
+DROUTE_SECOND_END_ITER ?= 2
 DROUTE_END_ITER ?= 64
 ECO_END_ITER ?= 64
 ECO_CLEAN_END_ITER ?= 64
@@ -137,11 +139,18 @@ $(BUILD)/7_droute_first.odb: $(BUILD)/7_droute_first.inputs
 	$(call run,DROUTE_STAGE=7_droute_first DROUTE_START=6_groute DROUTE_END_ITER=$(DROUTE_FIRST_END_ITER) $(OPENROAD) flow/detail_route.tcl,7_droute_first)
 	touch $@
 
-$(BUILD)/7_droute.inputs: $(BUILD)/7_droute_first.odb flow/detail_route.tcl flow/route_restart.tcl $(SETTINGS) FORCE | $(BUILD)
+$(BUILD)/7_droute_second.inputs: $(BUILD)/7_droute_first.odb flow/detail_route.tcl flow/route_restart.tcl $(SETTINGS) FORCE | $(BUILD)
+	$(call inputs,$(shell openroad -version) passes $(DROUTE_SECOND_END_ITER))
+
+$(BUILD)/7_droute_second.odb: $(BUILD)/7_droute_second.inputs
+	$(call run,DROUTE_STAGE=7_droute_second DROUTE_START=7_droute_first DROUTE_END_ITER=$(DROUTE_SECOND_END_ITER) $(OPENROAD) flow/detail_route.tcl,7_droute_second)
+	touch $@
+
+$(BUILD)/7_droute.inputs: $(BUILD)/7_droute_second.odb flow/detail_route.tcl flow/route_restart.tcl $(SETTINGS) FORCE | $(BUILD)
 	$(call inputs,$(shell openroad -version) passes $(DROUTE_END_ITER))
 
 $(BUILD)/7_droute.odb: $(BUILD)/7_droute.inputs
-	$(call run,DROUTE_STAGE=7_droute DROUTE_START=7_droute_first $(OPENROAD) flow/detail_route.tcl,7_droute)
+	$(call run,DROUTE_STAGE=7_droute DROUTE_START=7_droute_second $(OPENROAD) flow/detail_route.tcl,7_droute)
 	touch $@
 
 # timing repair on the routed layout, from parasitics extracted in a session of their own

@@ -35,8 +35,10 @@ without overflow and repaired it to +10.09 ps of setup and -4.37 ps of hold
 (`runs/r34_eased_global_route.rst`). Its first detailed route needed about
 an hour for the router's first pass, 2.4 times r22's, which puts the whole
 route beyond a working session; it was stopped, and the route now runs in
-two stages with a database after each (903f7a8). Neither stage had ended
-when this was committed. The detailed route, ECO stages, fill and GDS of r34, B0
+stages with a database after each (903f7a8: two; the commit after f6d0928:
+three, passes 0 and 1, then three more, then up to thirteen more). The
+first stage's run at 903f7a8 was cut by a stop in its second pass; it runs
+again. No stage had ended when this was committed. The detailed route, ECO stages, fill and GDS of r34, B0
 on it, and the sign-off of both levels are open (`signoff/pending`).
 
 The full-size design (all units, all 14 SRAMs, depth 48) was built through
@@ -179,7 +181,7 @@ what it needs and runs it.
 | `make signoff THREADS=14 DROUTE_END_ITER=12 ECO=0` | at ca880a7 to 0ee3e1f, the pass as r22's final layout was made: the head's flow up to the global route, the detailed route (at most thirteen router passes, nine were needed, 3 h 36 min at 14 threads), then fill, GDS, the project's checks and sign-off without the ECO stage |
 | `make signoff THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO=1 ECO_SCOPE=full` | at 4d8d376, r23: r22's path, then the ECO stage in full scope (20 min of routing) |
 | `make b0 THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=5 ECO_SCOPE=timing` | at 760cb0c to 0ee3e1f, B0 on r31 (run 10), then `signoff run signoff/honeydew_art_b0.toml -j 14 --out build/signoff_b0`; with `ECO=2` at ec29319 to 9f94f3c, B0 on r27c (run 9); with `ECO=0` and r22's variables, B0 on r22 (run 8 at 79721b2 had the older credit arrangement) |
-| `make final THREADS=14 DROUTE_FIRST_END_ITER=1 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=5 ECO_SCOPE=timing` | at 903f7a8 or later, r34 on the mended RTL: r33's placement and clock tree, the global route at the lower layer adjustments (57 min), the detailed route in two stages (passes 0 and 1, then up to thirteen more from the first stage's database), then r31's ECO chain, fill and GDS; `make signoff` with the same variables adds the checks and both levels' sign-off |
+| `make final THREADS=14 DROUTE_FIRST_END_ITER=1 DROUTE_SECOND_END_ITER=2 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=5 ECO_SCOPE=timing` | after f6d0928, r34 on the mended RTL: r33's placement and clock tree, the global route at the lower layer adjustments (57 min), the detailed route in three stages (passes 0 and 1, then three more from the first stage's database, then up to thirteen more from the second's), then r31's ECO chain, fill and GDS; `make signoff` with the same variables adds the checks and both levels' sign-off |
 | `make signoff THREADS=14 DROUTE_END_ITER=10 ECO_END_ITER=16` | at 1453d80 to 9b3a816, the pass as r19's final layout was made: r17b's route, then the ECO stage of that time (thirteen router passes, 3 h 33 min at 14 threads) |
 | `make signoff THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=5 ECO_SCOPE=timing` | at 120d2ef to 0ee3e1f, r31, the last layout signed off: r22's path, the ECO stage repairing setup and hold alone (57 min with two route restarts), the router cleanup (`flow/eco_clean.tcl`, 16 min), the repair round (`flow/eco_round.tcl`: far clock sinks, slow nets' drivers, setup and hold; 18 min of routing), the last setup and hold fix on its extraction (`flow/eco_fix.tcl`, 16 min of routing), the last slew fix (`flow/eco_slew.tcl`, 13 min of routing), fill, GDS, the project's checks and sign-off; `ECO=5` and `ECO_SCOPE=timing` are the defaults. From a build folder that holds r22's stages the chain after the route takes about 2 h 30 min at 14 threads, and the first route 3 h 36 min |
 | `make signoff ... ECO=2`, `ECO=3`, `ECO=4` | the chain up to the router cleanup (r27c, at a4e051c to 0ee3e1f), the repair round, or the last fix; r28 and r29 (`runs/r28_r29_repair_round.rst`) were the repair round with its far-sink buffers on the leaf, which lost setup once routed |
