@@ -139,11 +139,19 @@ $(BUILD)/7_droute_first.odb: $(BUILD)/7_droute_first.inputs
 	$(call run,DROUTE_STAGE=7_droute_first DROUTE_START=6_groute DROUTE_END_ITER=$(DROUTE_FIRST_END_ITER) $(OPENROAD) flow/detail_route.tcl,7_droute_first)
 	touch $@
 
-$(BUILD)/7_droute_second.inputs: $(BUILD)/7_droute_first.odb flow/detail_route.tcl flow/route_restart.tcl $(SETTINGS) FORCE | $(BUILD)
+# a VIA12 and an M2 piece on every spare gate output, for B0, before the router's later passes
+$(BUILD)/7_spare_access.inputs: $(BUILD)/7_droute_first.odb flow/spare_access.tcl $(SETTINGS) FORCE | $(BUILD)
+	$(call inputs,$(shell openroad -version))
+
+$(BUILD)/7_spare_access.odb: $(BUILD)/7_spare_access.inputs
+	$(call run,SPARE_START=7_droute_first $(OPENROAD) flow/spare_access.tcl,7_spare_access)
+	touch $@
+
+$(BUILD)/7_droute_second.inputs: $(BUILD)/7_spare_access.odb flow/detail_route.tcl flow/route_restart.tcl $(SETTINGS) FORCE | $(BUILD)
 	$(call inputs,$(shell openroad -version) passes $(DROUTE_SECOND_END_ITER))
 
 $(BUILD)/7_droute_second.odb: $(BUILD)/7_droute_second.inputs
-	$(call run,DROUTE_STAGE=7_droute_second DROUTE_START=7_droute_first DROUTE_END_ITER=$(DROUTE_SECOND_END_ITER) $(OPENROAD) flow/detail_route.tcl,7_droute_second)
+	$(call run,DROUTE_STAGE=7_droute_second DROUTE_START=7_spare_access DROUTE_END_ITER=$(DROUTE_SECOND_END_ITER) $(OPENROAD) flow/detail_route.tcl,7_droute_second)
 	touch $@
 
 $(BUILD)/7_droute.inputs: $(BUILD)/7_droute_second.odb flow/detail_route.tcl flow/route_restart.tcl $(SETTINGS) FORCE | $(BUILD)

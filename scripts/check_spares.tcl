@@ -243,6 +243,55 @@ verdict "flop clocks" [expr {$spare_flops > 0 && [llength $off_leaf] == 0}] \
 verdict "flop chains" [expr {$spare_flops > 0 && [llength $off_chain] == 0}] \
     "[llength $off_chain] of $spare_flops spare flops on no scan chain [lrange $off_chain 0 4]"
 
+# gate outputs on the routed layout
+# B0 reaches a spare gate's output above M1 alone, through the VIA12 that the layout gives it on a
+# net of its own (flow/spare_access.tcl). A layout without detailed routes has none yet.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    set outputs 0
+    set bare {}
+    foreach inst $spares {
+        set master [$inst getMaster]
+        if {[is_flop $master] || [string match TIE* [$master getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                continue
+            }
+            incr outputs
+            set net [$iterm getNet]
+            set reached 0
+            if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+                set pin [$iterm getBBox]
+                foreach wire [$net getSWires] {
+                    foreach box [$wire getWires] {
+                        if {[$box isVia] && [[$box getTechVia] getName] eq "VIA12"} {
+                            lassign [$box getViaXY] x y
+                            if {$x >= [$pin xMin] && $x <= [$pin xMax] && $y >= [$pin yMin] && $y <= [$pin yMax]} {
+                                set reached 1
+                            }
+                        }
+                    }
+                }
+            }
+            if {!$reached} {
+                lappend bare [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    verdict outputs [expr {$outputs > 0 && [llength $bare] == 0}] \
+        "[llength $bare] of $outputs spare gate outputs without a VIA12 on a net of their own [lrange $bare 0 4]"
+} else {
+    puts [format "%-4s  %-16s  %s" n/a outputs "no detailed route yet, so no spare output has its VIA12"]
+}
+
 if {$failures > 0} {
     puts "FAIL: $failures spare checks failed"
     exit 1
