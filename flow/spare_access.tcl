@@ -9,7 +9,8 @@ set tech [[ord::get_db] getTech]
 # spare gate outputs
 # B0 rewires spares above M1 alone, but a spare gate's output is on no net in A0, so B0 would need
 # a new VIA12 on every output that it uses. Each output gets its VIA12 and a short M2 piece here,
-# on a special net of its own, so that the router of this layout and of B0 keeps them.
+# on a special net of its own, so that the router of this layout and of B0 keeps them. A net that
+# only its driver is on gets the same on that driver.
 set via12 [$tech findVia VIA12]
 set m1 [$tech findLayer M1]
 set m2 [$tech findLayer M2]
@@ -71,49 +72,73 @@ foreach inst [$block getInsts] {
     lappend spares $inst
 }
 
-set placed {}
-set crowded {}
-set outputs 0
+# outputs to reach: spare gate outputs on no net, and drivers of nets that nothing reads in A0
+# (drop_pulse and status_sel, kept for B0)
+set targets {}
 foreach inst $spares {
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getNet] ne "NULL"} {
             continue
         }
-        set best {}
-        set best_score {}
-        foreach candidate [candidates $iterm] {
-            lassign $candidate x y edge
-            set score [list [conflicts $x $y $placed] [expr {-$edge}]]
-            if {$best eq "" || [lindex $score 0] < [lindex $best_score 0] ||
-                ([lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] < [lindex $best_score 1])} {
-                set best $candidate
-                set best_score $score
-            }
-        }
-        if {$best eq ""} {
-            error "spare access: no via place on [$inst getName]/[[$iterm getMTerm] getName]"
-        }
-        lassign $best x y
-        if {[lindex $best_score 0] > 0} {
-            lappend crowded [$inst getName]/[[$iterm getMTerm] getName]
-        }
-        lappend placed [list $x $y]
+        lappend targets $iterm
+    }
+}
+set unread {}
+foreach net [$block getNets] {
+    set iterms [$net getITerms]
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength $iterms] != 1 || [llength [$net getBTerms]] > 0} {
+        continue
+    }
+    set iterm [lindex $iterms 0]
+    if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock] && [$net getWire] eq "NULL"} {
+        lappend targets $iterm
+        lappend unread [$net getName]
+    }
+}
+puts "spare access: [llength $targets] outputs, [llength $unread] of them on nets that nothing reads ($unread)"
 
+set placed {}
+set crowded {}
+set outputs 0
+foreach iterm $targets {
+    set inst [$iterm getInst]
+    set best {}
+    set best_score {}
+    foreach candidate [candidates $iterm] {
+        lassign $candidate x y edge
+        set score [list [conflicts $x $y $placed] [expr {-$edge}]]
+        if {$best eq "" || [lindex $score 0] < [lindex $best_score 0] ||
+            ([lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] < [lindex $best_score 1])} {
+            set best $candidate
+            set best_score $score
+        }
+    }
+    if {$best eq ""} {
+        error "spare access: no via place on [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    lassign $best x y
+    if {[lindex $best_score 0] > 0} {
+        lappend crowded [$inst getName]/[[$iterm getMTerm] getName]
+    }
+    lappend placed [list $x $y]
+
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
         set net [odb::dbNet_create $block "[$inst getName]_out"]
-        $net setSpecial
         # the spares are dont_touch from placement, and odb refuses the connection until it is lifted
         $inst setDoNotTouch 0
         $iterm connect $net
         $inst setDoNotTouch 1
-        $iterm setSpecial
-        set wire [odb::dbSWire_create $net ROUTED]
-        odb::dbSBox_create $wire $via12 $x $y NONE
-        odb::dbSBox_create $wire $m2 [expr {$x - $half_piece}] [expr {$y - 9}] [expr {$x + $half_piece}] [expr {$y + 9}] NONE
-        $net setDoNotTouch 1
-        incr outputs
     }
+    $net setSpecial
+    $iterm setSpecial
+    set wire [odb::dbSWire_create $net ROUTED]
+    odb::dbSBox_create $wire $via12 $x $y NONE
+    odb::dbSBox_create $wire $m2 [expr {$x - $half_piece}] [expr {$y - 9}] [expr {$x + $half_piece}] [expr {$y + 9}] NONE
+    $net setDoNotTouch 1
+    incr outputs
 }
-puts "spare access: $outputs spare outputs given a VIA12 and an M2 piece, [llength $crowded] too near another ($crowded)"
+puts "spare access: $outputs outputs given a VIA12 and an M2 piece, [llength $crowded] too near another ($crowded)"
 if {[llength $crowded] > 0} {
     error "spare access: [llength $crowded] spare outputs without a clear place"
 }
