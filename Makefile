@@ -273,10 +273,15 @@ b0-synth: b0-rtl
 	SYNTH_BUILD=$(B0_BUILD) SYNTH_DESIGN=$(B0_BUILD)/design.json yosys -c flow/synth.tcl \
 	    > $(B0_BUILD)/logs/1_synth.log 2>&1 || { tail -n 40 $(B0_BUILD)/logs/1_synth.log; exit 1; }
 
-# B0's layout: the spare rewiring on A0's final database, routed, then its GDS
-b0: b0-synth $(BUILD)/8_final.odb eco/b0_eco.tcl flow/route_restart.tcl
+# B0's layout: the spare rewiring on A0's final database, its new wires routed in a scratch
+# session that holds every other net, spliced back, then its GDS
+b0: b0-synth $(BUILD)/8_final.odb eco/b0_eco.tcl eco/b0_wires.tcl eco/b0_route.tcl eco/b0_splice.tcl
 	B0_START=$(BUILD)/8_final.odb B0_OUT=$(B0_BUILD)/8_final.odb $(OPENROAD) eco/b0_eco.tcl \
 	    > $(B0_BUILD)/logs/8_b0_eco.log 2>&1 || { tail -n 40 $(B0_BUILD)/logs/8_b0_eco.log; exit 1; }
+	B0_DIR=$(B0_BUILD) $(OPENROAD) eco/b0_route.tcl \
+	    > $(B0_BUILD)/logs/8_b0_route.log 2>&1 || { tail -n 40 $(B0_BUILD)/logs/8_b0_route.log; exit 1; }
+	B0_OUT=$(B0_BUILD)/8_final.odb $(OPENROAD) eco/b0_splice.tcl \
+	    > $(B0_BUILD)/logs/8_b0_splice.log 2>&1 || { tail -n 40 $(B0_BUILD)/logs/8_b0_splice.log; exit 1; }
 	klayout -zz -rd design=$(DESIGN) -rd build=$(B0_BUILD) -r flow/gds.py > $(B0_BUILD)/logs/8_b0_gds.log 2>&1 \
 	    || { tail -n 40 $(B0_BUILD)/logs/8_b0_gds.log; exit 1; }
 

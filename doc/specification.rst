@@ -1072,7 +1072,11 @@ The number of sets is 2.5% of the placed logic area over the set area, 128
 sets shared out over the groups, three or four to a group, and each group has
 one tie cell for the spare inputs. The spare flops are clocked from existing
 ``clk`` leaf nets and are in the chains. Spare inputs are tied through M2 and
-above, so that B0 can rewire them without touching M1.
+above, so that B0 can rewire them without touching M1. For the same reason
+each spare gate output gets a VIA12 and a 38 nm piece of M2 on a special net
+of its own after the router's first passes (``7_spare_access``). The via sits
+on the pin's vertical M1 bar, on the M2 track nearest mid-row, and two pieces
+keep 80 nm between centres on one track and 70 nm on neighbouring tracks.
 
 .. list-table:: Spares (r02)
    :header-rows: 1
@@ -1130,3 +1134,13 @@ B0's RTL is a patch in ``eco/`` applied to a copy of A0's RTL. The ECO script
 reconnects spares on A0's routed database, routes on M2 to M7 only, and is
 proved equivalent to the patched RTL. B0 must XOR clean against A0 through
 M1 and on M8 and M9.
+
+The router picks its own access via on every pin of a net that it routes
+and moves the wires of nearby nets, so B0's nets are not routed in B0's
+database. Every touched net loses its wires above M1 and keeps the VIA12 of
+each of its pins where A0 has it (a spare output's with its M2 piece). A
+scratch copy of the layout, read from DEF, holds every other net as special
+wiring and gives each touched net a block pin on the M2 of each kept via.
+The router joins those pins on M2 to M7, and its wires are written back onto
+the touched nets in B0's database, where a rule check runs around each of
+them.

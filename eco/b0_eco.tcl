@@ -7,32 +7,7 @@ set out_dir [file dirname $out_db]
 file mkdir $out_dir
 
 read_db $start_db
-
-# fill off for the route
-# The fill is taken out before the change and placed again after the route, as A0's final stage
-# places it (the usual order of an ECO round); no cell moves, so it lands where it was. It is not
-# the cause of the router's count after its first pass on r22: 2,346 violations with the fill in
-# place and 2,346 without it (689 metal spacing on M1 and 1,254 on M2, over the whole die, on a
-# layout that A0's route had left with none).
-set fill_masters {}
-foreach cell $fill_cells {
-    regsub {_ASAP7_75t_[A-Z]+$} $cell {} base
-    foreach flavour {R L SL} {
-        lappend fill_masters ${base}_ASAP7_75t_$flavour
-    }
-}
-set fill_before 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[lsearch -exact $fill_masters [[$inst getMaster] getName]] >= 0} {
-        incr fill_before
-    }
-}
-remove_fillers
-puts "b0: $fill_before fill cells removed for the route"
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-dict for {layer adjustment} $routing_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+source eco/b0_wires.tcl
 
 proc find_inst {name} {
     set inst [[ord::get_db_block] findInst $name]
@@ -52,17 +27,30 @@ proc find_net {name} {
 
 # every pin in pins goes onto net, each given as {instance pin}
 proc connect_pins {net pins} {
-    global touched
     foreach pin $pins {
         lassign $pin name terminal
-        set iterm [[find_inst $name] findITerm $terminal]
-        set old [$iterm getNet]
-        if {$old ne "NULL"} {
-            lappend touched $old
-            $iterm disconnect
-        }
-        $iterm connect $net
+        move_pin [[find_inst $name] findITerm $terminal] $net
     }
+}
+
+# a pin onto another net; its net in A0 is kept for its VIA12s
+proc move_pin {iterm net} {
+    global touched a0_net
+    set old [$iterm getNet]
+    # the spare outputs' own nets and the unread kept nets are dont_touch in A0
+    foreach changed [list $old $net] {
+        if {$changed ne "NULL"} {
+            $changed setDoNotTouch 0
+        }
+    }
+    if {$old ne "NULL"} {
+        if {![dict exists $a0_net $iterm]} {
+            dict set a0_net $iterm $old
+        }
+        lappend touched $old
+        $iterm disconnect
+    }
+    $iterm connect $net
     lappend touched $net
 }
 
@@ -72,77 +60,102 @@ proc new_net {name} {
 
 # spares in use
 # The spares are dont_touch from placement, and odb refuses to reconnect them until that is lifted.
-set credit_spares {spare_21_2 spare_21_4 spare_21_5 spare_21_6 spare_21_12 spare_21_18 spare_21_19 spare_24_22 spare_24_50}
+set credit_spares {spare_18_13 spare_18_27 spare_18_41 spare_18_54 spare_18_55 spare_24_12 spare_24_34 spare_24_37 spare_24_48 spare_24_51}
 set drop_spares {spare_15_1 spare_15_2 spare_15_6 spare_15_7 spare_15_8 spare_15_9 spare_15_12 spare_15_13}
-set tie_nets [list [find_net spare_low_21] [find_net spare_low_24] [find_net spare_low_15]]
+set tie_nets [list [find_net spare_low_18] [find_net spare_low_24] [find_net spare_low_15]]
 foreach name [concat $credit_spares $drop_spares] {
-    [find_inst $name] setDoNotTouch 0
+    set inst [find_inst $name]
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            [$iterm getNet] setDoNotTouch 0
+        }
+    }
 }
 foreach net $tie_nets {
     $net setDoNotTouch 0
 }
 
-# incremental global route
-# It must start before the edits, because it learns the changed nets from the database callbacks.
-global_route -start_incremental
 set touched {}
+set a0_net [dict create]
 
 # replay credit reserve
 # credit_ok_new_1 takes "at least 3 credits and no clear", credit_ok_new_2 "at least 4 and no
-# clear", from credit_after, whose top bits (credit_after[5:4], XNOR2x2 outputs at x = 127 um)
-# arrive last: on r22 they leave A0's own paths about 20 ps (runs/b0_routed.rst). B0's run 8 took
-# credit_after[5] through three spares of the group at x = 149.5 um (NOR2, AND2, AOI21) and an
-# AOI21x1 that drove 12.5 fF to credit_ok_new_1 at x = 181.0 um: -74.9 ps at SS. Here the top bits
-# pass two gates: their NOR2 in that group feeds two AOI21s in the group at x = 176.5 um, beside
-# the flops, and the lower bits' test (credit_after[3:0] below 3, a NOR2, a NAND2 and an AND2 in
-# the first group) comes in on the AOI21's other input. credit_after[3:2] have a second NOR2 for
-# credit_ok_new_2, so that the first one drives only its AND2. On r22's placement estimate
-# (scripts/b0_credit_timing.tcl, every net estimated) credit_ok_new_1 reads -8.6 ps where run 8's
-# arrangement reads -47.4 ps. Run 9 (this arrangement with one NOR2 for both AOI21s) routed at
-# -36.3 ps on r27c, the NOR2x1 driving 10.2 fF over the long wire to both AOI21s: the top bits now
-# have a NOR2 for each AOI21, each on a wire of its own, and credit_after[5], the later bit, takes
-# the NOR2's B input, which Liberty gives as the faster (SS: 21.3 against 22.8 ps falling). The
-# flops clear on reset and link error like credit_count, whose bit 0 is credit_after[0] ANDed
-# with the inverse of that clear.
+# clear", from credit_after (XNOR2 outputs beside spare group 18, 55 um from the flops beside group
+# 24). At least 4 is c5 | c4 | c3 | c2, and at least 3 adds c1 & c0. OR2x2s in group 18 drive the
+# long wires into an OAI21 and an inverter beside each flop. Runs 8 to 10 sent credit_after[5:4]
+# over that distance from NOR2x1s and AOI21s (-38.7 ps at SS on r31, runs/b0_routed.rst); on r34's
+# placement estimate (scripts/b0_credit_timing.tcl) the OR2s read -58.4 ps against -65.6 ps and
+# leave credit_after's other loads in A0 positive, where the NOR2s' took three of them to -25.1 ps.
+# The flops clear on reset and link error like credit_count, whose bit 0 is credit_after[0] ANDed
+# with the inverse of each; two such terms meet in a spare AND2.
 foreach bit {0 1 2 3 4 5} {
     set credit($bit) [find_net "u_issue.credit_after\\\[$bit\\\]"]
 }
+
+# the D gate's inputs other than credit_after[0], directly or through buffers
+proc buffered_from {net source} {
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        if {$net eq $source} {
+            return 1
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
 set count_next [[[find_inst {credit_count\[0\]$_SDFF_PP0_}] findITerm D] getNet]
-set run NULL
-foreach iterm [[[$count_next getFirstOutput] getInst] getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne $credit(0)} {
-        set run [$iterm getNet]
+set count_gate [[$count_next getFirstOutput] getInst]
+if {![string match AND* [[$count_gate getMaster] getName]]} {
+    error "b0: the D gate of credit_count\[0\] is [[$count_gate getMaster] getName], not an AND"
+}
+set run_terms {}
+foreach iterm [$count_gate getITerms] {
+    if {[$iterm isInputSignal] && ![buffered_from [$iterm getNet] $credit(0)]} {
+        lappend run_terms [$iterm getNet]
     }
 }
-if {$run eq "NULL"} {
-    error "b0: no credit clear on the D gate of credit_count\[0\]"
+if {[llength $run_terms] == 1} {
+    set run [lindex $run_terms 0]
+} elseif {[llength $run_terms] == 2} {
+    set run [new_net u_issue.credit_run]
+    connect_pins [lindex $run_terms 0] {{spare_24_12 A}}
+    connect_pins [lindex $run_terms 1] {{spare_24_12 B}}
+    connect_pins $run {{spare_24_12 Y}}
+} else {
+    error "b0: [llength $run_terms] clear terms on the D gate of credit_count\[0\]"
 }
-set upper_zero [new_net u_issue.credit_bits_5_4_zero]
-set upper_zero_2 [new_net u_issue.credit_bits_5_4_zero_2]
-set middle_zero [new_net u_issue.credit_bits_3_2_zero]
-set middle_zero_2 [new_net u_issue.credit_bits_3_2_zero_2]
-set low_pair_n [new_net u_issue.credit_bits_1_0_n]
-set low_below_3 [new_net u_issue.credit_bits_3_0_below_3]
-set clear [new_net u_issue.credit_clear]
+puts "b0: credit clear from [join [lmap net $run_terms {$net getName}] {, }]"
+
+set pair_high [new_net u_issue.credit_bits_1_0_high]
+set top_high [new_net u_issue.credit_bits_5_or_1_0]
+set upper_high_1 [new_net u_issue.credit_bits_5_4_or_1_0]
+set upper_high_2 [new_net u_issue.credit_bits_5_4_nonzero]
+set middle_high [new_net u_issue.credit_bits_3_2_nonzero]
+set next_1_n [new_net u_issue.credit_ok_new_1_next_n]
+set next_2_n [new_net u_issue.credit_ok_new_2_next_n]
 set next_1 [new_net u_issue.credit_ok_new_1_next]
 set next_2 [new_net u_issue.credit_ok_new_2_next]
 
-connect_pins $credit(5) {{spare_21_4 B} {spare_21_19 B}}
-connect_pins $credit(4) {{spare_21_4 A} {spare_21_19 A}}
-connect_pins $credit(3) {{spare_21_5 A} {spare_21_18 A}}
-connect_pins $credit(2) {{spare_21_5 B} {spare_21_18 B}}
-connect_pins $credit(1) {{spare_21_2 A}}
-connect_pins $credit(0) {{spare_21_2 B}}
-connect_pins $run {{spare_21_6 A}}
-connect_pins $clear {{spare_21_6 Y} {spare_24_22 B} {spare_24_50 B}}
-connect_pins $upper_zero {{spare_21_4 Y} {spare_24_22 A1}}
-connect_pins $upper_zero_2 {{spare_21_19 Y} {spare_24_50 A1}}
-connect_pins $middle_zero {{spare_21_5 Y} {spare_21_12 A}}
-connect_pins $middle_zero_2 {{spare_21_18 Y} {spare_24_50 A2}}
-connect_pins $low_pair_n {{spare_21_2 Y} {spare_21_12 B}}
-connect_pins $low_below_3 {{spare_21_12 Y} {spare_24_22 A2}}
-connect_pins $next_2 {{spare_24_50 Y} {u_issue.credit_ok_new_2$_DFF_P_ D}}
-connect_pins $next_1 {{spare_24_22 Y} {u_issue.credit_ok_new_1$_DFF_P_ D}}
+connect_pins $credit(1) {{spare_18_54 A}}
+connect_pins $credit(0) {{spare_18_54 B}}
+connect_pins $pair_high {{spare_18_54 Y} {spare_18_55 B}}
+connect_pins $credit(5) {{spare_18_55 A} {spare_18_27 A}}
+connect_pins $credit(4) {{spare_18_41 A} {spare_18_27 B}}
+connect_pins $top_high {{spare_18_55 Y} {spare_18_41 B}}
+connect_pins $credit(3) {{spare_18_13 A}}
+connect_pins $credit(2) {{spare_18_13 B}}
+connect_pins $upper_high_1 {{spare_18_41 Y} {spare_24_51 A1}}
+connect_pins $upper_high_2 {{spare_18_27 Y} {spare_24_37 A1}}
+connect_pins $middle_high {{spare_18_13 Y} {spare_24_51 A2} {spare_24_37 A2}}
+connect_pins $run {{spare_24_51 B} {spare_24_37 B}}
+connect_pins $next_1_n {{spare_24_51 Y} {spare_24_48 A}}
+connect_pins $next_2_n {{spare_24_37 Y} {spare_24_34 A}}
+connect_pins $next_1 {{spare_24_48 Y} {u_issue.credit_ok_new_1$_DFF_P_ D}}
+connect_pins $next_2 {{spare_24_34 Y} {u_issue.credit_ok_new_2$_DFF_P_ D}}
 
 # sticky drop flag
 # The spare flop keeps its clock leaf and its place in the scan chain. It stores the inverse of
@@ -160,7 +173,8 @@ set hold [new_net u_event_record.drop_hold]
 set next_n [new_net u_event_record.drop_flag_next_n]
 
 # reset copy nearest the flag's gate
-# The scan bypass gate of the core reset synchronizer gives the inverse of rst_sync_n, and its
+# The scan bypass gate of the core reset synchronizer (AO21 on 0f04acf's netlist, OA21 on
+# 8ae6887's) gives the inverse of rst_sync_n, and its
 # buffer tree is searched for the copy of rst_sync_n polarity with a pin nearest the spare.
 proc reset_copy {root target} {
     lassign [$target getLocation] target_x target_y
@@ -195,7 +209,7 @@ proc reset_copy {root target} {
 set synchronizer_output [[[find_inst {u_core_reset_sync.second_stage$_DFF_PN0_}] findITerm QN] getNet]
 set bypass NULL
 foreach iterm [$synchronizer_output getITerms] {
-    if {[$iterm isInputSignal] && [string match AO21* [[[$iterm getInst] getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [regexp {^(AO21|OA21)} [[[$iterm getInst] getMaster] getName]]} {
         set bypass [$iterm getInst]
     }
 }
@@ -222,9 +236,7 @@ connect_pins $next_n [list {spare_15_9 Y} [list $flag_flop D]]
 set irq_or [find_net irq_or]
 set irq_driver [$irq_or getFirstOutput]
 set irq_events [new_net u_event_record.irq_or_events]
-lappend touched $irq_or
-$irq_driver disconnect
-$irq_driver connect $irq_events
+move_pin $irq_driver $irq_events
 connect_pins $irq_events {{spare_15_13 A}}
 connect_pins $flag {{spare_15_13 B}}
 connect_pins $irq_or {{spare_15_13 Y}}
@@ -234,9 +246,7 @@ set read_bit [find_net {event_rdata\[3\]}]
 set read_driver [$read_bit getFirstOutput]
 set read_others [new_net u_event_record.event_rdata_3_others]
 set read_bit_n [new_net u_event_record.event_rdata_3_n]
-lappend touched $read_bit
-$read_driver disconnect
-$read_driver connect $read_others
+move_pin $read_driver $read_others
 connect_pins $status_sel {{spare_15_8 A1}}
 connect_pins $flag {{spare_15_8 A2}}
 connect_pins $read_others {{spare_15_8 B}}
@@ -250,49 +260,139 @@ foreach net $tie_nets {
     $net setDoNotTouch 1
 }
 
-# route the touched nets
-# No cell moves, so the fill of A0 stays as it is.
+
+# pads
+# Every pin of a touched net keeps the VIA12 that A0 gave it, and B0's route reaches the via's M2
+# alone, so M1 and its vias stay as in A0. A pin's vias are those of its net in A0 whose cut lies on
+# the pin's M1; a spare output's is on its own net with its M2 piece (flow/spare_access.tcl).
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set m1 [$tech findLayer M1]
+set m2 [$tech findLayer M2]
+set via12 [$tech findVia VIA12]
+foreach box [$via12 getBoxes] {
+    if {[$box getTechLayer] eq $m2} {
+        set enclosure [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# each VIA12 of a net as {x y xl yl xh yh}, the M2 that B0 may reach
+proc net_vias {net} {
+    global enclosure m2
+    lassign $enclosure exl eyl exh eyh
+    set vias {}
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        foreach shape [wire_shapes $wire] {
+            if {[lrange $shape 0 1] eq {via VIA12}} {
+                lassign [lrange $shape 2 3] x y
+                lappend vias [list $x $y [expr {$x + $exl}] [expr {$y + $eyl}] [expr {$x + $exh}] [expr {$y + $eyh}]]
+            }
+        }
+    }
+    foreach swire [$net getSWires] {
+        set pieces {}
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $m2} {
+                lappend pieces [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        foreach box [$swire getWires] {
+            if {[$box isVia] && [[$box getTechVia] getName] eq "VIA12"} {
+                lassign [$box getViaXY] x y
+                set reach [list [expr {$x + $exl}] [expr {$y + $eyl}] [expr {$x + $exh}] [expr {$y + $eyh}]]
+                foreach piece $pieces {
+                    lassign $piece xl yl xh yh
+                    if {$x >= $xl && $x <= $xh && $y >= $yl && $y <= $yh} {
+                        set reach $piece
+                    }
+                }
+                lappend vias [concat $x $y $reach]
+            }
+        }
+    }
+    return $vias
+}
+
+proc on_pin {iterm x y} {
+    global m1
+    foreach shape [$iterm getGeometries] {
+        lassign $shape layer rect
+        if {$layer eq $m1 && $x >= [$rect xMin] && $x <= [$rect xMax] && $y >= [$rect yMin] && $y <= [$rect yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc has_m2 {iterm} {
+    global m2
+    foreach shape [$iterm getGeometries] {
+        if {[lindex $shape 0] eq $m2} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set touched [lsort -unique $touched]
-puts "b0: [llength $touched] nets touched"
+set pads [dict create]
+set direct [dict create]
+set emptied {}
 foreach net $touched {
-    puts "b0: touched [$net getName]"
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        lappend emptied $net
+        continue
+    }
+    set net_pads {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set pin [$inst getName]/[[$iterm getMTerm] getName]
+        # a pin with M2 of its own (SDFHx1's D and SI) is reached on that M2, as in A0
+        if {[has_m2 $iterm]} {
+            dict lappend direct [$net getName] $pin
+            continue
+        }
+        set source [expr {[dict exists $a0_net $iterm] ? [dict get $a0_net $iterm] : $net}]
+        set found 0
+        foreach via [net_vias $source] {
+            lassign $via x y
+            if {[on_pin $iterm $x $y]} {
+                lappend net_pads [concat [list $pin] $via]
+                incr found
+            }
+        }
+        if {$found == 0} {
+            error "b0: $pin has no VIA12 on [$source getName] in A0"
+        }
+    }
+    dict set pads [$net getName] $net_pads
+    puts "b0: touched [$net getName], [llength $net_pads] pads, [llength [expr {[dict exists $direct [$net getName]] ? [dict get $direct [$net getName]] : {}}]] pins on their own M2"
+}
+puts "b0: [dict size $pads] nets touched, [llength $emptied] left without pins"
+
+# the touched nets lose their wires, and the spare outputs' own nets of A0 go
+foreach net $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
-}
-global_route -end_incremental -congestion_report_file $out_dir/b0_groute_incremental.drc
-
-# B0_ROUTE=0 leaves out detailed routing, for a trial on the global-route database
-if {![info exists ::env(B0_ROUTE)] || $::env(B0_ROUTE)} {
-    # B0_END_ITER is the last router pass, from 0
-    set end_iteration [expr {[info exists ::env(B0_END_ITER)] ? $::env(B0_END_ITER) : 64}]
-    # A pin without an access point (DRT-1231) restarts the route (flow/route_restart.tcl); the
-    # pin that stopped the route on r22's final layout (entry_dest[186]'s flop, on a net that the
-    # change does not touch) loses its net's wire ahead of the first. The clock nets lose the
-    # tree's non-default rule first (same file).
-    source flow/route_restart.tcl
-    clear_nondefault_rules b0
-    set restarts [detailed_route_restarting b0 [list {entry_dest\[186\]$_DFF_P_/D}] 20 \
-        -output_drc $out_dir/b0_droute_drc.rpt -droute_end_iter $end_iteration -verbose 1]
-    puts "b0: [detailed_route_num_drvs] violations after the last iteration, $restarts route restarts"
-}
-
-# fill again, as A0's final stage placed it
-filler_placement $fill_masters
-global_connect
-check_placement
-set fill_after 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[lsearch -exact $fill_masters [[$inst getMaster] getName]] >= 0} {
-        incr fill_after
+    foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
     }
 }
-if {$fill_after != $fill_before} {
-    error "b0: $fill_after fill cells placed again, against $fill_before in A0's final layout"
+foreach net $emptied {
+    $net setDoNotTouch 0
+    odb::dbNet_destroy $net
 }
-puts "b0: $fill_after fill cells placed again"
 
-write_db $out_db
-write_def [file rootname $out_db].def
-write_verilog -remove_cells [list $tap_cell FILLER* DECAP*] [file rootname $out_db].v
+set pads_file [open $out_dir/b0_pads.tcl w]
+puts $pads_file "# written by eco/b0_eco.tcl"
+puts $pads_file [list set pads $pads]
+puts $pads_file [list set direct $direct]
+close $pads_file
+write_db $out_dir/b0_edit.odb
+write_def $out_dir/b0_edit.def
