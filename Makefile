@@ -168,7 +168,7 @@ $(BUILD)/7_eco_extract.inputs: $(BUILD)/7_droute.odb flow/extract.tcl $(SETTINGS
 $(BUILD)/7_eco_start.spef: $(BUILD)/7_eco_extract.inputs
 	$(call run,EXTRACT_DB=$(BUILD)/7_droute.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl,7_eco_extract)
 
-$(BUILD)/7_eco.inputs: $(BUILD)/7_droute.odb $(BUILD)/7_eco_start.spef flow/eco.tcl flow/route_restart.tcl flow/clock_slew.tcl flow/port_clock.tcl flow/leaf_split.tcl flow/corners.tcl $(SDC) $(SETTINGS) FORCE | $(BUILD)
+$(BUILD)/7_eco.inputs: $(BUILD)/7_droute.odb $(BUILD)/7_eco_start.spef flow/eco.tcl flow/eco_repair.tcl flow/route_restart.tcl flow/clock_slew.tcl flow/port_clock.tcl flow/leaf_split.tcl flow/corners.tcl $(SDC) $(SETTINGS) FORCE | $(BUILD)
 	$(call inputs,$(shell openroad -version) passes $(ECO_END_ITER) scope $(ECO_SCOPE))
 
 $(BUILD)/7_eco.odb: $(BUILD)/7_eco.inputs

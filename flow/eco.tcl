@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/eco_repair.tcl
 set_thread_count $threads
 
 source $platform_dir/liberty_suppressions.tcl
@@ -273,7 +274,7 @@ if {!$timing_only} {
 # The setup margin covers the change in the rerouted nets' parasitics. On r19 the repair read
 # +10.57 ps and the routed layout -18.96 ps (a gap of 29.5 ps at a margin of 10 ps); on r18 the
 # routed layout read +12.31 ps. The margin is 20 ps.
-repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 10 -skip_buffer_removal
+eco_repair_setup eco -setup_margin 20 -repair_tns 100 -max_passes 10 -skip_buffer_removal
 # slew on the nets that the setup repair changed
 if {!$timing_only} {
     repair_design
