@@ -260,8 +260,9 @@ model:
 # B0 sources, design file and netlist
 B0_BUILD := build/$(DESIGN)_b0
 
-B0_END_ITER ?= 64
+B0_END_ITER ?= 12
 export B0_END_ITER
+B0_ROUNDS ?= 4
 
 b0-rtl: eco/b0_rtl.patch eco/apply_b0.sh eco/b0_design.py $(RTL) design.json
 	eco/apply_b0.sh $(B0_BUILD)/rtl
@@ -274,12 +275,20 @@ b0-synth: b0-rtl
 	    > $(B0_BUILD)/logs/1_synth.log 2>&1 || { tail -n 40 $(B0_BUILD)/logs/1_synth.log; exit 1; }
 
 # B0's layout: the spare rewiring on A0's final database, its new wires routed in a scratch
-# session that holds every other net, spliced back, then its GDS
+# session that holds every other net, spliced back, then its GDS. A round whose route ends with
+# violations names the held nets that it met, and the next round routes them again as well.
 b0: b0-synth $(BUILD)/8_final.odb eco/b0_eco.tcl eco/b0_wires.tcl eco/b0_route.tcl eco/b0_splice.tcl
-	B0_START=$(BUILD)/8_final.odb B0_OUT=$(B0_BUILD)/8_final.odb $(OPENROAD) eco/b0_eco.tcl \
-	    > $(B0_BUILD)/logs/8_b0_eco.log 2>&1 || { tail -n 40 $(B0_BUILD)/logs/8_b0_eco.log; exit 1; }
-	B0_DIR=$(B0_BUILD) $(OPENROAD) eco/b0_route.tcl \
-	    > $(B0_BUILD)/logs/8_b0_route.log 2>&1 || { tail -n 40 $(B0_BUILD)/logs/8_b0_route.log; exit 1; }
+	rm -f $(B0_BUILD)/b0_freed.txt
+	for round in $$(seq 1 $(B0_ROUNDS)); do \
+	    B0_START=$(BUILD)/8_final.odb B0_OUT=$(B0_BUILD)/8_final.odb $(OPENROAD) eco/b0_eco.tcl \
+	        > $(B0_BUILD)/logs/8_b0_eco_$$round.log 2>&1 || { tail -n 40 $(B0_BUILD)/logs/8_b0_eco_$$round.log; exit 1; }; \
+	    if B0_DIR=$(B0_BUILD) $(OPENROAD) eco/b0_route.tcl > $(B0_BUILD)/logs/8_b0_route_$$round.log 2>&1; then \
+	        break; \
+	    fi; \
+	    tail -n 3 $(B0_BUILD)/logs/8_b0_route_$$round.log; \
+	    if [ ! -s $(B0_BUILD)/b0_met.txt ] || [ $$round -eq $(B0_ROUNDS) ]; then exit 1; fi; \
+	    { cat $(B0_BUILD)/b0_met.txt; echo; } >> $(B0_BUILD)/b0_freed.txt; \
+	done
 	B0_OUT=$(B0_BUILD)/8_final.odb $(OPENROAD) eco/b0_splice.tcl \
 	    > $(B0_BUILD)/logs/8_b0_splice.log 2>&1 || { tail -n 40 $(B0_BUILD)/logs/8_b0_splice.log; exit 1; }
 	klayout -zz -rd design=$(DESIGN) -rd build=$(B0_BUILD) -r flow/gds.py > $(B0_BUILD)/logs/8_b0_gds.log 2>&1 \

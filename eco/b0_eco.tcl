@@ -335,6 +335,27 @@ proc has_m2 {iterm} {
     return 0
 }
 
+# nets that B0's route met
+# A net whose wires a former scratch route of this change ran into (eco/b0_route.tcl writes them
+# into b0_freed.txt) is touched as well: it keeps its pins' VIA12s and is routed again above M1.
+set freed_file $out_dir/b0_freed.txt
+if {[file exists $freed_file]} {
+    set freed_channel [open $freed_file]
+    set freed [split [string trim [read $freed_channel]] "\n"]
+    close $freed_channel
+    foreach name $freed {
+        if {$name eq ""} {
+            continue
+        }
+        set net [find_net $name]
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+            error "b0: $name, met by the route, is special, power or clock"
+        }
+        lappend touched $net
+    }
+    puts "b0: [llength $freed] nets met by a former route are touched as well"
+}
+
 set touched [lsort -unique $touched]
 set pads [dict create]
 set direct [dict create]

@@ -81,8 +81,43 @@ set end_iteration [expr {[info exists ::env(B0_END_ITER)] ? $::env(B0_END_ITER) 
 detailed_route -output_drc $out_dir/b0_droute_drc.rpt -droute_end_iter $end_iteration -verbose 1
 set violations [detailed_route_num_drvs]
 puts "b0 route: $violations violations after the last iteration"
+
+# nets met
+# The held nets cannot give way, so each held signal net in a marker is written to b0_met.txt;
+# the next round of the change (Makefile, target b0) touches it as well.
+set met {}
 if {$violations > 0} {
-    error "b0 route: $violations violations left"
+    set report [open $out_dir/b0_droute_drc.rpt]
+    set lines [split [string trimright [read $report] "\n"] "\n"]
+    close $report
+    if {[llength $lines] != 3 * $violations} {
+        error "b0 route: [llength $lines] lines in the router's report for $violations markers"
+    }
+    foreach {type sources box} $lines {
+        if {![regexp {^violation type: } $type] || ![regexp {^\s+srcs: (.*)$} $sources -> names]
+            || ![regexp {^\s+bbox = } $box]} {
+            error "b0 route: marker not read: $type / $sources / $box"
+        }
+        foreach source [split [string trim $names] " "] {
+            if {![regexp {^net:(.+)$} $source -> name]} {
+                continue
+            }
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "b0 route: marker names no net of the layout: $name"
+            }
+            if {![dict exists $pads $name] && [$net getSigType] eq "SIGNAL"} {
+                lappend met $name
+            }
+        }
+    }
+    set met [lsort -unique $met]
+}
+set met_file [open $out_dir/b0_met.txt w]
+puts -nonewline $met_file [join $met "\n"]
+close $met_file
+if {$violations > 0} {
+    error "b0 route: $violations violations left, [llength $met] held nets met ([lrange $met 0 4])"
 }
 
 # wires out

@@ -56,7 +56,7 @@ dict for {name net_pads} $pads {
     lassign [wire_box [[$block findNet $name] getWire]] xl yl xh yh
     set margin 2000
     set report $report_dir/[incr index].rpt
-    check_drc -box [list [expr {$xl - $margin}] [expr {$yl - $margin}] [expr {$xh + $margin}] [expr {$yh + $margin}]] \
+    drt::check_drc -box [list [expr {$xl - $margin}] [expr {$yl - $margin}] [expr {$xh + $margin}] [expr {$yh + $margin}]] \
         -output_file $report
     if {[file size $report] > 0} {
         puts "b0 splice: rule check around $name finds violations ($report)"
