@@ -13,6 +13,63 @@ set tech [[ord::get_db] getTech]
 set m2 [$tech findLayer M2]
 set m2_half_width [expr {[$m2 getWidth] / 2}]
 
+# the boxes of the rule check, around each touched net's pads and route, 2 um out
+set boxes [dict create]
+dict for {name net_pads} $pads {
+    set xs {}
+    set ys {}
+    foreach pad $net_pads {
+        lappend xs [lindex $pad 1]
+        lappend ys [lindex $pad 2]
+    }
+    foreach step [dict get $routes $name] {
+        if {[lindex $step 0] eq "point"} {
+            lappend xs [lindex $step 1]
+            lappend ys [lindex $step 2]
+        }
+    }
+    if {[llength $xs] == 0} {
+        continue
+    }
+    set margin 2000
+    dict set boxes $name [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] \
+        [expr {[tcl::mathfunc::min {*}$ys] - $margin}] [expr {[tcl::mathfunc::max {*}$xs] + $margin}] \
+        [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+}
+
+# the router's rule check in each box, as a list of markers, each its report's three lines
+set report_dir $out_dir/b0_drc
+file mkdir $report_dir
+proc rule_check {boxes tag} {
+    global report_dir
+    set markers [dict create]
+    set index 0
+    dict for {name box} $boxes {
+        set report $report_dir/$tag-[incr index].rpt
+        drt::check_drc -box $box -output_file $report
+        set channel [open $report]
+        set text [string trimright [read $channel] "\n"]
+        close $channel
+        set lines [expr {$text eq "" ? {} : [split $text "\n"]}]
+        if {[llength $lines] % 3 != 0} {
+            error "b0 splice: $report is not in markers of three lines"
+        }
+        foreach {type sources box_line} $lines {
+            if {![regexp {^violation type: } $type] || ![regexp {^\s+srcs: } $sources]
+                || ![regexp {^\s+bbox = } $box_line]} {
+                error "b0 splice: marker not read in $report: $type / $sources / $box_line"
+            }
+            dict set markers [list $type $sources $box_line] $name
+        }
+    }
+    return $markers
+}
+
+# Markers that the layout has without the touched nets' wires (A0's own, which the router's count
+# leaves out) are read first, and only markers that the new wires add fail the splice.
+set before [rule_check $boxes before]
+puts "b0 splice: [dict size $before] markers in the boxes before the splice"
+
 # touched nets
 # Each net gets its pins' VIA12s back where A0 had them, a spare output's M2 piece with its via,
 # and the scratch route's wires; the pads of the scratch route were the block pins there.
@@ -47,24 +104,17 @@ dict for {name net_pads} $pads {
 }
 puts "b0 splice: [dict size $pads] nets written, $steps_written wire steps"
 
-# rule check around the change
-set report_dir $out_dir/b0_drc
-file mkdir $report_dir
-set markers 0
-set index 0
-dict for {name net_pads} $pads {
-    lassign [wire_box [[$block findNet $name] getWire]] xl yl xh yh
-    set margin 2000
-    set report $report_dir/[incr index].rpt
-    drt::check_drc -box [list [expr {$xl - $margin}] [expr {$yl - $margin}] [expr {$xh + $margin}] [expr {$yh + $margin}]] \
-        -output_file $report
-    if {[file size $report] > 0} {
-        puts "b0 splice: rule check around $name finds violations ($report)"
-        incr markers
+set after [rule_check $boxes after]
+set added 0
+dict for {marker name} $after {
+    if {![dict exists $before $marker]} {
+        puts "b0 splice: new marker near $name: [join $marker { }]"
+        incr added
     }
 }
-if {$markers > 0} {
-    error "b0 splice: violations around $markers touched nets"
+puts "b0 splice: [dict size $after] markers in the boxes after the splice, $added of them new"
+if {$added > 0} {
+    error "b0 splice: $added markers added by the new wires"
 }
 
 write_db $out_db
