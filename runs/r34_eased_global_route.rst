@@ -118,17 +118,109 @@ The first detailed route (``DROUTE_END_ITER=12``, 14 threads) was stopped in
 its first pass, which had reached 90% after 56 minutes with 30,869
 violations; r22's whole first pass took 25 minutes and left 35,336. At r22's
 ratio of the whole route to its first pass (8.6), the route would have needed
-about eight and a half hours. The route now runs in two stages (903f7a8): ``7_droute_first`` stops
-after passes 0 and 1 and writes its database, and ``7_droute`` routes on from
-it, with the clock tree's non-default rule taken off as in the ECO stages.
-The first stage's first pass ended with 43,192 violations after 58 minutes
-(r22: 35,336 after 25); its second pass had reached 60% after 56 minutes,
-with 25,629 violations, when this record was last written. The first stage was started at 903f7a8 with r34's variables and
-``DROUTE_FIRST_END_ITER=1``. 66b9366 then put both stages through the router
-restart on pins without access points (``flow/route_restart.tcl``); since
-that changes the first stage's route only when such a pin is met, the
-stage's recorded input hashes were brought up to date by hand rather than
-the stage run again.
+about eight and a half hours. The route now runs in stages, each with its
+database, with the clock tree's non-default rule taken off after the first as
+in the ECO stages: ``7_droute_first`` (passes 0 and 1), ``7_spare_access``
+(below), ``7_droute_second`` (passes 0 to 2 again) and ``7_droute`` (passes 0
+to 12 again). A first run of the first stage at 903f7a8 was cut by a stop in
+its second pass; the figures below are of its run again at 1231dbd's flow
+with r34's variables (``DROUTE_FIRST_END_ITER=1 DROUTE_SECOND_END_ITER=2``),
+read from the stage logs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Passes
+     - Violations after each pass
+     - Time (router)
+     - Peak memory
+   * - ``7_droute_first``
+     - 0, 1
+     - 43,192; 12,072
+     - 60 min; 103 min
+     - 28.9 GB
+   * - ``7_droute_second``
+     - 0 to 2
+     - 12,057; 12,056; 12,054
+     - 32 min
+     - 28.5 GB
+   * - ``7_droute``
+     - 0 to 12
+     - 12,053; 12,053; 12,051; 720; 128; 71; 68; 58; 37; 36; 32; 32; 6
+     - 78 min
+     - 28.6 GB
+
+Each stage starts the router's schedule of passes again, and its first three
+passes (small search windows, no forced rip-up) left the first stage's
+12,072 violations as they were: the second stage gained nothing, and the
+third's drop came at its pass 3, where the schedule first rips up and
+reroutes in larger windows. The second stage is kept so that each stage
+fits a working session, but a later flow could start a restart from a later
+pass of the schedule. The route ended with 6 violations and no antenna
+violations; the ECO stage routes on from it.
+
+Spare access
+~~~~~~~~~~~~
+
+``7_spare_access`` gives every spare gate output and every cell output that
+nothing reads (14 nets: ``drop_pulse``, ``status_sel``, six
+``u_reply.group_answer`` bits and six tracker group nets) a VIA12 and a 38 nm
+M2 piece on a special net of its own, so that B0 can reach them above M1:
+1,730 outputs, none too near another stub. The project's spare check reads
+FAIL on ``7_droute_first.odb`` (1,716 of 1,716 spare outputs bare) and PASS
+on ``7_spare_access.odb``, and ``signoff run --only structure`` passed on
+the latter.
+
+ECO stage
+~~~~~~~~~
+
+On the routed layout's extraction the ECO stage read -29.18 ps of setup
+(71 endpoints, TNS -216.4 ps, the worst ``u_tracker.entry_pred[3]``) and
+-1.08 ps of hold before its repair. Its setup repair stopped with RSZ-0074:
+the global route restored for ``u_tracker.g_entry[27].atomic``'s output
+reached one of the two pins that it expected. The stage now runs the repair again without
+rebuffering where it stops so, as the repair round and the last fix already
+did (f7dea9f).
+
+B0 trials on the routed layout
+------------------------------
+
+B0's new method (``eco/b0_eco.tcl``, ``eco/b0_route.tcl``,
+``eco/b0_splice.tcl``) was tried on ``7_droute.odb`` in a scratch folder
+beside the ECO stages, at 4 to 6 threads. These are trials of the method on a
+database before the ECO stages, not B0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Nets routed (pads)
+     - Violations after each pass
+     - Result
+   * - round 1, 4 passes
+     - 38 (477)
+     - 405; 115; 109; 48
+     - 48 markers: 28 shorts, 12 end-of-line keep-out, 3 metal spacing, 3
+       cut spacing, 2 end-of-line spacing, each between a touched net and
+       one of 28 held nets (or VDD once)
+   * - round 2, the 28 held nets touched as well
+     - 66 (620)
+     - 842; 371; 275; 111; 58; 56; 56; then 29 at 80% of the eighth
+     - stopped for memory (20 GB at 6 threads beside the ECO chain's
+       router)
+   * - splice of round 2's routes after its first pass only
+     - 66
+     - 842
+     - fails as it should: 296 markers in the check boxes before the
+       splice (A0's own, from the router's rule check, which the router's
+       count of 6 leaves out), 1,232 after, 936 new
+
+The touched nets in the trials have no M1 wire of their own in A0 (no
+signal net of ``7_droute.odb`` has an M1 segment or patch), so keeping their
+VIA12s keeps their M1 as in A0. A first trial of round 1 at 1 thread on the
+first route stage's database (12,072 violations) needed 21 minutes for the
+first pass alone and was not used.
 
 Placement trials
 ----------------

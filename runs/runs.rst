@@ -395,7 +395,7 @@ means the stage was not reached or the figure was not taken.
      - 12,734 (design area)
    * - r34 r33's clock tree, global route holding back 0.4 / 0.35 / 0.2 of M2 to M4 (eefd975)
      - 8ae6887
-     - global route; first detailed route stopped in its first pass (about an hour); the two-stage route's first stage in its second pass (``runs/r34_eased_global_route.rst``)
+     - global route; detailed route in three stages (6 violations left), spare output access, ECO stage (-29.18 ps of setup before its repair) and router cleanup (0 violations); repair round running (``runs/r34_eased_global_route.rst``)
      - +10.09
      - 0
      - -4.37

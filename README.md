@@ -33,13 +33,24 @@ capacity held back on M2 to M4 (eefd975), r34 routed r33's tree globally
 without overflow and repaired it to +10.09 ps of setup and -4.37 ps of hold
 (one scan path) on the global route's estimate
 (`runs/r34_eased_global_route.rst`). Its first detailed route needed about
-an hour for the router's first pass, 2.4 times r22's, which puts the whole
-route beyond a working session; it was stopped, and the route now runs in
-stages with a database after each (903f7a8: two; the commit after f6d0928:
-three, passes 0 and 1, then three more, then up to thirteen more). The
-first stage's run at 903f7a8 was cut by a stop in its second pass; it runs
-again. No stage had ended when this was committed. The detailed route, ECO stages, fill and GDS of r34, B0
-on it, and the sign-off of both levels are open (`signoff/pending`).
+an hour for the router's first pass, 2.4 times r22's, so the route runs in
+three stages with a database after each (passes 0 and 1, then three more,
+then up to thirteen more). Between the first and second stage
+(`7_spare_access`) every spare gate output, and every output that nothing
+reads, gets a VIA12 and a piece of M2 on a net of its own, so that B0 can
+reach it above M1. r34's route ended with 6 violations after 4 h 33 min over
+the three stages at 14 threads (12,072 after the first stage; the second stage's
+three passes repeat the router's opening schedule and removed 18). The ECO
+stage read -29.18 ps of setup on the routed layout's extraction; its setup
+repair stopped with RSZ-0074 and now runs again without rebuffering where it
+does so (f7dea9f), which brought it to +10.86 ps on its estimate (-10.34 ps
+on the extraction of its routed result); its route left 729 markers, which
+the router cleanup removed (0 violations). The
+repair round was routing when this was committed; the last fixes, fill, GDS
+and the sign-off of A0 on r34 have not run. B0 on r34 has not been built:
+its new method (`eco/b0_eco.tcl`, `eco/b0_route.tcl`, `eco/b0_splice.tcl`,
+below) ran only as trials on r34's routed database before the ECO stages.
+The open items are listed in `signoff/pending`.
 
 The full-size design (all units, all 14 SRAMs, depth 48) was built through
 synthesis, placement, clock trees, routing, the ECO stages, fill and GDS on
@@ -158,8 +169,8 @@ Power and IR figures rest on the typical-only SRAM view and are estimates.
 | Accepts per 100 cycles | >= 99 | 100 | r31 sign-off | met |
 | Atomics per fabric round trip (fixed 400-cycle flit-to-reply latency, credits to spare, atomics to distinct lines, every host reply taken, counted after the tracker has filled) | >= 43 × TRACKER_DEPTH / 48 (43 at depth 48) | 48 | r31 sign-off | met |
 | Host accept to fabric request, fabric reply to host reply | <= 8 cycles | asserted in every bench run (7 and 5 cycles) | r31 sign-off | met |
-| Sign-off (`signoff run`) | SIGNOFF PASS | on RTL 0f04acf, A0: SIGNOFF PASS, 28 checks pass; B0: SIGNOFF OPEN, 27 pass, frozen (M1) and slack open, each listed in `signoff/pending`; on the mended RTL 8ae6887 neither level has a routed layout yet (r34 in detailed route) | r31 (120d2ef, recorded there); B0 run 10 (760cb0c, recorded at 7d12ed4) | open on 8ae6887 |
-| B0 changes and XOR against A0 | each change within 30 spare gates, XOR clean | 9 spare gates for the credit tests (a NOR2 of the top credit bits for each of two AOI21s), one spare flop and 7 gates for the drop flag (`eco/b0_eco.tcl`); routed clean on r31, equivalence, RTL check, LVS and DRC pass; base layers, placement, M8 and M9 match A0, M1 differs in 36 places; setup -38.7 ps at SS on 2 endpoints through the spare credit test | B0 on r31, run 10 (760cb0c) | open |
+| Sign-off (`signoff run`) | SIGNOFF PASS | on RTL 0f04acf, A0: SIGNOFF PASS, 28 checks pass; B0: SIGNOFF OPEN, 27 pass, frozen (M1) and slack open, each listed in `signoff/pending`; on the mended RTL 8ae6887 neither level has a final layout yet (r34 routed, in its ECO chain; B0 on it not built) | r31 (120d2ef, recorded there); B0 run 10 (760cb0c, recorded at 7d12ed4) | open on 8ae6887 |
+| B0 changes and XOR against A0 | each change within 30 spare gates, XOR clean | 9 spare gates for the credit tests (a NOR2 of the top credit bits for each of two AOI21s), one spare flop and 7 gates for the drop flag (`eco/b0_eco.tcl`); routed clean on r31, equivalence, RTL check, LVS and DRC pass; base layers, placement, M8 and M9 match A0, M1 differs in 36 places; setup -38.7 ps at SS on 2 endpoints through the spare credit test; on 8ae6887 the rewiring (now OR2s for the credit test and an AND2 for the clear term) is built on no final layout yet | B0 on r31, run 10 (760cb0c) | open |
 
 ## Building and testing
 
@@ -176,12 +187,12 @@ what it needs and runs it.
 | `make scan-flush`, `check-cells`, `xprop-sim` | the project's own checks of the final layout and RTL, each with a `-selftest` target that must see it fail on a bad input |
 | `make model` | the Murphi protocol models (about ten minutes; needs `rumur`) |
 | `make b0-rtl` | B0's RTL (`eco/apply_b0.sh`, the patch applied to a copy of A0's RTL) and a design file that runs the bench in its B0 mode |
-| `make b0-synth`, `b0`, `b0-signoff` | B0's netlist, its layout (`eco/b0_eco.tcl` rewires spare cells on A0's final database and routes them; `B0_END_ITER` sets the last router pass) with its GDS, and B0's sign-off against A0's frozen layers |
+| `make b0-synth`, `b0`, `b0-signoff` | B0's netlist, its layout with its GDS, and B0's sign-off against A0's frozen layers. `eco/b0_eco.tcl` rewires spare cells on A0's final database, takes the touched nets' wires off above M1 and keeps each of their pins' VIA12s; `eco/b0_route.tcl` routes those nets on M2 to M7 in a scratch copy read from DEF, in which every other net is held as special wiring; a round that ends with violations names the held nets that it ran into, and the next round (up to `B0_ROUNDS`, 4) routes them again as well (`B0_END_ITER`, 12, sets the last router pass of a round); `eco/b0_splice.tcl` writes the routed wires back and runs the router's rule check around each net |
 | `make signoff` | A0's final layout, the project's checks and A0's sign-off run, then B0's RTL, netlist, layout and GDS and B0's sign-off run (`make b0-signoff`); it fails when either level fails, and B0's listed misses keep its verdict at SIGNOFF OPEN |
 | `make signoff THREADS=14 DROUTE_END_ITER=12 ECO=0` | at ca880a7 to 0ee3e1f, the pass as r22's final layout was made: the head's flow up to the global route, the detailed route (at most thirteen router passes, nine were needed, 3 h 36 min at 14 threads), then fill, GDS, the project's checks and sign-off without the ECO stage |
 | `make signoff THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO=1 ECO_SCOPE=full` | at 4d8d376, r23: r22's path, then the ECO stage in full scope (20 min of routing) |
 | `make b0 THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=5 ECO_SCOPE=timing` | at 760cb0c to 0ee3e1f, B0 on r31 (run 10), then `signoff run signoff/honeydew_art_b0.toml -j 14 --out build/signoff_b0`; with `ECO=2` at ec29319 to 9f94f3c, B0 on r27c (run 9); with `ECO=0` and r22's variables, B0 on r22 (run 8 at 79721b2 had the older credit arrangement) |
-| `make final THREADS=14 DROUTE_FIRST_END_ITER=1 DROUTE_SECOND_END_ITER=2 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=5 ECO_SCOPE=timing` | after f6d0928, r34 on the mended RTL: r33's placement and clock tree, the global route at the lower layer adjustments (57 min), the detailed route in three stages (passes 0 and 1, then three more from the first stage's database, then up to thirteen more from the second's), then r31's ECO chain, fill and GDS; `make signoff` with the same variables adds the checks and both levels' sign-off |
+| `make final THREADS=14 DROUTE_FIRST_END_ITER=1 DROUTE_SECOND_END_ITER=2 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=5 ECO_SCOPE=timing` | after f6d0928, r34 on the mended RTL: r33's placement and clock tree, the global route at the lower layer adjustments (57 min), the detailed route in three stages (passes 0 and 1, then three more from the first stage's database, then up to thirteen more from the second's) with the spare outputs' VIA12s and M2 pieces added after the first (`7_spare_access`), then r31's ECO chain (whose setup repairs run again without rebuffering where they stop with RSZ-0074), fill and GDS; `make signoff` with the same variables adds the checks and both levels' sign-off |
 | `make signoff THREADS=14 DROUTE_END_ITER=10 ECO_END_ITER=16` | at 1453d80 to 9b3a816, the pass as r19's final layout was made: r17b's route, then the ECO stage of that time (thirteen router passes, 3 h 33 min at 14 threads) |
 | `make signoff THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=5 ECO_SCOPE=timing` | at 120d2ef to 0ee3e1f, r31, the last layout signed off: r22's path, the ECO stage repairing setup and hold alone (57 min with two route restarts), the router cleanup (`flow/eco_clean.tcl`, 16 min), the repair round (`flow/eco_round.tcl`: far clock sinks, slow nets' drivers, setup and hold; 18 min of routing), the last setup and hold fix on its extraction (`flow/eco_fix.tcl`, 16 min of routing), the last slew fix (`flow/eco_slew.tcl`, 13 min of routing), fill, GDS, the project's checks and sign-off; `ECO=5` and `ECO_SCOPE=timing` are the defaults. From a build folder that holds r22's stages the chain after the route takes about 2 h 30 min at 14 threads, and the first route 3 h 36 min |
 | `make signoff ... ECO=2`, `ECO=3`, `ECO=4` | the chain up to the router cleanup (r27c, at a4e051c to 0ee3e1f), the repair round, or the last fix; r28 and r29 (`runs/r28_r29_repair_round.rst`) were the repair round with its far-sink buffers on the leaf, which lost setup once routed |
@@ -205,7 +216,7 @@ needed for `make ci` and `make signoff`. The flow uses Yosys (with
 | `scripts/` | the project's own checks, `place_seed.tcl` (writes `flow/place_seed.txt`, the register positions that placement starts from, from a placed database), and four diagnostics: `wire_calibration.tcl` (placement estimate of wire capacitance and resistance against an extraction, signal and clock nets), `clock_slew_leaves.tcl` (register clock pins over a slew bound, by leaf), `reroute_check.tcl` (the router's first pass over an unchanged routed layout) and `b0_credit_timing.tcl` (B0's credit tests timed on placement estimates, to rank spare arrangements) |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, integration notes and design review |
-| `eco/` | the B0 RTL patch and its ECO script |
+| `eco/` | the B0 RTL patch, its ECO, scratch route and splice scripts (`b0_eco.tcl`, `b0_route.tcl`, `b0_splice.tcl`, with `b0_wires.tcl`) |
 | `runs/` | the run table and a record of each deciding run |
 
 The block is one flat level, so there is no flat timing across levels to
