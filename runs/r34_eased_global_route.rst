@@ -183,6 +183,83 @@ reached one of the two pins that it expected. The stage now runs the repair agai
 rebuffering where it stops so, as the repair round and the last fix already
 did (f7dea9f).
 
+Router cleanup and repair round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage's route (two restarts on pins without access points) stalled
+at 729 markers from its sixth pass to its sixteenth (2,885; 921; 817; 738;
+736; 735; then 729 in every pass). The router cleanup rerouted the nets that
+they name and ended with 0 violations after seven passes (6,256; 525; 262;
+14; 1; 1; 0). On the ECO stage's extraction setup read -10.34 ps
+(TNS -45.45 ps) and hold +7.68 ps.
+
+The repair round gave 20 far clock sinks a buffer of their own (hold -23.35
+ps after those edits, before its hold repair) and upsized slow nets'
+drivers. Its first run was killed by the kernel for memory at 60% of its
+first router pass, beside a B0 trial (a mistake of this run's scheduling; a
+job beside the router must stay well under 18 GB). Run again, its route
+restarted once on a pin without an access point and then stalled at 5,292
+markers from the fifth pass to the sixteenth (12,220; 5,931; 5,655; 5,338;
+then 5,292 in every pass), spread over the whole die: 2,354 shorts, 1,815
+end-of-line keep-out, 417 metal spacing, 371 cut spacing, 271 end-of-line
+spacing and 64 cut shorts, on M1 to M7. On its extraction setup read
+-194.10 ps (TNS -18,557 ps) and hold -63.69 ps. The chain was stopped there
+(``7_eco_round.odb`` is not used). The stalls of both routes, which start
+from a routed database, are not understood; r31's repair round routed clean.
+
+r34e2: the layout at the router cleanup, and its sign-off
+--------------------------------------------------------
+
+With the repair round's route stalled, r34 was finished from the router
+cleanup's database as r27c was (``make final`` with r34's variables and
+``ECO=2``): fill and GDS, ``runs/r34e2_final_eco2.png``. ``signoff run
+signoff/honeydew_art.toml -j 10`` on it reads SIGNOFF FAIL with 23 checks
+passing (excerpt: ``runs/r34e2_signoff.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on r34e2
+   * - slack
+     - setup -10.34 ps at SS in func (``match_line[177]`` into
+       ``entry_ready[37]``; 12 of 24,386 endpoints, TNS -45.5 ps); hold
+       +7.68 ps
+   * - electrical
+     - data slew over Liberty's 320 ps on 287 pins at SS (77 at TT, 82 at
+       FF), the worst 407.9 ps at ``load_slew1935/A`` and the scan enables
+       of ``u_issue.local_above_*``: the slew fixes are in the stages after
+       the cleanup, which did not run
+   * - clocks
+     - clock slew 80.92 ps at TT on ``u_tracker.g_entry[26].half`` (limit
+       60 ps), 8 of 11,165 pins over: the far-sink buffers are in the repair
+       round
+   * - drc
+     - 85 M2.S.6 markers (corner-to-corner spacing of M2, 20 nm) on the 50
+       windows drawn of 248; each of the 85 lies within 10 nm of a spare
+       output's M2 piece (``7_spare_access``), checked by a script over the
+       sign-off's marker list and the 1,730 pieces. The piece's placement
+       keeps the pieces apart but does not hold the router's later wires to
+       the corner rule, and the router does not count it
+   * - goals
+     - die 23,931 um2 against the goal of at most 23,705 um2, which is the
+       outline of 0f04acf's cell area; 8ae6887's cell area at the same 52%
+       utilization gives a core of 298.188 x 74.790 um. The goal is not
+       moved here
+   * - record
+     - setup, wire length (845,780 um against 801,380 um on r31) and
+       excepted endpoints (7,942 against 7,732) differ from r31's recorded
+       figures
+   * - passing
+     - lock, placement, size, structure, grid, design, macros, bench,
+       crossings, equivalence, coverage, parasitics, corners, LVS, power
+       (53.2 mW, estimate), routing, gate simulation, mutants, RTL, IR drop
+       (estimate), constrained, exceptions and SDC (23 checks)
+
+The project's own checks pass on r34e2: scan flush (eight chains, 155 s),
+cell checks, the four-state reset simulation (19 outputs known) and the
+spare checks (every spare gate output with a VIA12 on a net of its own).
+
 B0 trials on the routed layout
 ------------------------------
 

@@ -395,14 +395,14 @@ means the stage was not reached or the figure was not taken.
      - 12,734 (design area)
    * - r34 r33's clock tree, global route holding back 0.4 / 0.35 / 0.2 of M2 to M4 (eefd975)
      - 8ae6887
-     - global route; detailed route in three stages (6 violations left), spare output access, ECO stage (-29.18 ps of setup before its repair) and router cleanup (0 violations); repair round running (``runs/r34_eased_global_route.rst``)
-     - +10.09
+     - detailed route in three stages (6 violations left), spare output access, ECO stage (-29.18 ps of setup before its repair) and router cleanup (0 violations); the repair round's route stalled at 5,292 markers (-194.1 ps), so r34e2 was finished at the cleanup: SIGNOFF FAIL, setup -10.34 ps, 85 M2.S.6 markers at spare pieces on the sampled windows (``runs/r34_eased_global_route.rst``)
+     - -10.34 (r34e2 sign-off; +10.09 at the global route)
+     - -0.045
+     - +7.68
      - 0
-     - -4.37
-     - 0
-     - -
+     - 85 M2.S.6 on 50 of 248 windows
      - 50,445 synthesized
-     - 12,822 (design area)
+     - 9,455 (r34e2 sign-off)
 
 RTL freeze
 ----------

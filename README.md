@@ -11,6 +11,8 @@ register ring. B0 is a metal-only change of A0.
 
 ![routed A0 layout, r31](runs/r31_final.png)
 
+r34e2, the mended RTL's layout at the router cleanup (not signed off): `runs/r34e2_final_eco2.png`.
+
 **Status: the RTL at 8ae6887 is not signed off. The last signed-off layout,
 r31, is of the earlier RTL 0f04acf; B0 is open.** The RTL at 8ae6887 mends
 three faults that the bench's directed run shows on 0f04acf: an atomic
@@ -46,11 +48,20 @@ repair stopped with RSZ-0074 and now runs again without rebuffering where it
 does so (f7dea9f), which brought it to +10.86 ps on its estimate (-10.34 ps
 on the extraction of its routed result); its route left 729 markers, which
 the router cleanup removed (0 violations). The
-repair round was routing when this was committed; the last fixes, fill, GDS
-and the sign-off of A0 on r34 have not run. B0 on r34 has not been built:
-its new method (`eco/b0_eco.tcl`, `eco/b0_route.tcl`, `eco/b0_splice.tcl`,
-below) ran only as trials on r34's routed database before the ECO stages.
-The open items are listed in `signoff/pending`.
+repair round's route then stalled at 5,292 markers over the whole die, with
+setup at -194.1 ps on its extraction, so the chain was stopped after the
+router cleanup: r34e2 is r34 finished at that point (`ECO=2`, as r27c was),
+with fill and GDS, setup -10.34 ps on the cleanup's input extraction and
+the slew fixes of the later stages missing. `signoff run` on r34e2 reads
+SIGNOFF FAIL with 23 checks passing (routing, LVS, equivalence, the bench,
+gate simulation, mutants, power and IR drop among them;
+`runs/r34e2_signoff.txt`): setup -10.34 ps at SS on 12 endpoints, data slew
+over 320 ps on 287 pins at SS, clock slew 80.9 ps at TT on 8 pins, 85 M2
+corner-spacing markers on the sampled windows, each at a spare output's M2
+piece, and the die, 23,931 um2, over the goal of 23,705 um2 set from
+0f04acf's cell area. The project's own checks pass on it. B0 on r34e2 was
+being routed when this was committed and has no result here. r34e2 is not
+a hand-off layout; the open items are listed in `signoff/pending`.
 
 The full-size design (all units, all 14 SRAMs, depth 48) was built through
 synthesis, placement, clock trees, routing, the ECO stages, fill and GDS on
@@ -169,7 +180,7 @@ Power and IR figures rest on the typical-only SRAM view and are estimates.
 | Accepts per 100 cycles | >= 99 | 100 | r31 sign-off | met |
 | Atomics per fabric round trip (fixed 400-cycle flit-to-reply latency, credits to spare, atomics to distinct lines, every host reply taken, counted after the tracker has filled) | >= 43 × TRACKER_DEPTH / 48 (43 at depth 48) | 48 | r31 sign-off | met |
 | Host accept to fabric request, fabric reply to host reply | <= 8 cycles | asserted in every bench run (7 and 5 cycles) | r31 sign-off | met |
-| Sign-off (`signoff run`) | SIGNOFF PASS | on RTL 0f04acf, A0: SIGNOFF PASS, 28 checks pass; B0: SIGNOFF OPEN, 27 pass, frozen (M1) and slack open, each listed in `signoff/pending`; on the mended RTL 8ae6887 neither level has a final layout yet (r34 routed, in its ECO chain; B0 on it not built) | r31 (120d2ef, recorded there); B0 run 10 (760cb0c, recorded at 7d12ed4) | open on 8ae6887 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | on RTL 0f04acf, A0: SIGNOFF PASS, 28 checks pass; B0: SIGNOFF OPEN, 27 pass, frozen (M1) and slack open, each listed in `signoff/pending`; on the mended RTL 8ae6887, A0's r34e2 (r34 finished at the router cleanup): SIGNOFF FAIL, 23 checks pass, slack, electrical, clocks, drc, goals and record fail (`runs/r34e2_signoff.txt`); B0 on it has no result | r31 (120d2ef, recorded there); B0 run 10 (760cb0c, recorded at 7d12ed4); r34e2 (f7dea9f's flow, run at 7cc9f8c) | open on 8ae6887 |
 | B0 changes and XOR against A0 | each change within 30 spare gates, XOR clean | 9 spare gates for the credit tests (a NOR2 of the top credit bits for each of two AOI21s), one spare flop and 7 gates for the drop flag (`eco/b0_eco.tcl`); routed clean on r31, equivalence, RTL check, LVS and DRC pass; base layers, placement, M8 and M9 match A0, M1 differs in 36 places; setup -38.7 ps at SS on 2 endpoints through the spare credit test; on 8ae6887 the rewiring (now OR2s for the credit test and an AND2 for the clear term) is built on no final layout yet | B0 on r31, run 10 (760cb0c) | open |
 
 ## Building and testing
@@ -193,6 +204,7 @@ what it needs and runs it.
 | `make signoff THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO=1 ECO_SCOPE=full` | at 4d8d376, r23: r22's path, then the ECO stage in full scope (20 min of routing) |
 | `make b0 THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=5 ECO_SCOPE=timing` | at 760cb0c to 0ee3e1f, B0 on r31 (run 10), then `signoff run signoff/honeydew_art_b0.toml -j 14 --out build/signoff_b0`; with `ECO=2` at ec29319 to 9f94f3c, B0 on r27c (run 9); with `ECO=0` and r22's variables, B0 on r22 (run 8 at 79721b2 had the older credit arrangement) |
 | `make final THREADS=14 DROUTE_FIRST_END_ITER=1 DROUTE_SECOND_END_ITER=2 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=5 ECO_SCOPE=timing` | after f6d0928, r34 on the mended RTL: r33's placement and clock tree, the global route at the lower layer adjustments (57 min), the detailed route in three stages (passes 0 and 1, then three more from the first stage's database, then up to thirteen more from the second's) with the spare outputs' VIA12s and M2 pieces added after the first (`7_spare_access`), then r31's ECO chain (whose setup repairs run again without rebuffering where they stop with RSZ-0074), fill and GDS; `make signoff` with the same variables adds the checks and both levels' sign-off |
+| `make final THREADS=14 DROUTE_FIRST_END_ITER=1 DROUTE_SECOND_END_ITER=2 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=2 ECO_SCOPE=timing` | at 7cc9f8c, r34e2: r34's path through the router cleanup, then fill and GDS; then `signoff run signoff/honeydew_art.toml -j 10 --out build/signoff_r34e2` (SIGNOFF FAIL, `runs/r34e2_signoff.txt`). With `ECO=5` the repair round's route stalled at 5,292 markers on r34 (`runs/r34_eased_global_route.rst`) |
 | `make signoff THREADS=14 DROUTE_END_ITER=10 ECO_END_ITER=16` | at 1453d80 to 9b3a816, the pass as r19's final layout was made: r17b's route, then the ECO stage of that time (thirteen router passes, 3 h 33 min at 14 threads) |
 | `make signoff THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=5 ECO_SCOPE=timing` | at 120d2ef to 0ee3e1f, r31, the last layout signed off: r22's path, the ECO stage repairing setup and hold alone (57 min with two route restarts), the router cleanup (`flow/eco_clean.tcl`, 16 min), the repair round (`flow/eco_round.tcl`: far clock sinks, slow nets' drivers, setup and hold; 18 min of routing), the last setup and hold fix on its extraction (`flow/eco_fix.tcl`, 16 min of routing), the last slew fix (`flow/eco_slew.tcl`, 13 min of routing), fill, GDS, the project's checks and sign-off; `ECO=5` and `ECO_SCOPE=timing` are the defaults. From a build folder that holds r22's stages the chain after the route takes about 2 h 30 min at 14 threads, and the first route 3 h 36 min |
 | `make signoff ... ECO=2`, `ECO=3`, `ECO=4` | the chain up to the router cleanup (r27c, at a4e051c to 0ee3e1f), the repair round, or the last fix; r28 and r29 (`runs/r28_r29_repair_round.rst`) were the repair round with its far-sink buffers on the leaf, which lost setup once routed |
@@ -255,7 +267,7 @@ command, in 22 min 20 s (beside r33's global route), and at eefd975 in 27 min 29
 route); at 3f3e8bf, 2ef58ec and eefd975 it placed r33's database bit for bit. At 97e26dd (the bench with
 tag_record) it passed in 39 min 47 s at a lower priority beside r34's detailed route and two placement
 trials, with survivor 11 the only mutant left, and at 8319467 in 59 min 42 s, also at a lower priority
-beside the router at 14 threads and a placement trial; unloaded it took 22 min 20 s at 2ef58ec. r27c ran in a build folder that held
+beside the router at 14 threads and a placement trial; unloaded it took 22 min 20 s at 2ef58ec. At 7cc9f8c it passed in 27 min 53 s at a lower priority beside the repair round's router. r27c ran in a build folder that held
 copies of r22's stages (their hashes matched at 304d74b and a4e051c, so no stage up to the detailed route
 ran again); a rebuild from a4e051c (or any commit up to 0ee3e1f) with its command in the table above takes r22's path and then
 r27c's (its routers ran at 14 threads; a rebuild of r27c itself was not run). r30 and r31 ran in a build folder that held
