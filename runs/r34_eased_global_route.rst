@@ -260,6 +260,37 @@ The project's own checks pass on r34e2: scan flush (eight chains, 155 s),
 cell checks, the four-state reset simulation (19 outputs known) and the
 spare checks (every spare gate output with a VIA12 on a net of its own).
 
+B0 on r34e2
+~~~~~~~~~~~
+
+``make b0`` with r34e2's variables at 6 threads, beside r34e2's sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets routed (pads)
+     - Violations after each pass
+     - Result
+   * - 1
+     - 38 (477)
+     - 398; 79; 67; 48; 48; 8; 8; 5; 5; 2; 1; 1; 1
+     - 1 short, against held net ``net8462``
+   * - 2, with ``net8462``
+     - 39 (558)
+     - 414; 71; 68; 44; 44; 10; 10; 7; 7; 4; 4; 4
+     - 4 shorts, against ``_03382_``, ``_07262_``, ``_14980_`` and
+       ``spare_18_19_out``, a spare output's M2 piece
+   * - 3
+     - -
+     - -
+     - the edit stops: a spare output's net is special and is not routed
+       again, so a short against it cannot be removed by touching it
+
+Neither round's markers were removed; the splice, B0's GDS and its sign-off
+did not run. A round that meets a spare piece could leave that net out of
+the next round's list and route on, which the flow does not yet do.
+
 B0 trials on the routed layout
 ------------------------------
 

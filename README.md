@@ -59,8 +59,12 @@ gate simulation, mutants, power and IR drop among them;
 over 320 ps on 287 pins at SS, clock slew 80.9 ps at TT on 8 pins, 85 M2
 corner-spacing markers on the sampled windows, each at a spare output's M2
 piece, and the die, 23,931 um2, over the goal of 23,705 um2 set from
-0f04acf's cell area. The project's own checks pass on it. B0 on r34e2 was
-being routed when this was committed and has no result here. r34e2 is not
+0f04acf's cell area. The project's own checks pass on it. B0 on r34e2 (`make b0` with r34e2's
+variables at 6 threads) did not route clean: its first round (38 nets)
+ended with 1 short after 13 passes, its second (39 nets) with 4 shorts, one
+of them against a spare output's M2 piece, which no round may reroute, so
+the third round's edit stopped, as it is written to; B0 has no layout on
+8ae6887. r34e2 is not
 a hand-off layout; the open items are listed in `signoff/pending`.
 
 The full-size design (all units, all 14 SRAMs, depth 48) was built through
