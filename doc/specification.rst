@@ -627,33 +627,36 @@ open target (design review, R11).
 Outline
 ~~~~~~~
 
-The floorplan sizes the core from the synthesized netlist with its scan
-flops. The 7,984 um2 of cells with 2.5% added for spares and the
-14 × 8.36 × 28 = 3,277 um2 of macros, at 52% utilization, give 22,040 um2. At
-4:1 on the row and site grid this is 275 rows of 0.27 um and 5,497 sites of
-0.054 um.
+The core was sized at RTL freeze (0f04acf) from the synthesized netlist with
+its scan flops. The 8,004 um2 of cells with 2.5% added for spares and the
+14 × 8.36 × 28 = 3,277 um2 of macros, at 52% utilization, give 22,080 um2. At
+4:1 on the row and site grid this is 275 rows of 0.27 um and 5,507 sites of
+0.054 um. The outline has been fixed since then, because the neighbouring
+blocks are planned around it, and the floorplan takes it as given
+(``frozen_core`` in ``flow/settings.tcl``). The mended RTL has 8,117 um2 of
+cells, 1.4% more, so its spares take 2.3% of the placed logic area instead of
+2.5%, which keeps the starting utilization with taps and spares within a point
+of 52%.
 
-.. list-table:: Outline (r07, RTL 0f04acf)
+.. list-table:: Outline (RTL freeze, 0f04acf)
    :header-rows: 1
    :widths: 50 50
 
    * - Quantity
      - Value
    * - Core width
-     - 296.838 um
+     - 297.378 um
    * - Core height
      - 74.250 um
    * - Core area
-     - 22,040 um2
+     - 22,080 um2
    * - Aspect ratio
-     - 4.00
+     - 4.01
    * - Die
-     - 301.158 by 78.570 um
+     - 301.698 by 78.570 um (23,704 um2)
 
 The core sits 2.16 um inside the die on every side, which keeps it on the row
-and track grids and leaves room for the pins on the die edge. The outline
-follows the synthesized area, so it is fixed only once the clock tree and hold
-repair have confirmed the instance count.
+and track grids and leaves room for the pins on the die edge.
 
 Floorplan
 ---------
@@ -1068,15 +1071,18 @@ band. This gives 33 groups.
    * - Total, 1.59 um2
      - 14
 
-The number of sets is 2.5% of the placed logic area over the set area, 128
-sets shared out over the groups, three or four to a group, and each group has
-one tie cell for the spare inputs. The spare flops are clocked from existing
-``clk`` leaf nets and are in the chains. Spare inputs are tied through M2 and
-above, so that B0 can rewire them without touching M1. For the same reason
-each spare gate output gets a VIA12 and a 38 nm piece of M2 on a special net
-of its own after the router's first passes (``7_spare_access``). The via sits
-on the pin's vertical M1 bar, on the M2 track nearest mid-row, and two pieces
-keep 80 nm between centres on one track and 70 nm on neighbouring tracks.
+The number of sets is 2.3% of the placed logic area over the set area (2.5% on
+the frozen RTL, 128 sets at r02), shared out over the groups, three or four to
+a group, and each group has one tie cell for the spare inputs. The spare flops
+are clocked from existing ``clk`` leaf nets and are in the chains. Spare
+inputs are tied through M2 and above, so that B0 can rewire them without
+touching M1. For the same reason each spare gate output gets a VIA12 and a
+piece of M2 (38 to 58 nm) on a special net of its own once the layout's last
+route has run (``8_spare_access``). The via sits on the pin's vertical M1 bar,
+on the M2 track nearest mid-row that is clear. The piece keeps 36 nm end to
+end to the shapes on its track, and to those on the next tracks either a
+parallel run at 18 nm or 20 nm in x or y, which holds the corner rule. The cut
+keeps 30 nm to every other V1 cut.
 
 .. list-table:: Spares (r02)
    :header-rows: 1

@@ -65,14 +65,17 @@ set core_area [expr {($cell_area * (1.0 + $spare_share) + $macro_area) / $utiliz
 set site_master [[[ord::get_db] findMaster $tap_cell] getSite]
 set site_width [expr {double([$site_master getWidth]) / $dbu}]
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
-set core_height [expr {round(sqrt($core_area * $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+lassign $frozen_core core_width core_height
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 || abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+    error "frozen core $core_width x $core_height um is off the site grid"
+}
 set band_height [expr {$core_height - 2 * $macro_height - 2 * $macro_halo}]
 if {$band_height < 10 * $row_height} {
     error "core height $core_height um leaves no band between the SRAM rows"
 }
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%.1f um2)" \
-    $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height}]]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%.1f um2), %.1f%% at the start against %.0f%%" \
+    $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height}] \
+    [expr {100.0 * $core_area * $utilization / ($core_width * $core_height)}] [expr {100 * $utilization}]]
 
 # the margin keeps the core on the row and track grids and leaves room for the pins
 set margin 2.16

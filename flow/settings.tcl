@@ -67,8 +67,12 @@ set shift_sdc sdc/shift.sdc
 # floorplan
 set site asap7sc7p5t
 set utilization 0.52
-set spare_share 0.025
+# 2.3% of the placed logic area, so that the frozen outline holds the mended RTL's cells, taps and
+# spares within a point of the starting utilization
+set spare_share 0.023
 set aspect_ratio 0.25
+# the core outline was frozen with the RTL at 0f04acf (about 4:1, 52% at its cell area) and the die-area goal rests on it
+set frozen_core {297.378 74.250}
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set macro_halo 2
