@@ -11,10 +11,8 @@ LOGS := $(BUILD)/logs
 THREADS ?= 8
 TRACKER_DEPTH ?= 48
 # last detailed-route pass of the route and ECO stages, counted from 0; the route's first stage
-# stops after DROUTE_FIRST_END_ITER, its second stage runs DROUTE_SECOND_END_ITER more, and its
-# third DROUTE_END_ITER more
+# stops after DROUTE_FIRST_END_ITER, and its second runs DROUTE_END_ITER more
 DROUTE_FIRST_END_ITER ?= 1
-DROUTE_SECOND_END_ITER ?= 2
 DROUTE_END_ITER ?= 64
 ECO_END_ITER ?= 64
 ECO_CLEAN_END_ITER ?= 64
@@ -72,6 +70,19 @@ endef
 # run a tool into its log, and show the end of the log if it fails
 define run
 $(1) > $(LOGS)/$(2).log 2>&1 || { tail -n 40 $(LOGS)/$(2).log; exit 1; }
+endef
+
+# a stage that routes: status 75 means that the router named a pin without an access point, which
+# the stage's next session unroutes before its route (flow/route_restart.tcl)
+define route_stage
+rm -f $(LOGS)/$(2).no_access
+for attempt in 1 2 3 4 5 6 7 8; do \
+    status=0; \
+    ROUTE_NO_ACCESS=$(LOGS)/$(2).no_access $(1) > $(LOGS)/$(2).log 2>&1 || status=$$?; \
+    if [ $$status -ne 75 ]; then break; fi; \
+    mv $(LOGS)/$(2).log $(LOGS)/$(2).restart$$attempt.log; \
+done; \
+if [ $$status -ne 0 ]; then tail -n 40 $(LOGS)/$(2).log; exit 1; fi
 endef
 
 $(BUILD):
@@ -136,29 +147,14 @@ $(BUILD)/7_droute_first.inputs: $(BUILD)/6_groute.odb flow/detail_route.tcl flow
 	$(call inputs,$(shell openroad -version) passes $(DROUTE_FIRST_END_ITER))
 
 $(BUILD)/7_droute_first.odb: $(BUILD)/7_droute_first.inputs
-	$(call run,DROUTE_STAGE=7_droute_first DROUTE_START=6_groute DROUTE_END_ITER=$(DROUTE_FIRST_END_ITER) $(OPENROAD) flow/detail_route.tcl,7_droute_first)
+	$(call route_stage,DROUTE_STAGE=7_droute_first DROUTE_START=6_groute DROUTE_END_ITER=$(DROUTE_FIRST_END_ITER) $(OPENROAD) flow/detail_route.tcl,7_droute_first)
 	touch $@
 
-# a VIA12 and an M2 piece on every spare gate output, for B0, before the router's later passes
-$(BUILD)/7_spare_access.inputs: $(BUILD)/7_droute_first.odb flow/spare_access.tcl $(SETTINGS) FORCE | $(BUILD)
-	$(call inputs,$(shell openroad -version))
-
-$(BUILD)/7_spare_access.odb: $(BUILD)/7_spare_access.inputs
-	$(call run,SPARE_START=7_droute_first $(OPENROAD) flow/spare_access.tcl,7_spare_access)
-	touch $@
-
-$(BUILD)/7_droute_second.inputs: $(BUILD)/7_spare_access.odb flow/detail_route.tcl flow/route_restart.tcl $(SETTINGS) FORCE | $(BUILD)
-	$(call inputs,$(shell openroad -version) passes $(DROUTE_SECOND_END_ITER))
-
-$(BUILD)/7_droute_second.odb: $(BUILD)/7_droute_second.inputs
-	$(call run,DROUTE_STAGE=7_droute_second DROUTE_START=7_spare_access DROUTE_END_ITER=$(DROUTE_SECOND_END_ITER) $(OPENROAD) flow/detail_route.tcl,7_droute_second)
-	touch $@
-
-$(BUILD)/7_droute.inputs: $(BUILD)/7_droute_second.odb flow/detail_route.tcl flow/route_restart.tcl $(SETTINGS) FORCE | $(BUILD)
+$(BUILD)/7_droute.inputs: $(BUILD)/7_droute_first.odb flow/detail_route.tcl flow/route_restart.tcl $(SETTINGS) FORCE | $(BUILD)
 	$(call inputs,$(shell openroad -version) passes $(DROUTE_END_ITER))
 
 $(BUILD)/7_droute.odb: $(BUILD)/7_droute.inputs
-	$(call run,DROUTE_STAGE=7_droute DROUTE_START=7_droute_second $(OPENROAD) flow/detail_route.tcl,7_droute)
+	$(call route_stage,DROUTE_STAGE=7_droute DROUTE_START=7_droute_first $(OPENROAD) flow/detail_route.tcl,7_droute)
 	touch $@
 
 # timing repair on the routed layout, from parasitics extracted in a session of their own
@@ -172,7 +168,7 @@ $(BUILD)/7_eco.inputs: $(BUILD)/7_droute.odb $(BUILD)/7_eco_start.spef flow/eco.
 	$(call inputs,$(shell openroad -version) passes $(ECO_END_ITER) scope $(ECO_SCOPE))
 
 $(BUILD)/7_eco.odb: $(BUILD)/7_eco.inputs
-	$(call run,$(OPENROAD) flow/eco.tcl,7_eco)
+	$(call route_stage,$(OPENROAD) flow/eco.tcl,7_eco)
 	touch $@
 
 # router cleanup: the nets that the ECO stage's last router markers name are routed again
@@ -180,7 +176,7 @@ $(BUILD)/7_eco_clean.inputs: $(BUILD)/7_eco.odb flow/eco_clean.tcl flow/route_re
 	$(call inputs,$(shell openroad -version) passes $(ECO_CLEAN_END_ITER))
 
 $(BUILD)/7_eco_clean.odb: $(BUILD)/7_eco_clean.inputs
-	$(call run,$(OPENROAD) flow/eco_clean.tcl,7_eco_clean)
+	$(call route_stage,$(OPENROAD) flow/eco_clean.tcl,7_eco_clean)
 	touch $@
 
 # parasitics of the cleaned-up ECO layout, in a session of their own
@@ -195,7 +191,7 @@ $(BUILD)/7_eco_round.inputs: $(BUILD)/7_eco_clean.odb $(BUILD)/7_eco_clean.spef 
 	$(call inputs,$(shell openroad -version) passes $(ECO_END_ITER))
 
 $(BUILD)/7_eco_round.odb: $(BUILD)/7_eco_round.inputs
-	$(call run,$(OPENROAD) flow/eco_round.tcl,7_eco_round)
+	$(call route_stage,$(OPENROAD) flow/eco_round.tcl,7_eco_round)
 	touch $@
 
 # the last fix: setup and hold alone on the repair round's routed layout and its extraction
@@ -203,7 +199,7 @@ $(BUILD)/7_eco_fix.inputs: $(BUILD)/7_eco_round.odb flow/eco_fix.tcl flow/eco_re
 	$(call inputs,$(shell openroad -version) passes $(ECO_END_ITER))
 
 $(BUILD)/7_eco_fix.odb: $(BUILD)/7_eco_fix.inputs
-	$(call run,$(OPENROAD) flow/eco_fix.tcl,7_eco_fix)
+	$(call route_stage,$(OPENROAD) flow/eco_fix.tcl,7_eco_fix)
 	touch $@
 
 # the last slew fix: drivers upsized on the last fix's routed layout and its extraction
@@ -211,12 +207,20 @@ $(BUILD)/7_eco_slew.inputs: $(BUILD)/7_eco_fix.odb flow/eco_slew.tcl flow/route_
 	$(call inputs,$(shell openroad -version) passes $(ECO_END_ITER))
 
 $(BUILD)/7_eco_slew.odb: $(BUILD)/7_eco_slew.inputs
-	$(call run,$(OPENROAD) flow/eco_slew.tcl,7_eco_slew)
+	$(call route_stage,$(OPENROAD) flow/eco_slew.tcl,7_eco_slew)
+	touch $@
+
+# a VIA12 and an M2 piece on every spare gate output, for B0, once no stage routes any more
+$(BUILD)/8_spare_access.inputs: $(FINAL_START) flow/spare_access.tcl $(SETTINGS) FORCE | $(BUILD)
+	$(call inputs,$(shell openroad -version) start $(FINAL_START))
+
+$(BUILD)/8_spare_access.odb: $(BUILD)/8_spare_access.inputs
+	$(call run,SPARE_START=$(FINAL_START) $(OPENROAD) flow/spare_access.tcl,8_spare_access)
 	touch $@
 
 # fill, final database and layout
-$(BUILD)/8_final.inputs: $(FINAL_START) flow/final.tcl flow/corners.tcl $(SDC) $(SETTINGS) FORCE | $(BUILD)
-	$(call inputs,$(shell openroad -version) start $(FINAL_START))
+$(BUILD)/8_final.inputs: $(BUILD)/8_spare_access.odb flow/final.tcl flow/corners.tcl $(SDC) $(SETTINGS) FORCE | $(BUILD)
+	$(call inputs,$(shell openroad -version))
 
 $(BUILD)/8_final.odb: $(BUILD)/8_final.inputs
 	$(call run,$(OPENROAD) flow/final.tcl,8_final)

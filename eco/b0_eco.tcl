@@ -338,7 +338,10 @@ proc has_m2 {iterm} {
 # nets that B0's route met
 # A net whose wires a former scratch route of this change ran into (eco/b0_route.tcl writes them
 # into b0_freed.txt) is touched as well: it keeps its pins' VIA12s and is routed again above M1.
+# An unused spare output's own net (flow/spare_access.tcl) cannot be routed again, so its VIA12
+# and M2 piece are taken off instead, which leaves M1 as it is.
 set freed_file $out_dir/b0_freed.txt
+set cleared_outputs {}
 if {[file exists $freed_file]} {
     set freed_channel [open $freed_file]
     set freed [split [string trim [read $freed_channel]] "\n"]
@@ -348,12 +351,27 @@ if {[file exists $freed_file]} {
             continue
         }
         set net [find_net $name]
+        set iterms [$net getITerms]
+        if {[$net isSpecial] && [$net getSigType] eq "SIGNAL" && [llength $iterms] == 1
+            && [string match spare_* [[[lindex $iterms 0] getInst] getName]] && $net ni $touched} {
+            foreach swire [$net getSWires] {
+                odb::dbSWire_destroy $swire
+            }
+            set inst [[lindex $iterms 0] getInst]
+            $inst setDoNotTouch 0
+            [lindex $iterms 0] disconnect
+            $inst setDoNotTouch 1
+            $net setDoNotTouch 0
+            odb::dbNet_destroy $net
+            lappend cleared_outputs $name
+            continue
+        }
         if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
             error "b0: $name, met by the route, is special, power or clock"
         }
         lappend touched $net
     }
-    puts "b0: [llength $freed] nets met by a former route are touched as well"
+    puts "b0: [llength $freed] nets met by a former route, [llength $cleared_outputs] of them unused spare outputs whose VIA12 and M2 piece are taken off ($cleared_outputs)"
 }
 
 set touched [lsort -unique $touched]

@@ -1,11 +1,9 @@
 source flow/settings.tcl
 set_thread_count $threads
 
-# The route runs in three stages, each written to its own database: the first from the global
-# route (7_droute_first), the second from the first (7_droute_second), the third from the second
-# (7_droute). On r34's global route the router's first pass took about an hour, 2.4 times r22's,
-# and the whole route would outlast a working session; a stage that starts from the previous
-# stage's database keeps the passes done.
+# The route runs in two stages, each written to its own database: the first from the global route
+# (7_droute_first), the second from the first (7_droute). On r34's global route the router's first
+# two passes took 2 h 43 min, and the whole route would outlast a working session.
 set stage [expr {[info exists ::env(DROUTE_STAGE)] ? $::env(DROUTE_STAGE) : "7_droute"}]
 set start [expr {[info exists ::env(DROUTE_START)] ? $::env(DROUTE_START) : "6_groute"}]
 read_db $build_dir/$start.odb

@@ -2,7 +2,7 @@ source flow/settings.tcl
 set_thread_count $threads
 
 source $platform_dir/liberty_suppressions.tcl
-read_db [expr {[info exists ::env(FINAL_START)] ? $::env(FINAL_START) : "$build_dir/7_eco.odb"}]
+read_db $build_dir/8_spare_access.odb
 source flow/corners.tcl
 file mkdir $report_dir
 set block [ord::get_db_block]

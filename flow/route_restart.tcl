@@ -3,7 +3,11 @@
 # On r22's routed layout the router of the B0 change and of the ECO stage stopped with DRT-1231
 # (a pin without an access point) at the end of its first pass, on the D pin of entry_dest[186]'s
 # flop, whose net neither of them touches: the existing wire at the pin left it no access. The
-# net of such a pin loses its wire, keeps its guides, and the route starts again.
+# net of such a pin loses its wire, keeps its guides, and the stage runs again in a new session
+# (the Makefile's route_stage), which reads the pins named so far from ROUTE_NO_ACCESS. On r34 the
+# route was restarted inside the session instead, and both routes that did so stalled: the ECO
+# stage's after two restarts at 729 markers for eleven passes, the repair round's after one at
+# 5,292 over the whole die, while the routes without a restart converged.
 #
 # The clock tree's nets carry a non-default rule (double spacing). On r22's unchanged routed
 # layout the router's first pass counted 1,985 violations, 1,937 of them at clock nets (M1 and M2
@@ -53,32 +57,44 @@ proc unroute_pin_net {tag pin_name} {
     }
 }
 
-# detailed_route with the given arguments; the pins in known lose their nets' wires first, and a
-# pin that DRT-1231 names does so before the route starts again, at most max_restarts times
+# detailed_route with the given arguments; the pins in known, and those that earlier sessions of
+# the stage listed in ROUTE_NO_ACCESS, lose their nets' wires first. A pin that DRT-1231 names is
+# added to that list, and the session ends with status 75 so that the stage runs again.
 proc detailed_route_restarting {tag known max_restarts args} {
-    foreach pin_name $known {
+    if {![info exists ::env(ROUTE_NO_ACCESS)]} {
+        error "$tag: ROUTE_NO_ACCESS names no file for pins without access points"
+    }
+    set list_file $::env(ROUTE_NO_ACCESS)
+    set listed {}
+    if {[file exists $list_file]} {
+        set handle [open $list_file]
+        set listed [split [string trim [read $handle]] "\n"]
+        close $handle
+    }
+    foreach pin_name [concat $known $listed] {
         unroute_pin_net $tag $pin_name
     }
-    set restarts 0
+    set restarts [llength $listed]
+
     # the error's text names the pin in the log, not in the Tcl error ("DRT-1231" alone): the
     # router's output is read back through a tee
-    while 1 {
-        utl::teeStringBegin
-        set failed [catch {detailed_route {*}$args} message]
-        set output [utl::teeStringEnd]
-        if {!$failed} {
-            break
-        }
-        set named [regexp -all -inline {Pin (\S+) does not have access point} "$output\n$message"]
-        if {[llength $named] == 0} {
-            error "$tag: detailed route stopped: $message"
-        }
-        set pin_name [lindex $named end]
-        if {[incr restarts] > $max_restarts} {
-            error "$tag: detailed route stopped after $max_restarts restarts: $message"
-        }
-        puts "$tag: route restart $restarts"
-        unroute_pin_net $tag $pin_name
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+        return $restarts
     }
-    return $restarts
+    set named [regexp -all -inline {Pin (\S+) does not have access point} "$output\n$message"]
+    if {[llength $named] == 0} {
+        error "$tag: detailed route stopped: $message"
+    }
+    set pin_name [lindex $named end]
+    if {$pin_name in $listed || [incr restarts] > $max_restarts} {
+        error "$tag: detailed route stopped after $restarts restarts: $message"
+    }
+    set handle [open $list_file a]
+    puts $handle $pin_name
+    close $handle
+    puts "$tag: route restart $restarts in a new session, $pin_name has no access point"
+    exit 75
 }
