@@ -403,6 +403,16 @@ means the stage was not reached or the figure was not taken.
      - 85 M2.S.6 on 50 of 248 windows
      - 50,445 synthesized
      - 9,455 (r34e2 sign-off)
+   * - r35 the frozen outline, spares at 2.3%, spare pieces after the last route, route in two stages (8c4c18e)
+     - 8ae6887
+     - global route; detailed route's first stage running (``runs/r35_frozen_outline.rst``)
+     - +0.36 (global route)
+     - 0
+     - +5.18
+     - 0
+     - -
+     - 50,459 synthesized
+     - 12,854 (design area)
 
 RTL freeze
 ----------
@@ -419,4 +429,5 @@ of the frozen RTL with 2.5% of spares and the 14 SRAMs (3,277.1 um2), over
 301.698 x 78.570 um (23,704 um2). On r13's layout the start utilization is
 51.6% (7,811.6 um2 of synthesized cells, 206.5 um2 of spares and 99.8 um2 of
 taps). The die area joins the limits as a goal of at most 23,705 um2
-in ``signoff/honeydew_art.toml``.
+in ``signoff/honeydew_art.toml``. From r35 on the floorplan takes this outline
+as given, and the mended RTL starts at 52.9% in it with its spares at 2.3%.

@@ -1,0 +1,109 @@
+r35: the mended RTL on the frozen outline
+=========================================
+
+r35 lays out RTL 8ae6887 from an empty build folder at 8c4c18e, with r31's
+variables and the route's first stage cut after two passes::
+
+    make build/honeydew_art/7_droute.odb THREADS=14 DROUTE_FIRST_END_ITER=1 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=5 ECO_SCOPE=timing
+
+The build folder of r34 was gone, so every stage ran again.
+
+Changes since r34
+-----------------
+
+r32 to r34 sized the core from the mended netlist at 52%, which gave a die of
+23,931 um2, over the goal of 23,705 um2 that rests on the outline frozen with
+0f04acf. The floorplan now takes that outline as given (297.378 x 74.250 um
+core, die 23,704 um2). The mended netlist has 8,117 um2 of cells against
+8,004 um2, and with the spares at 2.5% of the placed logic area the starting
+utilization with taps and spares read 53.0%, which ``check_floorplan.tcl``
+fails (one point from 52%). The spares now take 2.3% (122 sets, 195.3 um2,
+2.29% of the logic area), and it reads 52.9%.
+
+r34e2's 85 M2.S.6 markers each lay at a spare output's M2 piece, placed
+between two route stages; the router's later line ends on the next track came
+within the corner rule of the pieces. The pieces now go in after the last
+route (``8_spare_access``), each against the routed M2 and V1 shapes read back
+from a DEF, and the route runs in two stages. Each of r34's two routes that
+restarted after DRT-1231 inside one session stalled, so such a restart now
+runs in a new session (``flow/route_restart.tcl``, the Makefile's
+``route_stage``).
+
+Placement and clock tree
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r33 / r34 (larger outline)
+     - r35
+   * - Die
+     - 23,931 um2
+     - 23,704 um2
+   * - Congestion route at placement: wire, overflow
+     - 880,676 um, 0
+     - 809,160 um, 0 (37.61%)
+   * - Instances after the tree's repair
+     - -
+     - 62,587
+   * - Setup / hold after the tree's repair (placement estimate)
+     - -0.05 / +9.48 ps
+     - +0.18 / +9.21 ps
+   * - Design area after the tree's repair
+     - 12,734 um2
+     - 12,765 um2 (58%)
+
+The seeded register positions (``flow/place_seed.txt``) come from 0f04acf's
+placement on this outline. On r33's larger outline the SRAM block sat
+elsewhere against them; whether that explains the 8% less wire was not
+tested.
+
+Global route
+------------
+
+The first route ended without overflow after 11 extra iterations in 3 min 29 s,
+at 43.87% of the resources (M2 58.68%, M3 56.55%, M4 54.08%) with 931,321 um
+of wire (r34: 45.39%, 975,786 um; ``runs/r35_groute_congestion.png``). The
+stage took 30 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair round
+     - 1
+     - 2
+     - 3
+   * - Setup after the reroute (ps)
+     - -45.26
+     - +0.59
+     - +0.36
+   * - Hold after the reroute (ps)
+     - +0.37
+     - +4.56
+     - +5.18
+
+Setup on the first route's estimate read -176.71 ps before the repair (r34
+-192.72 ps); four late port-register leaves were fed one level up, which left
+the port registers -49.3 to +55.3 ps about the mean clock arrival, none beyond
+5% of the period. The stage ended at +0.36 ps of setup and +5.18 ps of hold
+with 12,854 um2 of design area (58%).
+
+Spare output pieces
+-------------------
+
+``flow/spare_access.tcl`` was tried on the placed database with synthetic
+wires around one spare output (``spare_2_45/Y``): with an M2 patch starting
+24 nm right of its best free via place on the next track, it took the piece
+that runs 14 nm left and 29 nm right of the via (a parallel run with the
+patch); with a wire over every candidate track it listed the output without a
+place, and ``check_spares.tcl`` fails a routed layout on such an output. On
+the placed database 1,634 outputs got a piece, 48 of them on nets that only
+their driver is on. The stage has not yet run on a routed layout, and no rule
+deck has been run on its pieces.
+
+Detailed route
+--------------
+
+The first stage started at 01:41 (an interruption of the working session
+left the build idle after the global route).

@@ -11,118 +11,46 @@ register ring. B0 is a metal-only change of A0.
 
 ![routed A0 layout, r31](runs/r31_final.png)
 
-r34e2, the mended RTL's layout at the router cleanup (not signed off): `runs/r34e2_final_eco2.png`.
+**Status: the RTL at 8ae6887 is not signed off. The last layout that was
+signed off, r31, is of the earlier RTL 0f04acf, which has the three faults
+below; B0 is open.** The open items are listed in `signoff/pending`.
 
-**Status: the RTL at 8ae6887 is not signed off. The last signed-off layout,
-r31, is of the earlier RTL 0f04acf; B0 is open.** The RTL at 8ae6887 mends
-three faults that the bench's directed run shows on 0f04acf: an atomic
-answered with an error status no longer advances its slot's epoch, so a
-slot's tag cannot come back within the tag lifetime; the core completes a
-ring access that the node claimed just before a ring reset, so the write
-takes effect; and a one-flit request can no longer be held back for good by
-two-flit requests (interface specification, Credits, which gives the bound).
-The first pass on 8ae6887 from an empty build folder (r32, `make final`
-with r31's variables, `runs/r32_mended_rtl.rst`) placed the tracker's entry
-registers in the channel between the SRAM rows, and its global route did not
-remove its overflow in 3 h 38 min. Placement now starts from the register
-positions of 0f04acf's placement (`flow/place_seed.txt`). r33, the pass with
-it (flow at 05155bf), placed without overflow on the placement stage's
-congestion route and built its clock tree (-0.05 ps of setup, +9.48 ps of
-hold on the placement estimate), but its first full global route did not
-converge at the layer adjustments that 0f04acf had routed with: the new
-netlist needs about 5% more wire, most of it over the tracker. With less
-capacity held back on M2 to M4 (eefd975), r34 routed r33's tree globally
-without overflow and repaired it to +10.09 ps of setup and -4.37 ps of hold
-(one scan path) on the global route's estimate
-(`runs/r34_eased_global_route.rst`). Its first detailed route needed about
-an hour for the router's first pass, 2.4 times r22's, so the route runs in
-three stages with a database after each (passes 0 and 1, then three more,
-then up to thirteen more). Between the first and second stage
-(`7_spare_access`) every spare gate output, and every output that nothing
-reads, gets a VIA12 and a piece of M2 on a net of its own, so that B0 can
-reach it above M1. r34's route ended with 6 violations after 4 h 33 min over
-the three stages at 14 threads (12,072 after the first stage; the second stage's
-three passes repeat the router's opening schedule and removed 18). The ECO
-stage read -29.18 ps of setup on the routed layout's extraction; its setup
-repair stopped with RSZ-0074 and now runs again without rebuffering where it
-does so (f7dea9f), which brought it to +10.86 ps on its estimate (-10.34 ps
-on the extraction of its routed result); its route left 729 markers, which
-the router cleanup removed (0 violations). The
-repair round's route then stalled at 5,292 markers over the whole die, with
-setup at -194.1 ps on its extraction, so the chain was stopped after the
-router cleanup: r34e2 is r34 finished at that point (`ECO=2`, as r27c was),
-with fill and GDS, setup -10.34 ps on the cleanup's input extraction and
-the slew fixes of the later stages missing. `signoff run` on r34e2 reads
-SIGNOFF FAIL with 23 checks passing (routing, LVS, equivalence, the bench,
-gate simulation, mutants, power and IR drop among them;
-`runs/r34e2_signoff.txt`): setup -10.34 ps at SS on 12 endpoints, data slew
-over 320 ps on 287 pins at SS, clock slew 80.9 ps at TT on 8 pins, 85 M2
-corner-spacing markers on the sampled windows, each at a spare output's M2
-piece, and the die, 23,931 um2, over the goal of 23,705 um2 set from
-0f04acf's cell area. The project's own checks pass on it. B0 on r34e2 (`make b0` with r34e2's
-variables at 6 threads) did not route clean: its first round (38 nets)
-ended with 1 short after 13 passes, its second (39 nets) with 4 shorts, one
-of them against a spare output's M2 piece, which no round may reroute, so
-the third round's edit stopped, as it is written to; B0 has no layout on
-8ae6887. r34e2 is not
-a hand-off layout; the open items are listed in `signoff/pending`.
+The RTL at 8ae6887 mends three faults of 0f04acf: an atomic answered with an
+error status advanced its slot's epoch, so a slot's tag could come back
+within the tag lifetime; a ring write that the node had claimed was lost
+when the ring reset followed; and a one-flit request could be held back for
+good by two-flit requests (interface specification, Credits, gives the
+bound). The bench's directed tests for them fail on 0f04acf and pass on
+8ae6887.
 
-The full-size design (all units, all 14 SRAMs, depth 48) was built through
-synthesis, placement, clock trees, routing, the ECO stages, fill and GDS on
-RTL 0f04acf. That layout is r31 (flow at 120d2ef), made by
-`make signoff THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=5 ECO_SCOPE=timing`
-(`runs/r30_r31_repair_round_on_r27c.rst`): r22's routed layout (flow
-7f91482, `runs/r22_routed.rst`), the ECO stage repairing setup and hold
-(304d74b) and the router cleanup (a4e051c), which gave r27c
-(`runs/r27_timing_eco_on_r22.rst`), then the repair round, the last setup
-and hold fix and the last slew fix. `signoff run` on r31 reads SIGNOFF PASS
-with 28 checks passing in both modes at SS, TT and FF, recorded by
-`signoff run --record` in `runs/signoff.csv`: setup +19.6 ps at SS, hold
-+10.0 ps at FF, clock slew at most 57.2 ps at TT (limit 60 ps), no pin over
-Liberty's data slew, routing, DRC on the sampled windows, LVS, equivalence,
-the bench, gate simulation, coverage, mutants, crossings, placement, grid,
-power, IR drop (estimate), constraints and goals among them. A further
-`signoff run signoff/honeydew_art.toml --release` at c3f5487 on the same
-layout read SIGNOFF PASS with 29 checks passing, the record check among
-them (it compares the figures with those recorded). The project's own checks pass on
-it (scan flush, cells, four-state simulation, spares).
-One target stays open outside sign-off: the instance count, 62,483 placed
-instances against the 48,000 planned (`signoff/pending`).
+The layout of 8ae6887, r35 (`runs/r35_frozen_outline.rst`), keeps the
+outline frozen with 0f04acf (die 23,704 um2), with the spares at 2.3% of
+the logic area so that it starts at 52.9%. It is placed, its clock tree is
+built and its global route has no overflow (+0.36 ps of setup and +5.18 ps
+of hold on the global route's estimate, at 8c4c18e); its detailed route is
+not finished, and the ECO stages, fill, GDS and sign-off have not run on it.
+The earlier passes on 8ae6887 used an outline sized from the mended netlist
+(23,931 um2, over the die-area goal): r34e2, the last of them, reads SIGNOFF
+FAIL in `runs/r34e2_signoff.txt` (setup -10.34 ps, slews, 85 M2
+corner-spacing markers at the spare outputs' M2 pieces, the die), and B0
+did not route clean on it.
 
-r27c met setup and hold but kept r22's clock slew misses (108.8 ps at TT on
-10 pins, single far sinks 45 to 58 um from their leaf buffer) and data slew
-misses (132 pins at SS). The repair round (`flow/eco_round.tcl`) on r27c's
-extraction feeds a BUFx12 for each far sink from the tree level above the
-leaf, half way to the sink, so that the sink passes as many buffers as
-before; it gives each slow net's driver a larger size of its own family (25
-of 45 were single scan flops SDFHx1 driving 30 to 40 um of wire) instead of
-a buffer, and moves one buffer that stood 60 um from its loads. Routed, it
-read -3.6 / -28.2 ps on its extraction; the last fix (`flow/eco_fix.tcl`)
-repaired setup and hold on that extraction (+19.6 / +9.5 ps once routed),
-and the last slew fix (`flow/eco_slew.tcl`) upsized the one driver whose net
-sign-off still found at 331.3 ps. Earlier repair rounds that put the
-far-sink buffers on the leaf itself added a stage to the atomic flops' clock
-and lost setup once routed (r28 -5.3 ps, r29 -46.7 ps,
-`runs/r28_r29_repair_round.rst`); the ECO stage in full scope routed at
--47.0 / -16.9 ps (r23, `runs/r23_eco_on_r22.rst`), with its odb edits' nets
-timed without wire, since `read_spef` after `estimate_parasitics` drops the
-estimate of every net that the SPEF lacks. RTL freeze is declared at
-0f04acf.
+r31 (flow at 120d2ef, `runs/r30_r31_repair_round_on_r27c.rst`) is r22's
+routed layout with the ECO stage, the router cleanup, the repair round, the
+last setup and hold fix and the last slew fix. `signoff run` on it reads
+SIGNOFF PASS with 28 checks passing in both modes at SS, TT and FF,
+recorded in `runs/signoff.csv`, and again at c3f5487 with `--release` (29
+checks, the record check among them). The project's own checks pass on it
+(scan flush, cells, four-state simulation, spares). The instance count,
+62,483 against the 48,000 planned, stays open outside sign-off.
 
-B0 is routed on r31 (`make b0` with r31's variables, then `signoff run
-signoff/honeydew_art_b0.toml ... --record`; `runs/b0_routed.rst`, run 10 at
-760cb0c): 17 rewired spare cells, the router clean in six passes and 15 min,
-GDS, and `signoff run` on `signoff/honeydew_art_b0.toml` reads SIGNOFF OPEN
-with 27 checks passing, recorded in `runs/signoff.csv`. Equivalence with the
-B0 netlist, the RTL check against the B0 RTL, the bench in its B0 mode,
-routing, DRC, LVS, clocks and electrical pass. Open: setup misses by 38.7 ps
-at SS on 2 endpoints: A0's credit_after[5] arrives 102 ps before the
-credit_ok_new flops' required time, and the spare NOR2x1 that drives the
-27 um to the AOI21x1 beside each flop takes 86 ps and the AOI21 52 ps; and
-M1 differs from A0 in 36 places, and cannot match as A0 is built, since
-A0's spare gate outputs carry no VIA12 (the spare inputs are tied through
-M2, the outputs are on no net) and the router picks new access points on
-each net that it reroutes.
+B0 on r31 (`runs/b0_routed.rst`, run 10 at 760cb0c) rewires 17 spare cells,
+routes clean and reads SIGNOFF OPEN with 27 checks passing: setup misses by
+38.7 ps at SS on 2 endpoints (the spare NOR2x1 of the credit test drives
+27 um to the AOI21x1 beside each credit_ok_new flop), and M1 differs from
+A0 in 36 places, since A0's spare outputs carried no VIA12 there. A0's
+layouts from r34 on give each spare output a VIA12 and a piece of M2 for
+B0; B0 has no layout on 8ae6887.
 
 The bench's select run checks at the fabric port the round-robin order
 that the interface gives for each class, with one-flit atomics and selects
@@ -154,8 +82,9 @@ interface leaves open when the count covers nothing.
 ## Targets and measured results
 
 Figures come from the runs named in the last column (see `runs/runs.rst`).
-The layout figures are of RTL 0f04acf; the bench figures hold on 8ae6887 too
-(function checks at 20ee593). Figures on the routed layout come from r31's sign-off run (the layout built
+The layout figures are of RTL 0f04acf unless a row names r35 (RTL 8ae6887,
+at 8c4c18e); the bench figures hold on 8ae6887 too (function checks at
+20ee593). Figures on the routed layout come from r31's sign-off run (the layout built
 and signed off at 120d2ef and recorded there by `signoff run --record`),
 with extracted parasitics; r22's from its sign-off run at ca880a7, r27c's
 from its run at 18c9cf3; B0's from its sign-off run named in its rows.
@@ -172,9 +101,9 @@ Power and IR figures rest on the typical-only SRAM view and are estimates.
 | Port register skew | within 5% of the period | 48.9 ps, none over (limit 55.6 ps) | r31 sign-off | met |
 | Data slew | Liberty's 320 ps | none over at SS, TT or FF; the worst 318.4 ps at SS (place7901/A); r27c 132 pins over at SS | r31 sign-off | met |
 | SLVT share | <= 25% of cells | 9.9% (`check_cells.tcl`) | r31 | met |
-| Starting utilization, spares included | 52% | 51.7% (`check_cells.tcl`) | r31 | met |
-| Outline | about 4:1 | 297.378 x 74.250 um core, 4.01:1; die 23,704 um2 (goal at most 23,705) | r31 sign-off | met |
-| Spares | 2-3% of cell area, every site within 20 um, flops on clock leaves and in the chains | 2.28%, farthest site 15.3 um, every spare flop on the clock root or a functional leaf and in the chains (`check_spares.tcl` on the final layout) | r31 | met |
+| Starting utilization, spares included | 52% | 51.7% (`check_cells.tcl`); r35 52.9% (`check_floorplan.tcl`) | r31; r35 placement | met |
+| Outline | about 4:1 | 297.378 x 74.250 um core, 4.01:1; die 23,704 um2 (goal at most 23,705), frozen with 0f04acf and kept by r35 | r31 sign-off; r35 | met |
+| Spares | 2-3% of cell area, every site within 20 um, flops on clock leaves and in the chains | 2.28% (r35 at placement 2.29%, farthest site 15.4 um), farthest site 15.3 um, every spare flop on the clock root or a functional leaf and in the chains (`check_spares.tcl` on the final layout) | r31 | met |
 | Placed instances | about 48,000 | 62,483 on the final layout (59,046 standard cells, 3,423 taps, 14 macros) | r31 | open |
 | Global-route overflow | 0 | 0 after two repair rounds, no incremental route congested | r22 (7f91482) | met |
 | Detailed route | no violation | 0 router violations; rule check, LVS and DRC on the sampled windows clean | r31 sign-off | met |
@@ -184,8 +113,8 @@ Power and IR figures rest on the typical-only SRAM view and are estimates.
 | Accepts per 100 cycles | >= 99 | 100 | r31 sign-off | met |
 | Atomics per fabric round trip (fixed 400-cycle flit-to-reply latency, credits to spare, atomics to distinct lines, every host reply taken, counted after the tracker has filled) | >= 43 × TRACKER_DEPTH / 48 (43 at depth 48) | 48 | r31 sign-off | met |
 | Host accept to fabric request, fabric reply to host reply | <= 8 cycles | asserted in every bench run (7 and 5 cycles) | r31 sign-off | met |
-| Sign-off (`signoff run`) | SIGNOFF PASS | on RTL 0f04acf, A0: SIGNOFF PASS, 28 checks pass; B0: SIGNOFF OPEN, 27 pass, frozen (M1) and slack open, each listed in `signoff/pending`; on the mended RTL 8ae6887, A0's r34e2 (r34 finished at the router cleanup): SIGNOFF FAIL, 23 checks pass, slack, electrical, clocks, drc, goals and record fail (`runs/r34e2_signoff.txt`); B0 on it has no result | r31 (120d2ef, recorded there); B0 run 10 (760cb0c, recorded at 7d12ed4); r34e2 (f7dea9f's flow, run at 7cc9f8c) | open on 8ae6887 |
-| B0 changes and XOR against A0 | each change within 30 spare gates, XOR clean | 9 spare gates for the credit tests (a NOR2 of the top credit bits for each of two AOI21s), one spare flop and 7 gates for the drop flag (`eco/b0_eco.tcl`); routed clean on r31, equivalence, RTL check, LVS and DRC pass; base layers, placement, M8 and M9 match A0, M1 differs in 36 places; setup -38.7 ps at SS on 2 endpoints through the spare credit test; on 8ae6887 the rewiring (now OR2s for the credit test and an AND2 for the clear term) is built on no final layout yet | B0 on r31, run 10 (760cb0c) | open |
+| Sign-off (`signoff run`) | SIGNOFF PASS | on RTL 0f04acf, A0: SIGNOFF PASS, 28 checks pass; B0: SIGNOFF OPEN, 27 pass, frozen (M1) and slack open, each listed in `signoff/pending`; on the mended RTL 8ae6887, r35 has not reached sign-off; the earlier r34e2 on the larger outline read SIGNOFF FAIL, 23 checks pass, slack, electrical, clocks, drc, goals and record fail (`runs/r34e2_signoff.txt`) | r31 (120d2ef, recorded there); B0 run 10 (760cb0c, recorded at 7d12ed4); r34e2 (f7dea9f's flow, run at 7cc9f8c) | open on 8ae6887 |
+| B0 changes and XOR against A0 | each change within 30 spare gates, XOR clean | 9 spare gates for the credit tests (a NOR2 of the top credit bits for each of two AOI21s), one spare flop and 7 gates for the drop flag (`eco/b0_eco.tcl`); routed clean on r31, equivalence, RTL check, LVS and DRC pass; base layers, placement, M8 and M9 match A0, M1 differs in 36 places; setup -38.7 ps at SS on 2 endpoints through the spare credit test; on 8ae6887 the rewiring (OR2s for the credit test and an AND2 for the clear term) is built on no final layout yet | B0 on r31, run 10 (760cb0c) | open |
 
 ## Building and testing
 
@@ -196,7 +125,7 @@ what it needs and runs it.
 
 | Target | What it does |
 |---|---|
-| `make ci` | the test command (22 min at 8 threads at 2ef58ec, beside a global route at 14 threads) |
+| `make ci` | the test command (15 min at 8 threads at 8c4c18e, at a lower priority beside a global route) |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final` | the flow stages, into `build/honeydew_art/`; a stage reruns only when its inputs' content changes. `eco` repairs timing on the routed layout and reroutes the nets it touches (the router still works over the whole die; `ECO_SCOPE=timing` repairs setup and hold alone; `ECO_ROUTE=0` stops after the repair, `ECO_ROUTE=global` after the incremental global route) |
 | `make check-place`, `check-floorplan`, `check-spares` | the project's own checks of the placed design |
 | `make scan-flush`, `check-cells`, `xprop-sim` | the project's own checks of the final layout and RTL, each with a `-selftest` target that must see it fail on a bad input |
@@ -207,8 +136,8 @@ what it needs and runs it.
 | `make signoff THREADS=14 DROUTE_END_ITER=12 ECO=0` | at ca880a7 to 0ee3e1f, the pass as r22's final layout was made: the head's flow up to the global route, the detailed route (at most thirteen router passes, nine were needed, 3 h 36 min at 14 threads), then fill, GDS, the project's checks and sign-off without the ECO stage |
 | `make signoff THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO=1 ECO_SCOPE=full` | at 4d8d376, r23: r22's path, then the ECO stage in full scope (20 min of routing) |
 | `make b0 THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=5 ECO_SCOPE=timing` | at 760cb0c to 0ee3e1f, B0 on r31 (run 10), then `signoff run signoff/honeydew_art_b0.toml -j 14 --out build/signoff_b0`; with `ECO=2` at ec29319 to 9f94f3c, B0 on r27c (run 9); with `ECO=0` and r22's variables, B0 on r22 (run 8 at 79721b2 had the older credit arrangement) |
-| `make final THREADS=14 DROUTE_FIRST_END_ITER=1 DROUTE_SECOND_END_ITER=2 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=5 ECO_SCOPE=timing` | after f6d0928, r34 on the mended RTL: r33's placement and clock tree, the global route at the lower layer adjustments (57 min), the detailed route in three stages (passes 0 and 1, then three more from the first stage's database, then up to thirteen more from the second's) with the spare outputs' VIA12s and M2 pieces added after the first (`7_spare_access`), then r31's ECO chain (whose setup repairs run again without rebuffering where they stop with RSZ-0074), fill and GDS; `make signoff` with the same variables adds the checks and both levels' sign-off |
-| `make final THREADS=14 DROUTE_FIRST_END_ITER=1 DROUTE_SECOND_END_ITER=2 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=2 ECO_SCOPE=timing` | at 7cc9f8c, r34e2: r34's path through the router cleanup, then fill and GDS; then `signoff run signoff/honeydew_art.toml -j 10 --out build/signoff_r34e2` (SIGNOFF FAIL, `runs/r34e2_signoff.txt`). With `ECO=5` the repair round's route stalled at 5,292 markers on r34 (`runs/r34_eased_global_route.rst`) |
+| `make signoff THREADS=14 DROUTE_FIRST_END_ITER=1 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=5 ECO_SCOPE=timing` | from 8c4c18e, r35's command (`runs/r35_frozen_outline.rst`): the frozen outline, the seeded placement, the clock tree, the global route (30 min), the detailed route in two stages (passes 0 and 1, then up to thirteen more from the first stage's database), r31's ECO chain, the spare outputs' VIA12s and M2 pieces (`8_spare_access`), fill, GDS, the project's checks and both levels' sign-off; r35 has reached the detailed route |
+| `make final THREADS=14 DROUTE_FIRST_END_ITER=1 DROUTE_SECOND_END_ITER=2 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=2 ECO_SCOPE=timing` | at 7cc9f8c to 8d8436e, r34e2 on the outline sized from the mended netlist: the route in three stages with the spare pieces added after the first (`7_spare_access`), the ECO stage and the router cleanup, fill and GDS; with `ECO=5` the repair round's route stalled at 5,292 markers (`runs/r34_eased_global_route.rst`) |
 | `make signoff THREADS=14 DROUTE_END_ITER=10 ECO_END_ITER=16` | at 1453d80 to 9b3a816, the pass as r19's final layout was made: r17b's route, then the ECO stage of that time (thirteen router passes, 3 h 33 min at 14 threads) |
 | `make signoff THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=5 ECO_SCOPE=timing` | at 120d2ef to 0ee3e1f, r31, the last layout signed off: r22's path, the ECO stage repairing setup and hold alone (57 min with two route restarts), the router cleanup (`flow/eco_clean.tcl`, 16 min), the repair round (`flow/eco_round.tcl`: far clock sinks, slow nets' drivers, setup and hold; 18 min of routing), the last setup and hold fix on its extraction (`flow/eco_fix.tcl`, 16 min of routing), the last slew fix (`flow/eco_slew.tcl`, 13 min of routing), fill, GDS, the project's checks and sign-off; `ECO=5` and `ECO_SCOPE=timing` are the defaults. From a build folder that holds r22's stages the chain after the route takes about 2 h 30 min at 14 threads, and the first route 3 h 36 min |
 | `make signoff ... ECO=2`, `ECO=3`, `ECO=4` | the chain up to the router cleanup (r27c, at a4e051c to 0ee3e1f), the repair round, or the last fix; r28 and r29 (`runs/r28_r29_repair_round.rst`) were the repair round with its far-sink buffers on the leaf, which lost setup once routed |
@@ -236,49 +165,14 @@ needed for `make ci` and `make signoff`. The flow uses Yosys (with
 | `runs/` | the run table and a record of each deciding run |
 
 The block is one flat level, so there is no flat timing across levels to
-check. r14 was built by one `make signoff` from a fresh clone of 32d624d into
-an empty build folder. r15 was built at cc2fb40 in an empty build folder;
-its run was stopped twice and restarted from the clock tree and from the
-global route after those scripts changed, and its placement and the stages
-before it, whose inputs had not changed in content, were kept (the placed
-database is byte for byte r14's). Synthesis names each buffer that it adds
-between kept nets after the net it drives, so the same inputs give the same
-netlist, and a run of the test command at 2 threads placed the same database,
-bit for bit, as r14 at 14 threads. After r15 the clock-leaf split (80 um, small and
-spare-only groups join a nearby leaf of the same ungated clock) and the global
-route's estimate changed. r17b built the clock tree and global route of
-3de6d74 on r15's placement. Since then only design.json (a new bench run) has
-changed among the inputs up to placement; the later flow commits change the
-ECO stage, and the leaf split only where the ECO stage calls it. r19 ran in a
-build folder that held copies of r17b's stages: there synthesis and the clock
-tree stage ran again at 1453d80 on the changed inputs and gave r17b's netlist
-and tree bit for bit (the tree at 14 threads, and at 4 threads in a separate
-folder), so the stages behind them kept r17b's files and the ECO stage ran on
-r17b's route. A rebuild from 1453d80 (or any commit up to 9b3a816) with
-the command in the table above takes r19's path (the routers ran at 14
-threads; other thread counts were not compared); from 53c179a on, the clock
-tree and global route stages differ, and a rebuild from ca880a7 (or any commit up to 0ee3e1f) with
-`ECO=0` takes r22's path (flow 7f91482; the commits after it change the ECO
-stage, which `ECO=0` leaves out, scripts that no stage runs, and documents). `.ci/run` from a fresh clone with an empty HOME passed at
-1453d80 in 15 min 35 s and at 36781d2 in 13 min 21 s, and placed the same
-database, bit for bit, as r15, r17b and r19 both times; at 53c179a it passed
-in 21 min 27 s (with a global route running beside it) and placed that
-database again; at ff92a2c it passed in 16 min 35 s, at a1f4d2c in 17 min 59 s (beside B0's sign-off run), and at 5594bb4 in 19 min 46 s (beside B0's
-sign-off run at 8 threads). On the mended RTL it passed at 52bb1f9 in 44 min 38 s (beside a global
-route, two placement trials and a mutant check), at 3f3e8bf in 33 min 57 s (beside r33's placement
-and clock tree) and at 2ef58ec, which leaves the placement stage's congestion route out of the test
-command, in 22 min 20 s (beside r33's global route), and at eefd975 in 27 min 29 s (beside r34's global
-route); at 3f3e8bf, 2ef58ec and eefd975 it placed r33's database bit for bit. At 97e26dd (the bench with
-tag_record) it passed in 39 min 47 s at a lower priority beside r34's detailed route and two placement
-trials, with survivor 11 the only mutant left, and at 8319467 in 59 min 42 s, also at a lower priority
-beside the router at 14 threads and a placement trial; unloaded it took 22 min 20 s at 2ef58ec. At 7cc9f8c it passed in 27 min 53 s at a lower priority beside the repair round's router. r27c ran in a build folder that held
-copies of r22's stages (their hashes matched at 304d74b and a4e051c, so no stage up to the detailed route
-ran again); a rebuild from a4e051c (or any commit up to 0ee3e1f) with its command in the table above takes r22's path and then
-r27c's (its routers ran at 14 threads; a rebuild of r27c itself was not run). r30 and r31 ran in a build folder that held
-copies of r27c's stages up to the router cleanup and its extraction (no stage up to the cleanup ran again);
-a rebuild from 120d2ef (or any commit up to 0ee3e1f) with r31's command takes r22's path, r27c's and then r31's (the routers ran
-at 14 threads; a rebuild of r31 itself from an empty build folder was not run). r16, r16b and r18 ran earlier versions of the ECO stage. The figures of the table above come from the commit named in each
-row. The RTL was frozen at 0f04acf for r31 and at 8ae6887 for the three
-mends above; 8ae6887 and every later commit give another netlist, so none of the rebuilds of r19 to r31
-above holds there. `runs/signoff.csv` is written by
+check. Each stage reruns only when the content of its inputs changes, and the
+same inputs and thread counts have given the same databases bit for bit
+(synthesis, placement and the clock tree were compared at 2, 4, 8 and 14
+threads). r31 ran in a build folder that held r27c's stages, which held
+r22's; a rebuild from 120d2ef (or any commit up to 0ee3e1f) with r31's
+command takes that path, but r31 itself was not rebuilt from an empty build
+folder, and 8ae6887 gives another netlist, so no commit from 8ae6887 on
+rebuilds r31. r35 ran from an empty build folder. `.ci/run` from a fresh
+clone with an empty HOME passed at 8c4c18e in 15 min 7 s at a lower
+priority beside r35's global route. `runs/signoff.csv` is written by
 `signoff run --record`.
