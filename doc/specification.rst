@@ -1079,10 +1079,10 @@ inputs are tied through M2 and above, so that B0 can rewire them without
 touching M1. For the same reason each spare gate output gets a VIA12 and a
 piece of M2 (38 to 58 nm) on a special net of its own once the layout's last
 route has run (``8_spare_access``). The via sits on the pin's vertical M1 bar,
-on the M2 track nearest mid-row that is clear. The piece keeps 36 nm end to
+on the M2 track nearest mid-row that is clear. The piece keeps 32 nm end to
 end to the shapes on its track, and to those on the next tracks either a
-parallel run at 18 nm or 20 nm in x or y, which holds the corner rule. The cut
-keeps 30 nm to every other V1 cut.
+parallel run at 18 nm or 21 nm corner to corner. The cut keeps 30 nm to every
+other V1 cut. An output without such a place gets no via and is listed.
 
 .. list-table:: Spares (r02)
    :header-rows: 1

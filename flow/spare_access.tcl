@@ -22,15 +22,15 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # clearances in nm (the database counts 1000 to the um)
 # The via's M2 enclosure reaches 14 each side and the piece is at least 37 long (M2's minimum
-# area of 0.000666 um2 at 18 wide). To a shape on the same track the piece keeps 36 end to end;
-# to one on the next track it keeps the 18 of a parallel run where the two overlap, and else 20 in
-# x or y, which holds the corner rule. The cut keeps 30 to every other V1 cut.
+# area of 0.000666 um2 at 18 wide). To a shape on the same track the piece keeps 32 end to end
+# (31 in the rules); to one on the next track it keeps the 18 of a parallel run where the two
+# overlap, and else 21 corner to corner (20 in the rules). The cut keeps 30 to every other V1 cut.
 set via_half_height 11
 set piece_half_width 9
 set piece_extents {{19 19} {14 24} {24 14} {14 29} {29 14} {24 24} {19 29} {29 19} {29 29}}
-set end_to_end 36
+set end_to_end 32
 set parallel_space 18
-set corner_space 20
+set corner_space 21
 set cut_space 30
 set search 120
 set bin_size 2000
@@ -235,7 +235,7 @@ proc clear {x y left right} {
             if {$gap_y < $parallel_space} {
                 return 0
             }
-        } elseif {$gap_x < $corner_space && $gap_y < $corner_space} {
+        } elseif {$gap_x * $gap_x + $gap_y * $gap_y < $corner_space * $corner_space} {
             return 0
         }
     }

@@ -106,4 +106,54 @@ Detailed route
 --------------
 
 The first stage started at 01:41 (an interruption of the working session
-left the build idle after the global route).
+left the build idle for two hours after the global route). The chain then ran
+on with ``make final`` and the same variables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Passes
+     - Violations after each pass
+     - Time
+     - Peak memory
+   * - ``7_droute_first``
+     - 0, 1
+     - 40,591; 11,065
+     - 53 min (r34: 2 h 43 min)
+     - 29.8 GB
+   * - ``7_droute``
+     - 0 to 8
+     - 9,908; 9,908; 9,908; 722; 228; 20; 13; 13; 0
+     - 24 min (r34: 78 min, 6 left)
+     - 26.9 GB
+
+No pin lacked an access point, so neither stage restarted.
+
+ECO stages
+----------
+
+The ECO stage read -15.57 ps of setup and -12.22 ps of hold on the routed
+layout's extraction. Its setup repair stopped with RSZ-0074 and ran again
+without rebuffering, which brought the estimate to +0.61 / +10.06 ps with 83
+cells added and 310 nets rerouted. Its route (two known pins unrouted, no
+restart) went 3,507; 582; 332; 40; 18; 18; 0, and the extraction of the
+result read -46.29 ps of setup (``entry_ready[30]``, ten ``entry_ready``
+flops from -46 to -27 ps, TNS -1.23 ns) and +7.71 ps of hold. The router
+cleanup had no marker to work on. The repair round added 78 cells and rerouted
+1,143 nets, and its route converged without a restart (6,547; 562; 289; 6; 0),
+where r34's had stalled at 5,292; its extraction read -73.59 ps of setup and
+-39.67 ps of hold. The last fix was running when this record was written.
+
+Spare output pieces on the routed layout
+----------------------------------------
+
+``flow/spare_access.tcl`` on ``7_droute`` (a trial folder, 2 threads, about
+two minutes) placed pieces on 1,536 of 1,600 outputs with 36 nm end to end
+and 20 nm in both x and y to the next track. For the 64 without a place,
+every candidate track above the pin was taken by a wire there (same-track
+conflicts outnumbered corner conflicts about three to one). With the rules'
+own distances plus 1 nm (32 nm end to end, 21 nm corner to corner), 1,554
+got a piece and 46 did not; these are listed in
+``reports/8_spare_access.rpt`` and fail ``check_spares.tcl``'s outputs
+check. B0 cannot reach such an output without a new VIA12.

@@ -405,12 +405,12 @@ means the stage was not reached or the figure was not taken.
      - 9,455 (r34e2 sign-off)
    * - r35 the frozen outline, spares at 2.3%, spare pieces after the last route, route in two stages (8c4c18e)
      - 8ae6887
-     - global route; detailed route's first stage running (``runs/r35_frozen_outline.rst``)
-     - +0.36 (global route)
-     - 0
-     - +5.18
-     - 0
+     - detailed route (0 violations), ECO stage and repair round routed clean; last fix running (``runs/r35_frozen_outline.rst``)
+     - -73.59 (repair round's extraction; +0.36 at the global route)
      - -
+     - -39.67
+     - 0
+     - 0 router violations
      - 50,459 synthesized
      - 12,854 (design area)
 

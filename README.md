@@ -26,9 +26,13 @@ bound). The bench's directed tests for them fail on 0f04acf and pass on
 The layout of 8ae6887, r35 (`runs/r35_frozen_outline.rst`), keeps the
 outline frozen with 0f04acf (die 23,704 um2), with the spares at 2.3% of
 the logic area so that it starts at 52.9%. It is placed, its clock tree is
-built and its global route has no overflow (+0.36 ps of setup and +5.18 ps
-of hold on the global route's estimate, at 8c4c18e); its detailed route is
-not finished, and the ECO stages, fill, GDS and sign-off have not run on it.
+built, its global route has no overflow (+0.36 ps of setup and +5.18 ps of
+hold on the global route's estimate, at 8c4c18e), and its detailed route
+ended with no violation in 77 minutes over two stages. The ECO stage and the
+repair round routed clean, but their extractions read -46.3 ps and then
+-73.6 ps of setup (hold -39.7 ps); the last fix and slew stages, the spare
+output pieces, fill, GDS and sign-off had not finished when this was
+written, and no figure of r35 is signed off.
 The earlier passes on 8ae6887 used an outline sized from the mended netlist
 (23,931 um2, over the die-area goal): r34e2, the last of them, reads SIGNOFF
 FAIL in `runs/r34e2_signoff.txt` (setup -10.34 ps, slews, 85 M2
@@ -136,7 +140,7 @@ what it needs and runs it.
 | `make signoff THREADS=14 DROUTE_END_ITER=12 ECO=0` | at ca880a7 to 0ee3e1f, the pass as r22's final layout was made: the head's flow up to the global route, the detailed route (at most thirteen router passes, nine were needed, 3 h 36 min at 14 threads), then fill, GDS, the project's checks and sign-off without the ECO stage |
 | `make signoff THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO=1 ECO_SCOPE=full` | at 4d8d376, r23: r22's path, then the ECO stage in full scope (20 min of routing) |
 | `make b0 THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=5 ECO_SCOPE=timing` | at 760cb0c to 0ee3e1f, B0 on r31 (run 10), then `signoff run signoff/honeydew_art_b0.toml -j 14 --out build/signoff_b0`; with `ECO=2` at ec29319 to 9f94f3c, B0 on r27c (run 9); with `ECO=0` and r22's variables, B0 on r22 (run 8 at 79721b2 had the older credit arrangement) |
-| `make signoff THREADS=14 DROUTE_FIRST_END_ITER=1 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=5 ECO_SCOPE=timing` | from 8c4c18e, r35's command (`runs/r35_frozen_outline.rst`): the frozen outline, the seeded placement, the clock tree, the global route (30 min), the detailed route in two stages (passes 0 and 1, then up to thirteen more from the first stage's database), r31's ECO chain, the spare outputs' VIA12s and M2 pieces (`8_spare_access`), fill, GDS, the project's checks and both levels' sign-off; r35 has reached the detailed route |
+| `make signoff THREADS=14 DROUTE_FIRST_END_ITER=1 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=5 ECO_SCOPE=timing` | from 8c4c18e, r35's command (`runs/r35_frozen_outline.rst`): the frozen outline, the seeded placement, the clock tree, the global route (30 min), the detailed route in two stages (passes 0 and 1, then up to thirteen more from the first stage's database), r31's ECO chain, the spare outputs' VIA12s and M2 pieces (`8_spare_access`), fill, GDS, the project's checks and both levels' sign-off; r35 has reached the repair round |
 | `make final THREADS=14 DROUTE_FIRST_END_ITER=1 DROUTE_SECOND_END_ITER=2 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=2 ECO_SCOPE=timing` | at 7cc9f8c to 8d8436e, r34e2 on the outline sized from the mended netlist: the route in three stages with the spare pieces added after the first (`7_spare_access`), the ECO stage and the router cleanup, fill and GDS; with `ECO=5` the repair round's route stalled at 5,292 markers (`runs/r34_eased_global_route.rst`) |
 | `make signoff THREADS=14 DROUTE_END_ITER=10 ECO_END_ITER=16` | at 1453d80 to 9b3a816, the pass as r19's final layout was made: r17b's route, then the ECO stage of that time (thirteen router passes, 3 h 33 min at 14 threads) |
 | `make signoff THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=5 ECO_SCOPE=timing` | at 120d2ef to 0ee3e1f, r31, the last layout signed off: r22's path, the ECO stage repairing setup and hold alone (57 min with two route restarts), the router cleanup (`flow/eco_clean.tcl`, 16 min), the repair round (`flow/eco_round.tcl`: far clock sinks, slow nets' drivers, setup and hold; 18 min of routing), the last setup and hold fix on its extraction (`flow/eco_fix.tcl`, 16 min of routing), the last slew fix (`flow/eco_slew.tcl`, 13 min of routing), fill, GDS, the project's checks and sign-off; `ECO=5` and `ECO_SCOPE=timing` are the defaults. From a build folder that holds r22's stages the chain after the route takes about 2 h 30 min at 14 threads, and the first route 3 h 36 min |
