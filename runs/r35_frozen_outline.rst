@@ -157,3 +157,11 @@ own distances plus 1 nm (32 nm end to end, 21 nm corner to corner), 1,554
 got a piece and 46 did not; these are listed in
 ``reports/8_spare_access.rpt`` and fail ``check_spares.tcl``'s outputs
 check. B0 cannot reach such an output without a new VIA12.
+
+The platform's KLayout rule deck was run on a clip of that trial layout (the
+trial's DEF streamed with the cell layouts, cut to 1 um windows around the
+first 400 of the 1,554 pieces, 30 merged windows). It reported no M2 or V1
+marker within 100 nm of any of those 400 vias; its 33 M2 and V1 spacing
+markers lie farther out, and its width and enclosure markers lie on the
+clip's edges. This is a trial on part of the pieces, not the sign-off's DRC,
+which has not run on r35.
