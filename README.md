@@ -178,5 +178,6 @@ command takes that path, but r31 itself was not rebuilt from an empty build
 folder, and 8ae6887 gives another netlist, so no commit from 8ae6887 on
 rebuilds r31. r35 ran from an empty build folder. `.ci/run` from a fresh
 clone with an empty HOME passed at 8c4c18e in 15 min 7 s at a lower
-priority beside r35's global route. `runs/signoff.csv` is written by
+priority beside r35's global route, and at 1bb7266 (the flow up to placement
+unchanged) in 18 min 3 s beside r35's last fix. `runs/signoff.csv` is written by
 `signoff run --record`.
