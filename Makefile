@@ -143,7 +143,7 @@ $(BUILD)/6_groute.odb: $(BUILD)/6_groute.inputs
 	$(call run,$(OPENROAD) flow/global_route.tcl,6_groute)
 	touch $@
 
-$(BUILD)/7_droute_first.inputs: $(BUILD)/6_groute.odb flow/detail_route.tcl flow/route_restart.tcl $(SETTINGS) FORCE | $(BUILD)
+$(BUILD)/7_droute_first.inputs: $(BUILD)/6_groute.odb flow/detail_route.tcl flow/route_restart.tcl flow/spare_pins.tcl $(SETTINGS) FORCE | $(BUILD)
 	$(call inputs,$(shell openroad -version) passes $(DROUTE_FIRST_END_ITER))
 
 $(BUILD)/7_droute_first.odb: $(BUILD)/7_droute_first.inputs
@@ -211,7 +211,7 @@ $(BUILD)/7_eco_slew.odb: $(BUILD)/7_eco_slew.inputs
 	touch $@
 
 # a VIA12 and an M2 piece on every spare gate output, for B0, once no stage routes any more
-$(BUILD)/8_spare_access.inputs: $(FINAL_START) flow/spare_access.tcl $(SETTINGS) FORCE | $(BUILD)
+$(BUILD)/8_spare_access.inputs: $(FINAL_START) flow/spare_access.tcl flow/spare_pins.tcl $(SETTINGS) FORCE | $(BUILD)
 	$(call inputs,$(shell openroad -version) start $(FINAL_START))
 
 $(BUILD)/8_spare_access.odb: $(BUILD)/8_spare_access.inputs

@@ -21,6 +21,13 @@ if {$start ne "6_groute"} {
     clear_nondefault_rules $stage
 }
 
+# the first route keeps a via place free on every spare gate output (flow/spare_pins.tcl); the
+# obstructions stay in the database through the ECO stages' routes and come off at 8_spare_access
+if {$start eq "6_groute"} {
+    source flow/spare_pins.tcl
+    spare_reserve [ord::get_db_block]
+}
+
 # detailed route
 # DROUTE_END_ITER cuts the router's passes short for a first pass whose violations are listed.
 set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]

@@ -70,19 +70,9 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10
 set_dont_use $hold_cells
 
-set locked {}
-foreach inst [$block getInsts] {
-    set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]] &&
-        [dict get $before [$inst getName]] eq $state} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+# legalization, with the moved cells' nets estimated again at their legal places (eco_legalize,
+# flow/eco_repair.tcl)
+eco_legalize eco_fix $block $before
 check_placement
 puts "eco_fix: after the repair, on extracted parasitics, changed nets estimated from placement"
 report_worst_slack -max

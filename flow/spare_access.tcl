@@ -13,20 +13,19 @@ file mkdir $report_dir
 # gets the same on that driver. The pieces go in after the last route of the layout: on r34 they
 # went in between two route stages, and 85 of them ended up in M2 corner spacing (M2.S.6) with the
 # router's later line ends on the next track, which the router does not count against a special
-# net's piece.
+# net's piece. The route kept each output's first via place free behind obstructions
+# (spare_reserve, flow/spare_pins.tcl), which come off here before the routed shapes are read.
+source flow/spare_pins.tcl
+spare_release $block
 set via12 [$tech findVia VIA12]
-set m1 [$tech findLayer M1]
 set m2 [$tech findLayer M2]
-set tracks [[$block findTrackGrid $m2] getGridY]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # clearances in nm (the database counts 1000 to the um)
 # The via's M2 enclosure reaches 14 each side and the piece is at least 37 long (M2's minimum
 # area of 0.000666 um2 at 18 wide). To a shape on the same track the piece keeps 32 end to end
 # (31 in the rules); to one on the next track it keeps the 18 of a parallel run where the two
 # overlap, and else 21 corner to corner (20 in the rules). The cut keeps 30 to every other V1 cut.
-set via_half_height 11
-set piece_half_width 9
+set piece_half_width $spare_piece_half_width
 set piece_extents {{19 19} {14 24} {24 14} {14 29} {29 14} {24 24} {19 29} {29 19} {29 29}}
 set end_to_end 32
 set parallel_space 18
@@ -255,61 +254,7 @@ proc clear {x y left right} {
     return 1
 }
 
-# via places on the pin's vertical M1 bars, on M2 tracks, the via's M1 inside the bar, those
-# farther from the rails at the row edges first
-proc candidates {iterm} {
-    global m1 tracks via_half_height row_height
-    set found {}
-    foreach shape [$iterm getGeometries] {
-        lassign $shape layer rect
-        if {$layer ne $m1 || [$rect dx] > 18 || [$rect dy] < 2 * $via_half_height} {
-            continue
-        }
-        set x [expr {([$rect xMin] + [$rect xMax]) / 2}]
-        foreach y $tracks {
-            if {$y - $via_half_height < [$rect yMin] || $y + $via_half_height > [$rect yMax]} {
-                continue
-            }
-            set in_row [expr {$y % $row_height}]
-            set edge [expr {min($in_row, $row_height - $in_row)}]
-            lappend found [list $x $y $edge]
-        }
-    }
-    return [lsort -integer -decreasing -index 2 $found]
-}
-
-set spares {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![string match spare_* [$inst getName]] || [$master isSequential] || [string match TIE* [$master getName]]} {
-        continue
-    }
-    lappend spares $inst
-}
-
-# outputs to reach: spare gate outputs on no net, and drivers of nets that nothing reads in A0
-# (drop_pulse and status_sel, kept for B0)
-set targets {}
-foreach inst $spares {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getNet] ne "NULL"} {
-            continue
-        }
-        lappend targets $iterm
-    }
-}
-set unread {}
-foreach net [$block getNets] {
-    set iterms [$net getITerms]
-    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength $iterms] != 1 || [llength [$net getBTerms]] > 0} {
-        continue
-    }
-    set iterm [lindex $iterms 0]
-    if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock] && [$net getWire] eq "NULL"} {
-        lappend targets $iterm
-        lappend unread [$net getName]
-    }
-}
+lassign [spare_targets $block] targets unread
 puts "spare access: [llength $targets] outputs, [llength $unread] of them on nets that nothing reads ($unread)"
 
 set bare {}
@@ -317,7 +262,7 @@ set outputs 0
 foreach iterm $targets {
     set inst [$iterm getInst]
     set best {}
-    foreach candidate [candidates $iterm] {
+    foreach candidate [spare_candidates $block $iterm] {
         lassign $candidate x y
         foreach extent $piece_extents {
             lassign $extent left right
