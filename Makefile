@@ -272,11 +272,20 @@ b0-rtl: eco/b0_rtl.patch eco/apply_b0.sh eco/b0_design.py $(RTL) design.json
 	eco/apply_b0.sh $(B0_BUILD)/rtl
 	python3 eco/b0_design.py $(B0_BUILD)/rtl $(B0_BUILD)/design.json
 
-# B0's netlist, the reference of its equivalence check
-b0-synth: b0-rtl
-	mkdir -p $(B0_BUILD)/logs
+# B0's netlist, the reference of its equivalence check; it runs again only when its inputs'
+# content changes, as A0's stages do
+b0-synth: $(B0_BUILD)/1_synth.v
+
+$(B0_BUILD)/1_synth.inputs: eco/b0_rtl.patch eco/apply_b0.sh eco/b0_design.py design.json $(RTL) flow/synth.tcl $(SETTINGS) FORCE
+	@mkdir -p $(B0_BUILD)/logs
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(shell yosys -V) depth $(TRACKER_DEPTH)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(B0_BUILD)/1_synth.v: $(B0_BUILD)/1_synth.inputs
+	$(MAKE) b0-rtl
 	SYNTH_BUILD=$(B0_BUILD) SYNTH_DESIGN=$(B0_BUILD)/design.json yosys -c flow/synth.tcl \
 	    > $(B0_BUILD)/logs/1_synth.log 2>&1 || { tail -n 40 $(B0_BUILD)/logs/1_synth.log; exit 1; }
+	touch $@
 
 # B0's layout: the spare rewiring on A0's final database, its new wires routed in a scratch
 # session that holds every other net, spliced back, then its GDS. A round whose route ends with
