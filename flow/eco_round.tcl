@@ -350,11 +350,22 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10
 set_dont_use $hold_cells
 
-clock_far_sink_release $far_sink_buffers
 # legalization, with the moved cells' nets estimated again at their legal places (eco_legalize,
-# flow/eco_repair.tcl)
+# flow/eco_repair.tcl), then a second repair on those estimates and a second legalization, which
+# moves only what that repair changes. On r36 the ECO stage (one repair) read -17.86 ps before the
+# repair and -82.19 ps after legalization once the 83 cells that it moved (0.83 um on average,
+# 4.75 um at most) had their nets estimated at their legal places.
+eco_legalize eco_round $block $before
+puts "eco_round: after legalization, the moved cells' nets estimated at their legal places"
+report_worst_slack -max
+report_worst_slack -min
+eco_repair_setup eco_round -setup_margin 20 -repair_tns 100 -max_passes 10 -skip_buffer_removal
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 10
+set_dont_use $hold_cells
 eco_legalize eco_round $block $before
 check_placement
+clock_far_sink_release $far_sink_buffers
 puts "eco_round: after the repair, on extracted parasitics, changed nets estimated from placement"
 report_worst_slack -max
 report_worst_slack -min
