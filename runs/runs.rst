@@ -405,7 +405,7 @@ means the stage was not reached or the figure was not taken.
      - 9,455 (r34e2 sign-off)
    * - r35 the frozen outline, spares at 2.3%, spare pieces after the last route, route in two stages (8c4c18e)
      - 8ae6887
-     - detailed route (0 violations), ECO stage and repair round routed clean; last fix running (``runs/r35_frozen_outline.rst``)
+     - detailed route (0 violations), ECO stage and repair round routed clean; the last fix was running when the working session ended, and the build folder did not survive, so r35 has no later figure (``runs/r35_frozen_outline.rst``)
      - -73.59 (repair round's extraction; +0.36 at the global route)
      - -
      - -39.67
@@ -413,6 +413,16 @@ means the stage was not reached or the figure was not taken.
      - 0 router violations
      - 50,459 synthesized
      - 12,854 (design area)
+   * - r36 r35 with each spare output's via place kept free through the route, ECO estimates at legal places (3eb7379, b820ccb)
+     - 8ae6887
+     - detailed route in two stages (0 violations, 3 h 23 min); ECO stage -17.86 ps before its repair, -82.19 ps after legalization on the legal places' estimates; its route and the rest of the chain running (``runs/r36_reserved_spare_places.rst``)
+     - -17.86 (routed layout's extraction, before the ECO stage's repair; -82.19 on its estimate after legalization)
+     - -0.374 (routed layout's extraction)
+     - -12.09 (routed layout's extraction)
+     - 0
+     - 0 router violations
+     - 50,459 synthesized
+     - -
 
 RTL freeze
 ----------
