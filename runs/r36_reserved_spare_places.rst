@@ -83,7 +83,15 @@ resistance, 1.6 times its capacitance), so -82.19 ps may overstate the
 routed result; the extraction after the stage's route settles it.
 91 cells were added and 342 nets routed again.
 
-The ECO stage's route and the rest of the chain (router cleanup, repair
-round, last fix, slew fix, spare pieces, fill, GDS) were running when this
-record was written; no figure of r36 after the ECO stage's repair is
-recorded here, and r36 has not been signed off.
+The stage's route ended with no violation and no restart (4,138; 711; 477;
+then down to 77, 13, 11, 5, 5, 0, 0 markers). On its extraction setup read
+-37.18 ps (TNS -0.961 ns) and hold +7.65 ps (r35: -46.29 ps, TNS -1.23 ns,
++7.71 ps). The routed result thus lies between the two estimates: the
+estimate at the legal places overstated the loss by 45 ps, as the 1.8 / 1.6
+wire scale on every moved cell's net would, and r35's estimate before
+legalization understated it by 47 ps. The router cleanup had no marker to
+work on.
+
+The repair round (with its second repair after legalization) and the rest of
+the chain (last fix, slew fix, spare pieces, fill, GDS) were running when
+this record was written; r36 has not been signed off.

@@ -415,7 +415,7 @@ means the stage was not reached or the figure was not taken.
      - 12,854 (design area)
    * - r36 r35 with each spare output's via place kept free through the route, ECO estimates at legal places (3eb7379, b820ccb)
      - 8ae6887
-     - detailed route in two stages (0 violations, 3 h 23 min); ECO stage -17.86 ps before its repair, -82.19 ps after legalization on the legal places' estimates; its route and the rest of the chain running (``runs/r36_reserved_spare_places.rst``)
+     - detailed route in two stages (0 violations, 3 h 23 min); ECO stage -17.86 ps before its repair, -82.19 ps after legalization on the legal places' estimates, -37.18 ps on its routed layout's extraction (hold +7.65 ps); repair round and the rest of the chain running (``runs/r36_reserved_spare_places.rst``)
      - -17.86 (routed layout's extraction, before the ECO stage's repair; -82.19 on its estimate after legalization)
      - -0.374 (routed layout's extraction)
      - -12.09 (routed layout's extraction)

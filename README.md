@@ -34,6 +34,8 @@ setup reads -17.86 ps and hold -12.09 ps before the ECO stage. The ECO
 stage's report after legalization, which now estimates the nets of the cells
 that legalization moved at their legal places, read -82.19 ps; the repair
 round and the last fix therefore repair a second time after legalization.
+The ECO stage's routed layout reads -37.18 ps of setup and +7.65 ps of hold
+on its extraction (r35: -46.29 ps).
 The ECO chain, the spare output pieces, fill, GDS and sign-off of r36 had
 not finished when this was written, and no figure of 8ae6887's layout is
 signed off. r35 (`runs/r35_frozen_outline.rst`), the pass before it, reached
