@@ -2420,6 +2420,59 @@ module honeydew_art_tb;
 
   // register ring
 
+  // atomics on lines of their own are answered while the host holds their replies, so each keeps its tracker
+  // entry and its reply-order entry until the reply is taken. With unmapped set, every fourth one misses the
+  // ranges and is answered at once.
+  task automatic held_reply_status(int count, int released, bit unmapped);
+    operation held [$];
+    logic [31:0] data;
+    logic [31:0] expected;
+    longint start;
+    longint still;
+    int replies;
+    int entries;
+    bit answered;
+    wait_idle();
+    rsp_ready_hold = 1;
+    for (int i = 0; i < count; i++)
+      host_send(stimulus.random_atomic(stimulus.host_address((unmapped && i % 4 == 3) ? 7 : 0, 60, i, 0)));
+    wait_accepted(0);
+    held = accepted_log[accepted_log.size() - count:accepted_log.size() - 1];
+    replies = host_reply_count;
+
+    for (int step = 0; step < ((released > 0) ? 2 : 1); step++) begin
+      // at rest
+      start = cycle;
+      do begin
+        @(negedge clk);
+        if (cycle - start > 2000) fail($sformatf("bench: %0d atomics with held replies not at rest", count));
+        answered = 1;
+        foreach (held[i]) if (!held[i].answered) answered = 0;
+      end while (!answered || !partner.idle() || cycle - last_activity <= 24);
+
+      still = last_activity;
+      entries = count - (host_reply_count - replies);
+      expected = {8'd0, 8'(entries), 8'(partner.balance), 8'(entries)};
+      reg_read(ADDRESS_STATUS, data);
+      if (last_activity != still) fail("bench: traffic during the STATUS read at rest");
+      if (data !== expected)
+        fail($sformatf("STATUS reads %08h at rest with %0d atomics answered and their host replies held, expected %08h (reply-order entries %0d of %0d, tracker entries %0d of %0d, credits %0d of %0d)",
+                       data, entries, expected, data[23:16], entries, data[7:0], entries, data[15:8], partner.balance));
+
+      // some replies taken
+      if (step == 0 && released > 0) begin
+        rsp_ready_hold = 0;
+        wait_host_reply(replies + released, 200);
+        rsp_ready_hold = 1;
+      end
+    end
+
+    rsp_ready_hold = 0;
+    wait_idle();
+    reg_check(ADDRESS_STATUS);
+    if (unmapped) drain_events();
+  endtask
+
   task automatic test_ring();
     logic [31:0] data;
     logic [1:0] status;
@@ -2526,6 +2579,14 @@ module honeydew_art_tb;
     end
     check_event_registers();
     progress("events around register accesses done");
+
+    // tracker and reply-order counts at rest
+    held_reply_status(1, 0, 0);
+    held_reply_status(5, 2, 0);
+    held_reply_status(23, 9, 1);
+    held_reply_status(42, 17, 0);
+    held_reply_status(DEPTH, 6, 0);
+    progress("counts with held host replies done");
 
     // a second request to a busy node
     for (int round = 0; round < 3; round++) begin
