@@ -22,10 +22,15 @@ set m2 [$tech findLayer M2]
 
 # clearances in nm (the database counts 1000 to the um)
 # The via's M2 enclosure reaches 14 each side and the piece is at least 37 long (M2's minimum
-# area of 0.000666 um2 at 18 wide). To a shape on the same track the piece keeps 32 end to end
+# area of 0.000666 um2 at 18 wide). The router's rule check, which sign-off runs, reads a special
+# wire's box as a path and extends it by half its width at both ends, so the clearances count from
+# the piece lengthened by 9 at each end. To a shape on the same track the piece keeps 32 end to end
 # (31 in the rules); to one on the next track it keeps the 18 of a parallel run where the two
-# overlap, and else 21 corner to corner (20 in the rules). The cut keeps 30 to every other V1 cut.
+# overlap. Corner to corner the rule asks for 20 in x or in y, not along the diagonal (the router's
+# check marks a line end 18 above and 16 beside a corner), so the piece keeps 21 in one of them.
+# The cut keeps 30 to every other V1 cut.
 set piece_half_width $spare_piece_half_width
+set piece_read_extension $spare_piece_half_width
 set piece_extents {{19 19} {14 24} {24 14} {14 29} {29 14} {24 24} {19 29} {29 19} {29 29}}
 set end_to_end 32
 set parallel_space 18
@@ -217,9 +222,9 @@ proc nearby {layer xl yl xh yh} {
 
 # a piece from x - left to x + right and its cut at (x, y), against every other net's shapes
 proc clear {x y left right} {
-    global piece_half_width end_to_end parallel_space corner_space cut_space
-    set xl [expr {$x - $left}]
-    set xh [expr {$x + $right}]
+    global piece_half_width piece_read_extension end_to_end parallel_space corner_space cut_space
+    set xl [expr {$x - $left - $piece_read_extension}]
+    set xh [expr {$x + $right + $piece_read_extension}]
     set yl [expr {$y - $piece_half_width}]
     set yh [expr {$y + $piece_half_width}]
     foreach shape [nearby M2 $xl $yl $xh $yh] {
@@ -234,7 +239,7 @@ proc clear {x y left right} {
             if {$gap_y < $parallel_space} {
                 return 0
             }
-        } elseif {$gap_x * $gap_x + $gap_y * $gap_y < $corner_space * $corner_space} {
+        } elseif {$gap_x < $corner_space && $gap_y < $corner_space} {
             return 0
         }
     }
@@ -259,6 +264,7 @@ puts "spare access: [llength $targets] outputs, [llength $unread] of them on net
 
 set bare {}
 set outputs 0
+set pieces [dict create]
 foreach iterm $targets {
     set inst [$iterm getInst]
     set best {}
@@ -283,7 +289,8 @@ foreach iterm $targets {
     lassign $best x y left right
 
     set net [$iterm getNet]
-    if {$net eq "NULL"} {
+    set created [expr {$net eq "NULL"}]
+    if {$created} {
         set net [odb::dbNet_create $block "[$inst getName]_out"]
         # the spares are dont_touch from placement, and odb refuses the connection until it is lifted
         $inst setDoNotTouch 0
@@ -298,15 +305,78 @@ foreach iterm $targets {
         [expr {$x + $right}] [expr {$y + $piece_half_width}] NONE
     $net setDoNotTouch 1
     add_via [$net getName] $via12 $x $y
-    add_shape M2 [$net getName] [expr {$x - $left}] [expr {$y - $piece_half_width}] \
-        [expr {$x + $right}] [expr {$y + $piece_half_width}]
+    add_shape M2 [$net getName] [expr {$x - $left - $piece_read_extension}] [expr {$y - $piece_half_width}] \
+        [expr {$x + $right + $piece_read_extension}] [expr {$y + $piece_half_width}]
+    dict set pieces [$net getName] [list $iterm $wire $created $pin_name $x $y]
     incr outputs
 }
+
+# the router's own rule check around the pieces
+# Sign-off runs this check on the final layout. A piece that it marks comes off again and its
+# output is listed without a place. The check over the whole die also marks false spots at its
+# tiles' edges, so each marked piece is checked again in a box of its own.
+proc piece_markers {box report} {
+    drt::check_drc -box $box -output_file $report
+    set channel [open $report]
+    set text [string trimright [read $channel] "\n"]
+    close $channel
+    set lines [expr {$text eq "" ? {} : [split $text "\n"]}]
+    if {[llength $lines] % 3 != 0} {
+        error "spare access: $report is not in markers of three lines"
+    }
+    set marked {}
+    foreach {type sources box_line} $lines {
+        if {![regexp {^violation type: } $type] || ![regexp {^\s+srcs: (.*)$} $sources -> names]
+            || ![regexp {^\s+bbox = } $box_line]} {
+            error "spare access: marker not read in $report: $type / $sources / $box_line"
+        }
+        foreach source [regexp -all -inline {\S+} $names] {
+            if {[string match net:* $source]} {
+                lappend marked [string range $source 4 end]
+            }
+        }
+    }
+    return $marked
+}
+
+set die [$block getDieArea]
+set suspects {}
+foreach name [piece_markers [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $report_dir/8_spare_access_drc.rpt] {
+    if {[dict exists $pieces $name] && $name ni $suspects} {
+        lappend suspects $name
+    }
+}
+set removed {}
+foreach name $suspects {
+    lassign [dict get $pieces $name] iterm wire created pin_name x y
+    set box [list [expr {$x - 1000}] [expr {$y - 1000}] [expr {$x + 1000}] [expr {$y + 1000}]]
+    if {$name ni [piece_markers $box $report_dir/8_spare_access_piece.rpt]} {
+        continue
+    }
+    set net [$iterm getNet]
+    odb::dbSWire_destroy $wire
+    $net setDoNotTouch 0
+    $net clearSpecial
+    $iterm clearSpecial
+    if {$created} {
+        set inst [$iterm getInst]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $inst setDoNotTouch 1
+        odb::dbNet_destroy $net
+    }
+    lappend removed $pin_name
+    lappend bare $pin_name
+    incr outputs -1
+}
+file delete $report_dir/8_spare_access_piece.rpt
+puts "spare access: the router's check marked [llength $suspects] pieces over the die, [llength $removed] of them again in their own box, which came off ([lrange $removed 0 9])"
 
 set handle [open $report_dir/8_spare_access.rpt w]
 puts $handle "outputs [llength $targets]"
 puts $handle "reached $outputs"
 puts $handle "bare [llength $bare]"
+puts $handle "marked [llength $removed]"
 foreach pin_name $bare {
     puts $handle "bare $pin_name"
 }
