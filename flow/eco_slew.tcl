@@ -8,9 +8,10 @@ set_thread_count $threads
 # gives the driver of each net over the limit the smallest larger size of its own cell family and
 # threshold (flow/eco_round.tcl, driver_sizes) that brings the net's pins under the limit less a
 # margin. A cell of another drive strength keeps its wires, so the extraction stays valid for the
-# nets that it drives, and no estimate is set up: every net keeps its extracted parasitics. The
-# resized cells are legalized with all others locked, their nets routed again as in the repair
-# round, and setup, hold and slew are read on the new extraction.
+# nets that it drives, and no estimate is set up: every net keeps its extracted parasitics. A net
+# that the largest size leaves over the limit gets a buffer for its slow loads. The resized and
+# new cells are legalized with all others locked, their nets routed again as in the repair round,
+# and setup, hold and slew are read on the new extraction.
 source $platform_dir/liberty_suppressions.tcl
 read_db $build_dir/7_eco_fix.odb
 source flow/corners.tcl
@@ -139,6 +140,59 @@ dict for {name net} [slew_nets] {
         $name $slew_before [net_worst_slew $net]]
 }
 puts "eco_slew: $upsized drivers upsized"
+
+# nets that the largest size leaves over the limit
+# A wire that is long against its loads keeps its slew whatever the driver's size: on r37's global
+# route place9001 (BUFx6f) stood 75 um from its 13 loads, and on a run of e3c76e6, which ended
+# with this stage, sign-off read up to 355.6 ps at them at SS. As in the repair round, the
+# loads over the target get a buffer of their own at their centre, and a driver pin over it a
+# buffer beside it that takes all its loads.
+# insert_buffer places its buffer through the detailed placer, whose grid check_placement builds
+# (without it insert_buffer crashed in dpl::Opendp::pointOffMacro)
+check_placement
+set buffered 0
+dict for {name net} [slew_nets] {
+    set loads {}
+    set driver_pin ""
+    foreach pin [get_pins -of_objects $net] {
+        set worst 0.0
+        foreach value [list [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]] {
+            if {$value ne "" && $value > $worst} {
+                set worst $value
+            }
+        }
+        if {$worst <= $slew_target_ps} {
+            continue
+        }
+        if {[get_property $pin direction] eq "input"} {
+            lappend loads $pin
+        } else {
+            set driver_pin $pin
+        }
+    }
+    if {$driver_pin ne ""} {
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        lassign [[sta::sta_to_db_pin $driver_pin] getAvgXY] found x y
+        set centre [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    } elseif {[llength $loads] > 0} {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach pin $loads {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set centre [list [expr {$sum_x / [llength $loads] / $dbu}] [expr {$sum_y / [llength $loads] / $dbu}]]
+    } else {
+        continue
+    }
+    puts [format "eco_slew: %s, %.1f ps after upsizing, %d loads buffered at %.1f, %.1f um%s" $name \
+        [net_worst_slew $net] [llength $loads] {*}$centre [expr {$driver_pin ne "" ? " beside its driver" : ""}]]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net $net -load_pins $loads -location $centre \
+        -buffer_name eco_slew_buffer_$buffered -net_name eco_slew_net_$buffered
+    incr buffered
+}
+puts "eco_slew: $buffered nets buffered"
 puts "eco_slew: after the upsizing, on the extraction"
 report_worst_slack -max
 report_worst_slack -min
