@@ -332,7 +332,29 @@ proc leaf_changes {chain} {
     return $changes
 }
 
+# whether a clock gate lies between a clock pin and its root
+proc clock_gated {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return 1
+        }
+        if {![regexp {^(BUF|INV)} $master]} {
+            return 0
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return 0
+}
+
 set new_chains {}
+set moved_ends 0
 foreach chain $chains {
     # a flop whose functional output feeds the next flop's D stays ahead of it
     set units {}
@@ -362,7 +384,7 @@ foreach chain $chains {
         }
         lappend keyed [list [expr {$sum_x / [llength $group]}] $group]
     }
-    set new_chain {}
+    set new_units {}
     set upward 1
     foreach entry [lsort -real -index 0 $keyed] {
         set ordered {}
@@ -371,12 +393,47 @@ foreach chain $chains {
         }
         set ordered [lsort -integer -index 0 [expr {$upward ? "-increasing" : "-decreasing"}] $ordered]
         foreach item $ordered {
-            lappend new_chain {*}[lindex $item 1]
+            lappend new_units [lindex $item 1]
         }
         set upward [expr {!$upward}]
     }
+
+    # ends on ungated flops
+    # Sign-off times the scan ports in the mission mode too, so each chain's first and last flop
+    # are port registers, which must clock within 5% of the period of the mean arrival. Gated
+    # flops clock later than the rest (on a run of e3c76e6 the end of chain 2, entry_dest[125] on
+    # a tracker entry leaf, clocked 130.1 ps after the mean at SS), so where a chain would begin or
+    # end on one, the nearest lone ungated flop of that chain, not a spare, takes the place.
+    foreach end {last first} {
+        set order [expr {$end eq "last" ? [lreverse $new_units] : $new_units}]
+        set found -1
+        for {set i 0} {$i < [llength $order]} {incr i} {
+            set unit [lindex $order $i]
+            set flop [lindex $unit 0]
+            if {[llength $unit] == 1 && ![string match spare_* [$flop getName]] &&
+                ![clock_gated [$flop findITerm CLK]]} {
+                set found $i
+                break
+            }
+        }
+        if {$found < 0} {
+            error "scan: a chain has no lone ungated flop for its $end place"
+        }
+        if {$found == 0} {
+            continue
+        }
+        set unit [lindex $order $found]
+        set order [linsert [lreplace $order $found $found] 0 $unit]
+        set new_units [expr {$end eq "last" ? [lreverse $order] : $order}]
+        incr moved_ends
+    }
+    set new_chain {}
+    foreach unit $new_units {
+        lappend new_chain {*}$unit
+    }
     lappend new_chains $new_chain
 }
+puts "scan: $moved_ends chain ends moved onto ungated flops"
 
 # restitch
 foreach chain $chains {

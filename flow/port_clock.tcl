@@ -55,18 +55,16 @@ proc port_clock_mean {} {
 # the flops on the mission mode's port paths, as a dict of name -> sta cell
 proc port_clock_registers {} {
     set_case_analysis 0 [get_ports {scan_en test_mode}]
+    # Sign-off times the scan ports in the mission mode too, so the flop at each chain's end is a
+    # port register there: on a run of e3c76e6 the end of chain 2 (entry_dest[125], on a gated
+    # tracker leaf) clocked 130.1 ps after the mean at SS, where this set had left it out.
     set inputs {}
     foreach port [all_inputs -no_clocks] {
-        if {![regexp {^(scan_|test_mode)} [get_full_name $port]]} {
+        if {[get_full_name $port] ni {scan_en test_mode}} {
             lappend inputs $port
         }
     }
-    set outputs {}
-    foreach port [all_outputs] {
-        if {![string match scan_* [get_full_name $port]]} {
-            lappend outputs $port
-        }
-    }
+    set outputs [all_outputs]
     set pins {}
     foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
             -endpoint_path_count 1 -unique_paths_to_endpoint] {
