@@ -28,10 +28,24 @@ set m2 [$tech findLayer M2]
 # (31 in the rules); to one on the next track it keeps the 18 of a parallel run where the two
 # overlap. Corner to corner the rule asks for 20 in x or in y, not along the diagonal (the router's
 # check marks a line end 18 above and 16 beside a corner), so the piece keeps 21 in one of them.
-# The cut keeps 30 to every other V1 cut.
+# The cut keeps 30 to every other V1 cut. The pieces within the reserved place come first, then
+# longer ones up to 59 on either side, which reach past a line end on the next track where the
+# short ones would meet its corner (on r37's route the spare tie nets' line ends left 33 outputs
+# without a place with the short pieces alone, and none with the longer ones).
 set piece_half_width $spare_piece_half_width
 set piece_read_extension $spare_piece_half_width
 set piece_extents {{19 19} {14 24} {24 14} {14 29} {29 14} {24 24} {19 29} {29 19} {29 29}}
+set longer {}
+foreach left {14 19 24 29 34 39 44 49 54 59} {
+    foreach right {14 19 24 29 34 39 44 49 54 59} {
+        if {$left > 29 || $right > 29} {
+            lappend longer [list [expr {$left + $right}] $left $right]
+        }
+    }
+}
+foreach entry [lsort -integer -index 0 $longer] {
+    lappend piece_extents [lrange $entry 1 2]
+}
 set end_to_end 32
 set parallel_space 18
 set corner_space 21

@@ -67,10 +67,9 @@ proc spare_candidates {block iterm} {
 # On r35's detailed route 46 of 1,600 outputs had no clear place for a via and piece after the
 # route: every M2 track over the pin carried a wire within the clearances. Ahead of the first
 # detailed route each output's first via place gets an obstruction on M2 from 41 nm left to 41 nm
-# right of the via (the longest piece reaches 29 nm, so a line end on the same track that keeps
-# the router's spacing to the obstruction stays over 32 nm from any piece) and one on V1 over the
-# via's cut. The router keeps its spacing rules to both, so no other net's cut comes within the cut
-# spacing of the via. 8_spare_access takes them off and puts the via and a piece there, or at
+# right of the via, which holds a piece of up to 29 nm each side (38 nm as the router's check reads
+# it) on its track, and one on V1 over the via's cut. Wires on the next tracks may still end beside
+# the place. 8_spare_access takes the obstructions off and puts the via and a piece there, or at
 # another place where the route leaves room.
 set spare_reserve_half_length 41
 
