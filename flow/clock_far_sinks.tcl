@@ -102,10 +102,6 @@ proc clock_far_sink_buffers {prefix bound_ps far_um cluster_um} {
         lassign [$driver getAvgXY] found leaf_x leaf_y
         set far {}
         foreach entry $entries {
-            # spare flops stay on their leaf (a spare flop sits on an existing clock leaf, R13)
-            if {[string match spare_* [[[lindex $entry 0] getInst] getName]]} {
-                continue
-            }
             lassign [[lindex $entry 0] getAvgXY] found x y
             set distance [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($dbu)}]
             if {$distance > $far_um} {
@@ -132,6 +128,22 @@ proc clock_far_sink_buffers {prefix bound_ps far_um cluster_um} {
                 }
             }
             set far $rest
+
+            # Spare flops must stay on a leaf that clocks functional sinks too, so a cluster of
+            # spares alone stays where it is. A spare beside a functional far sink goes with it:
+            # on r37's repair round the far sink of clknet_leaf_15_clk_regs got a buffer, and the
+            # spare flop beside it, 34 um from the leaf buffer, stayed on the leaf alone at the end
+            # of its wire (67.6 ps at SS before the round, 138.0 ps after it).
+            set functional 0
+            foreach entry $cluster {
+                if {![string match spare_* [[[lindex $entry 0] getInst] getName]]} {
+                    incr functional
+                }
+            }
+            if {$functional == 0} {
+                puts "$prefix: $name, [llength $cluster] far spare flops without a functional far sink beside them; left"
+                continue
+            }
             set sum_x 0.0
             set sum_y 0.0
             set worst 0

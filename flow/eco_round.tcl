@@ -93,8 +93,9 @@ set_dont_use $dont_use
 
 # far clock sinks (flow/clock_far_sinks.tcl): a sink is far when it lies more than 30 um from
 # its leaf buffer (r22's leaves hold their near sinks within 20 um); far sinks within 15 um of
-# each other share a buffer. On r28 eight spare flops moved onto far-sink buffers, and the spare
-# check then found them off every functional leaf: spare flops stay.
+# each other share a buffer. On r28 eight spare flops moved onto far-sink buffers of their own, and
+# the spare check then found them off every functional leaf: a spare flop moves only with a
+# functional far sink beside it.
 set far_sink_buffers [clock_far_sink_buffers eco_round_far_sink 62 30 15]
 puts "eco_round: after the clock edits"
 report_worst_slack -max
