@@ -415,12 +415,32 @@ means the stage was not reached or the figure was not taken.
      - 12,854 (design area)
    * - r36 r35 with each spare output's via place kept free through the route, ECO estimates at legal places (3eb7379, b820ccb)
      - 8ae6887
-     - detailed route in two stages (0 violations, 3 h 23 min); ECO stage -17.86 ps before its repair, -82.19 ps after legalization on the legal places' estimates, -37.18 ps on its routed layout's extraction (hold +7.65 ps); repair round and the rest of the chain running (``runs/r36_reserved_spare_places.rst``)
+     - detailed route in two stages (0 violations, 3 h 23 min); ECO stage -17.86 ps before its repair, -82.19 ps after legalization on the legal places' estimates, -37.18 ps on its routed layout's extraction (hold +7.65 ps); the repair round was running when the working session ended, and the build folder did not survive (``runs/r36_reserved_spare_places.rst``)
      - -17.86 (routed layout's extraction, before the ECO stage's repair; -82.19 on its estimate after legalization)
      - -0.374 (routed layout's extraction)
      - -12.09 (routed layout's extraction)
      - 0
      - 0 router violations
+     - 50,459 synthesized
+     - -
+   * - r37 r36's flow rebuilt (e3c76e6), read for the causes of five sign-off faults
+     - 8ae6887
+     - repair round (its extraction -215.43 ps after a route restart); the last fix was ended by the machine's memory limit (``runs/r37_signoff_faults.rst``)
+     - -37.18 (ECO stage's extraction); -215.43 (repair round's extraction)
+     - -0.961 (ECO stage); -72.7 (repair round)
+     - +7.65 (ECO stage); -23.80 (repair round)
+     - 0
+     - 0 router violations
+     - 50,459 synthesized
+     - -
+   * - r38 chain ends on ungated flops, scan ports among the port registers, corrected spare clearances (9649602)
+     - 8ae6887
+     - global route; detailed route running (``runs/r37_signoff_faults.rst``)
+     - -0.14 (global route)
+     - -
+     - +5.03
+     - 0
+     - -
      - 50,459 synthesized
      - -
 
