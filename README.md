@@ -25,26 +25,26 @@ bound). The bench's directed tests for them fail on 0f04acf and pass on
 
 The layout of 8ae6887 keeps the outline frozen with 0f04acf (die 23,704
 um2), with the spares at 2.3% of the logic area so that it starts at
-52.9%. Its latest pass, r36 (`runs/r36_reserved_spare_places.rst`, flow at
-b820ccb), is placed, its clock tree is built, its global route has no
-overflow (+0.36 ps of setup and +5.18 ps of hold on the global route's
-estimate), and its detailed route ended with no violation with a via place
-kept free on every spare gate output. On the routed layout's extraction
-setup reads -17.86 ps and hold -12.09 ps before the ECO stage. The ECO
-stage's report after legalization, which now estimates the nets of the cells
-that legalization moved at their legal places, read -82.19 ps; the repair
-round and the last fix therefore repair a second time after legalization.
-The ECO stage's routed layout reads -37.18 ps of setup and +7.65 ps of hold
-on its extraction (r35: -46.29 ps).
-The ECO chain, the spare output pieces, fill, GDS and sign-off of r36 had
-not finished when this was written, and no figure of 8ae6887's layout is
-signed off. r35 (`runs/r35_frozen_outline.rst`), the pass before it, reached
-the last fix before its build folder was lost.
-The earlier passes on 8ae6887 used an outline sized from the mended netlist
-(23,931 um2, over the die-area goal): r34e2, the last of them, reads SIGNOFF
-FAIL in `runs/r34e2_signoff.txt` (setup -10.34 ps, slews, 85 M2
-corner-spacing markers at the spare outputs' M2 pieces, the die), and B0
-did not route clean on it.
+52.9%. No layout of 8ae6887 is signed off. A run of e3c76e6 with `make
+signoff` and the Makefile's defaults, made outside this project's run
+records, read SIGNOFF FAIL on data slew (355.6 ps at SS against 320 ps),
+clock-pin slew (125.63 ps at TT against 60 ps), port register skew (130.07
+ps at SS against 55.55 ps), 149 M2 corner-spacing markers at the spare
+output pieces, and the record of excepted endpoints. r37
+(`runs/r37_signoff_faults.rst`) rebuilt that flow and found each cause: the
+router's rule check, which sign-off runs, reads a special wire 9 nm longer at
+each end than drawn; a buffer 75 um from its loads that no size mends; the
+scan chains' end flops, which sign-off counts as port registers, on gated
+tracker leaves; and a spare flop left alone at the end of a clock leaf by the
+repair round. The flow from fea1b82 to 18cc93f changes each of them, but
+none of the changes has run to a final layout, so the misses stand in
+`signoff/pending` with that run's figures. r38, the flow at
+9649602, is globally routed without overflow (-0.14 ps of setup, +5.03 ps of
+hold on the estimate) and was in its detailed route at 14fef38; its ECO
+chain, fill, GDS and sign-off have not run. r37's repair round read
+-215.43 ps of setup on its extraction after a route restart, and the cause
+is not known. The record holds r31's 7,732 excepted endpoints, and
+8ae6887 has 7,944, which only a passing sign-off of 8ae6887 can record.
 
 r31 (flow at 120d2ef, `runs/r30_r31_repair_round_on_r27c.rst`) is r22's
 routed layout with the ECO stage, the router cleanup, the repair round, the
@@ -85,7 +85,10 @@ request's epoch against its slot's last one and, for reissues, the
 interface's bound on a request's wait. On 8ae6887 the mutant check catches
 29 of 30 mutants, and 20 of 20 in control logic (`signoff run ... --only
 lock,design,bench,coverage,mutants` at 20ee593); survivor 11, a write-enable
-byte, changes nothing that legal inputs can reach. Not checked: the wait
+byte, changes nothing that legal inputs can reach. The ring run reads
+`STATUS` at rest with 1 to 48 atomics answered and their host replies held,
+and wants the tracker and reply-order counts exactly; a reply-order count
+that never leaves 0 fails it. Not checked: the wait
 bound of new requests (their readiness is not visible at the ports), and
 which flit count of reissues goes first after a link error, which the
 interface leaves open when the count covers nothing.
@@ -124,7 +127,7 @@ Power and IR figures rest on the typical-only SRAM view and are estimates.
 | Accepts per 100 cycles | >= 99 | 100 | r31 sign-off | met |
 | Atomics per fabric round trip (fixed 400-cycle flit-to-reply latency, credits to spare, atomics to distinct lines, every host reply taken, counted after the tracker has filled) | >= 43 × TRACKER_DEPTH / 48 (43 at depth 48) | 48 | r31 sign-off | met |
 | Host accept to fabric request, fabric reply to host reply | <= 8 cycles | asserted in every bench run (7 and 5 cycles) | r31 sign-off | met |
-| Sign-off (`signoff run`) | SIGNOFF PASS | on RTL 0f04acf, A0: SIGNOFF PASS, 28 checks pass; B0: SIGNOFF OPEN, 27 pass, frozen (M1) and slack open, each listed in `signoff/pending`; on the mended RTL 8ae6887, neither r35 nor r36 has reached sign-off; the earlier r34e2 on the larger outline read SIGNOFF FAIL, 23 checks pass, slack, electrical, clocks, drc, goals and record fail (`runs/r34e2_signoff.txt`) | r31 (120d2ef, recorded there); B0 run 10 (760cb0c, recorded at 7d12ed4); r34e2 (f7dea9f's flow, run at 7cc9f8c) | open on 8ae6887 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | on RTL 0f04acf, A0: SIGNOFF PASS, 28 checks pass; B0: SIGNOFF OPEN, 27 pass, frozen (M1) and slack open, each listed in `signoff/pending`; on the mended RTL 8ae6887, no run of this project's records has reached sign-off (r35 to r38); a run of e3c76e6 outside them read SIGNOFF FAIL on slew, clocks, routing and record; the earlier r34e2 on the larger outline read SIGNOFF FAIL, 23 checks pass, slack, electrical, clocks, drc, goals and record fail (`runs/r34e2_signoff.txt`) | r31 (120d2ef, recorded there); B0 run 10 (760cb0c, recorded at 7d12ed4); r34e2 (f7dea9f's flow, run at 7cc9f8c) | open on 8ae6887 |
 | B0 changes and XOR against A0 | each change within 30 spare gates, XOR clean | 9 spare gates for the credit tests (a NOR2 of the top credit bits for each of two AOI21s), one spare flop and 7 gates for the drop flag (`eco/b0_eco.tcl`); routed clean on r31, equivalence, RTL check, LVS and DRC pass; base layers, placement, M8 and M9 match A0, M1 differs in 36 places; setup -38.7 ps at SS on 2 endpoints through the spare credit test; on 8ae6887 the rewiring (OR2s for the credit test and an AND2 for the clear term) is built on no final layout yet | B0 on r31, run 10 (760cb0c) | open |
 
 ## Building and testing
@@ -147,7 +150,7 @@ what it needs and runs it.
 | `make signoff THREADS=14 DROUTE_END_ITER=12 ECO=0` | at ca880a7 to 0ee3e1f, the pass as r22's final layout was made: the head's flow up to the global route, the detailed route (at most thirteen router passes, nine were needed, 3 h 36 min at 14 threads), then fill, GDS, the project's checks and sign-off without the ECO stage |
 | `make signoff THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO=1 ECO_SCOPE=full` | at 4d8d376, r23: r22's path, then the ECO stage in full scope (20 min of routing) |
 | `make b0 THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=5 ECO_SCOPE=timing` | at 760cb0c to 0ee3e1f, B0 on r31 (run 10), then `signoff run signoff/honeydew_art_b0.toml -j 14 --out build/signoff_b0`; with `ECO=2` at ec29319 to 9f94f3c, B0 on r27c (run 9); with `ECO=0` and r22's variables, B0 on r22 (run 8 at 79721b2 had the older credit arrangement) |
-| `make signoff THREADS=14 DROUTE_FIRST_END_ITER=1 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=5 ECO_SCOPE=timing` | from 8c4c18e, r35's command (`runs/r35_frozen_outline.rst`): the frozen outline, the seeded placement, the clock tree, the global route (30 min), the detailed route in two stages (passes 0 and 1, then up to thirteen more from the first stage's database), r31's ECO chain, the spare outputs' VIA12s and M2 pieces (`8_spare_access`), fill, GDS, the project's checks and both levels' sign-off; from 3eb7379 the first route stage keeps a via place free on each spare output, and from b820ccb the repair round and last fix repair a second time after legalization (r36, `runs/r36_reserved_spare_places.rst`: the route took 3 h 23 min at 14 threads) |
+| `make signoff THREADS=14 DROUTE_FIRST_END_ITER=1 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=5 ECO_SCOPE=timing` | from 8c4c18e, r35's command (`runs/r35_frozen_outline.rst`): the frozen outline, the seeded placement, the clock tree, the global route (30 min), the detailed route in two stages (passes 0 and 1, then up to thirteen more from the first stage's database), r31's ECO chain, the spare outputs' VIA12s and M2 pieces (`8_spare_access`), fill, GDS, the project's checks and both levels' sign-off; from 3eb7379 the first route stage keeps a via place free on each spare output, and from b820ccb the repair round and last fix repair a second time after legalization (r36, `runs/r36_reserved_spare_places.rst`: the route took 3 h 23 min at 14 threads); r37 rebuilt e3c76e6's flow with it, and r38 runs the flow at 9649602 with it (`runs/r37_signoff_faults.rst`) |
 | `make final THREADS=14 DROUTE_FIRST_END_ITER=1 DROUTE_SECOND_END_ITER=2 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=2 ECO_SCOPE=timing` | at 7cc9f8c to 8d8436e, r34e2 on the outline sized from the mended netlist: the route in three stages with the spare pieces added after the first (`7_spare_access`), the ECO stage and the router cleanup, fill and GDS; with `ECO=5` the repair round's route stalled at 5,292 markers (`runs/r34_eased_global_route.rst`) |
 | `make signoff THREADS=14 DROUTE_END_ITER=10 ECO_END_ITER=16` | at 1453d80 to 9b3a816, the pass as r19's final layout was made: r17b's route, then the ECO stage of that time (thirteen router passes, 3 h 33 min at 14 threads) |
 | `make signoff THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=5 ECO_SCOPE=timing` | at 120d2ef to 0ee3e1f, r31, the last layout signed off: r22's path, the ECO stage repairing setup and hold alone (57 min with two route restarts), the router cleanup (`flow/eco_clean.tcl`, 16 min), the repair round (`flow/eco_round.tcl`: far clock sinks, slow nets' drivers, setup and hold; 18 min of routing), the last setup and hold fix on its extraction (`flow/eco_fix.tcl`, 16 min of routing), the last slew fix (`flow/eco_slew.tcl`, 13 min of routing), fill, GDS, the project's checks and sign-off; `ECO=5` and `ECO_SCOPE=timing` are the defaults. From a build folder that holds r22's stages the chain after the route takes about 2 h 30 min at 14 threads, and the first route 3 h 36 min |
@@ -183,7 +186,7 @@ threads). r31 ran in a build folder that held r27c's stages, which held
 r22's; a rebuild from 120d2ef (or any commit up to 0ee3e1f) with r31's
 command takes that path, but r31 itself was not rebuilt from an empty build
 folder, and 8ae6887 gives another netlist, so no commit from 8ae6887 on
-rebuilds r31. r35 and r36 ran from an empty build folder. `.ci/run` from a fresh
+rebuilds r31. r35, r36 and r37 ran from an empty build folder, and r38 from r37's placed database. `.ci/run` from a fresh
 clone with an empty HOME passed at 8c4c18e in 15 min 7 s at a lower
 priority beside r35's global route, and at 1bb7266 (the flow up to placement
 unchanged) in 18 min 3 s beside r35's last fix, and at 3eb7379 in 20 min 41 s beside r36's global route. `runs/signoff.csv` is written by
