@@ -435,11 +435,21 @@ means the stage was not reached or the figure was not taken.
      - -
    * - r38 chain ends on ungated flops, scan ports among the port registers, corrected spare clearances (9649602)
      - 8ae6887
-     - global route; detailed route running (``runs/r37_signoff_faults.rst``)
+     - global route, first route stage (11,525 markers); the second route stage was at 22 violations when the working session ended, and the build folder did not survive (``runs/r37_signoff_faults.rst``)
      - -0.14 (global route)
      - -
      - +5.03
      - 0
+     - -
+     - 50,459 synthesized
+     - -
+   * - r39 r38's flow with the repair round's spare clusters (18cc93f), from an empty build folder
+     - 8ae6887
+     - running
+     - -
+     - -
+     - -
+     - -
      - -
      - 50,459 synthesized
      - -

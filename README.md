@@ -39,9 +39,10 @@ tracker leaves; and a spare flop left alone at the end of a clock leaf by the
 repair round. The flow from fea1b82 to 18cc93f changes each of them, but
 none of the changes has run to a final layout, so the misses stand in
 `signoff/pending` with that run's figures. r38, the flow at
-9649602, is globally routed without overflow (-0.14 ps of setup, +5.03 ps of
-hold on the estimate) and was in its detailed route at 14fef38; its ECO
-chain, fill, GDS and sign-off have not run. r37's repair round read
+9649602, was globally routed without overflow (-0.14 ps of setup, +5.03 ps
+of hold on the estimate) and reached its second route stage, and its build
+folder did not survive; r39, the flow at 18cc93f, runs from an empty build
+folder. r37's repair round read
 -215.43 ps of setup on its extraction after a route restart, and the cause
 is not known. The record holds r31's 7,732 excepted endpoints, and
 8ae6887 has 7,944, which only a passing sign-off of 8ae6887 can record.
