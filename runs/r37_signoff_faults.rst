@@ -113,7 +113,15 @@ r38
 r38 runs the flow at 9649602 (the chain ends and the port register set,
 the corrected spare clearances and longer pieces, the last slew fix's
 buffers) from r37's placed database, in a build folder of its own; 18cc93f
-changes only the repair round, which r38 had not reached.
+changes only the repair round, which r38 had not reached. r38's build folder
+did not survive its second route stage. r39 runs the flow at 18cc93f from
+an empty build folder, with the same variables::
+
+    make signoff THREADS=14 DROUTE_FIRST_END_ITER=1 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=5 ECO_SCOPE=timing
+
+Up to the first route stage it gave r38's figures to the last digit; its
+first route stage took 2 h 38 min on this machine, against r38's 1 h 1 min,
+with the same 14 threads and the same markers.
 
 .. list-table::
    :header-rows: 1
@@ -121,18 +129,23 @@ changes only the repair round, which r38 had not reached.
    * - Stage
      - r37
      - r38
+     - r39
    * - clock tree (setup / hold, placement estimate)
      - +0.18 / +9.21 ps
      - +0.18 / +9.21 ps (10 of 16 chain ends moved)
+     - +0.18 / +9.21 ps
    * - global route
      - 931,321 um, +0.36 / +5.18 ps
      - 932,991 um, -0.14 / +5.03 ps
+     - 932,991 um, -0.14 / +5.03 ps, no overflow
    * - port registers after the global route's leaf moves
      - -49.3 to +55.3 ps, 0 of 1,800 over (scan ports left out)
      - -50.4 to +57.1 ps, 26 of 1,814 over by up to 1.5 ps
+     - the same
    * - first route stage
      - 11,406 markers, 1 h 5 min
      - 11,525 markers, 1 h 1 min
+     - 11,525 markers, 2 h 38 min
 
 Not run
 -------
@@ -140,6 +153,8 @@ Not run
 r37 stopped in the last fix, whose route the machine's memory limit ended
 while r38's first route stage ran beside it; its spare pieces, fill, GDS
 and sign-off were not run, and the clock tree change makes every later
-stage run again. r38 was in its second route stage when this was written.
-Neither layout has been signed off. The router's check in
-``8_spare_access`` has run on the placed test database only.
+stage run again. r38's build folder was lost in its second route stage.
+r39 was in its second route stage when this was written; its ECO chain,
+spare pieces, fill, GDS and sign-off have not run. No layout of 8ae6887
+has been signed off. The router's check in ``8_spare_access`` has run on
+the placed test database only.

@@ -445,11 +445,11 @@ means the stage was not reached or the figure was not taken.
      - -
    * - r39 r38's flow with the repair round's spare clusters (18cc93f), from an empty build folder
      - 8ae6887
-     - running
-     - -
-     - -
-     - -
-     - -
+     - global route and first route stage as r38's (11,525 markers, 2 h 38 min on a slower machine); second route stage running when this was written (``runs/r37_signoff_faults.rst``)
+     - -0.14 (global route)
+     - -0.00017 (global route)
+     - +5.03
+     - 0
      - -
      - 50,459 synthesized
      - -

@@ -41,8 +41,10 @@ none of the changes has run to a final layout, so the misses stand in
 `signoff/pending` with that run's figures. r38, the flow at
 9649602, was globally routed without overflow (-0.14 ps of setup, +5.03 ps
 of hold on the estimate) and reached its second route stage, and its build
-folder did not survive; r39, the flow at 18cc93f, runs from an empty build
-folder. r37's repair round read
+folder did not survive. r39, the flow at 18cc93f from an empty build
+folder, gave r38's figures up to its first route stage (11,525 markers)
+and was in its second route stage at this commit; its ECO chain, spare
+pieces, fill, GDS and sign-off have not run. r37's repair round read
 -215.43 ps of setup on its extraction after a route restart, and the cause
 is not known. The record holds r31's 7,732 excepted endpoints, and
 8ae6887 has 7,944, which only a passing sign-off of 8ae6887 can record.
@@ -151,7 +153,7 @@ what it needs and runs it.
 | `make signoff THREADS=14 DROUTE_END_ITER=12 ECO=0` | at ca880a7 to 0ee3e1f, the pass as r22's final layout was made: the head's flow up to the global route, the detailed route (at most thirteen router passes, nine were needed, 3 h 36 min at 14 threads), then fill, GDS, the project's checks and sign-off without the ECO stage |
 | `make signoff THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO=1 ECO_SCOPE=full` | at 4d8d376, r23: r22's path, then the ECO stage in full scope (20 min of routing) |
 | `make b0 THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=5 ECO_SCOPE=timing` | at 760cb0c to 0ee3e1f, B0 on r31 (run 10), then `signoff run signoff/honeydew_art_b0.toml -j 14 --out build/signoff_b0`; with `ECO=2` at ec29319 to 9f94f3c, B0 on r27c (run 9); with `ECO=0` and r22's variables, B0 on r22 (run 8 at 79721b2 had the older credit arrangement) |
-| `make signoff THREADS=14 DROUTE_FIRST_END_ITER=1 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=5 ECO_SCOPE=timing` | from 8c4c18e, r35's command (`runs/r35_frozen_outline.rst`): the frozen outline, the seeded placement, the clock tree, the global route (30 min), the detailed route in two stages (passes 0 and 1, then up to thirteen more from the first stage's database), r31's ECO chain, the spare outputs' VIA12s and M2 pieces (`8_spare_access`), fill, GDS, the project's checks and both levels' sign-off; from 3eb7379 the first route stage keeps a via place free on each spare output, and from b820ccb the repair round and last fix repair a second time after legalization (r36, `runs/r36_reserved_spare_places.rst`: the route took 3 h 23 min at 14 threads); r37 rebuilt e3c76e6's flow with it, and r38 runs the flow at 9649602 with it (`runs/r37_signoff_faults.rst`) |
+| `make signoff THREADS=14 DROUTE_FIRST_END_ITER=1 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=5 ECO_SCOPE=timing` | from 8c4c18e, r35's command (`runs/r35_frozen_outline.rst`): the frozen outline, the seeded placement, the clock tree, the global route (30 min), the detailed route in two stages (passes 0 and 1, then up to thirteen more from the first stage's database), r31's ECO chain, the spare outputs' VIA12s and M2 pieces (`8_spare_access`), fill, GDS, the project's checks and both levels' sign-off; from 3eb7379 the first route stage keeps a via place free on each spare output, and from b820ccb the repair round and last fix repair a second time after legalization (r36, `runs/r36_reserved_spare_places.rst`: the route took 3 h 23 min at 14 threads); r37 rebuilt e3c76e6's flow with it, r38 ran the flow at 9649602 with it and r39 the flow at 18cc93f (`runs/r37_signoff_faults.rst`: r39's first route stage took 2 h 38 min at 14 threads on a slower machine, r38's 1 h 1 min) |
 | `make final THREADS=14 DROUTE_FIRST_END_ITER=1 DROUTE_SECOND_END_ITER=2 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=2 ECO_SCOPE=timing` | at 7cc9f8c to 8d8436e, r34e2 on the outline sized from the mended netlist: the route in three stages with the spare pieces added after the first (`7_spare_access`), the ECO stage and the router cleanup, fill and GDS; with `ECO=5` the repair round's route stalled at 5,292 markers (`runs/r34_eased_global_route.rst`) |
 | `make signoff THREADS=14 DROUTE_END_ITER=10 ECO_END_ITER=16` | at 1453d80 to 9b3a816, the pass as r19's final layout was made: r17b's route, then the ECO stage of that time (thirteen router passes, 3 h 33 min at 14 threads) |
 | `make signoff THREADS=14 DROUTE_END_ITER=12 ECO_END_ITER=16 ECO_CLEAN_END_ITER=16 ECO=5 ECO_SCOPE=timing` | at 120d2ef to 0ee3e1f, r31, the last layout signed off: r22's path, the ECO stage repairing setup and hold alone (57 min with two route restarts), the router cleanup (`flow/eco_clean.tcl`, 16 min), the repair round (`flow/eco_round.tcl`: far clock sinks, slow nets' drivers, setup and hold; 18 min of routing), the last setup and hold fix on its extraction (`flow/eco_fix.tcl`, 16 min of routing), the last slew fix (`flow/eco_slew.tcl`, 13 min of routing), fill, GDS, the project's checks and sign-off; `ECO=5` and `ECO_SCOPE=timing` are the defaults. From a build folder that holds r22's stages the chain after the route takes about 2 h 30 min at 14 threads, and the first route 3 h 36 min |
@@ -187,7 +189,7 @@ threads). r31 ran in a build folder that held r27c's stages, which held
 r22's; a rebuild from 120d2ef (or any commit up to 0ee3e1f) with r31's
 command takes that path, but r31 itself was not rebuilt from an empty build
 folder, and 8ae6887 gives another netlist, so no commit from 8ae6887 on
-rebuilds r31. r35, r36 and r37 ran from an empty build folder, and r38 from r37's placed database. `.ci/run` from a fresh
+rebuilds r31. r35, r36, r37 and r39 ran from an empty build folder, and r38 from r37's placed database. `.ci/run` from a fresh
 clone with an empty HOME passed at 8c4c18e in 15 min 7 s at a lower
 priority beside r35's global route, and at 1bb7266 (the flow up to placement
 unchanged) in 18 min 3 s beside r35's last fix, at 3eb7379 in 20 min 41 s beside r36's global route, and at 14fef38 in 14 min 24 s beside r38's detailed route. `runs/signoff.csv` is written by
