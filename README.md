@@ -192,5 +192,5 @@ folder, and 8ae6887 gives another netlist, so no commit from 8ae6887 on
 rebuilds r31. r35, r36, r37 and r39 ran from an empty build folder, and r38 from r37's placed database. `.ci/run` from a fresh
 clone with an empty HOME passed at 8c4c18e in 15 min 7 s at a lower
 priority beside r35's global route, and at 1bb7266 (the flow up to placement
-unchanged) in 18 min 3 s beside r35's last fix, at 3eb7379 in 20 min 41 s beside r36's global route, and at 14fef38 in 14 min 24 s beside r38's detailed route. `runs/signoff.csv` is written by
+unchanged) in 18 min 3 s beside r35's last fix, at 3eb7379 in 20 min 41 s beside r36's global route, at 14fef38 in 14 min 24 s beside r38's detailed route, and at e4f9587 in 28 min 0 s beside r39's detailed route on a machine about 2.5 times slower. `runs/signoff.csv` is written by
 `signoff run --record`.
