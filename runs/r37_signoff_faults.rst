@@ -146,6 +146,10 @@ with the same 14 threads and the same markers.
      - 11,406 markers, 1 h 5 min
      - 11,525 markers, 1 h 1 min
      - 11,525 markers, 2 h 38 min
+   * - second route stage (up to thirteen more passes)
+     - 0 violations
+     - 22 violations near its end when the build folder was lost
+     - 5 violations after its last pass, 1 h 1 min: three shorts and two spacing markers on M6 between VDD and the read data nets of u_comb_sram[7] and u_comb_sram[3], at x = 269.1 to 273.8 um, y = 6.3 to 6.5 um
 
 Not run
 -------
@@ -154,7 +158,9 @@ r37 stopped in the last fix, whose route the machine's memory limit ended
 while r38's first route stage ran beside it; its spare pieces, fill, GDS
 and sign-off were not run, and the clock tree change makes every later
 stage run again. r38's build folder was lost in its second route stage.
-r39 was in its second route stage when this was written; its ECO chain,
-spare pieces, fill, GDS and sign-off have not run. No layout of 8ae6887
+r39 ended its second route stage with 5 violations, which the ECO stage's
+route meets again over the whole die, and was in its ECO stage when this
+was written; its ECO chain, spare pieces, fill, GDS and sign-off have not
+run. No layout of 8ae6887
 has been signed off. The router's check in ``8_spare_access`` has run on
 the placed test database only.

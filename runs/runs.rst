@@ -445,12 +445,12 @@ means the stage was not reached or the figure was not taken.
      - -
    * - r39 r38's flow with the repair round's spare clusters (18cc93f), from an empty build folder
      - 8ae6887
-     - global route and first route stage as r38's (11,525 markers, 2 h 38 min on a slower machine); second route stage running when this was written (``runs/r37_signoff_faults.rst``)
+     - global route and first route stage as r38's (11,525 markers, 2 h 38 min on a slower machine); second route stage 5 violations (M6 shorts and spacing to VDD at two SRAMs' read data nets); ECO stage running when this was written (``runs/r37_signoff_faults.rst``)
      - -0.14 (global route)
      - -0.00017 (global route)
      - +5.03
      - 0
-     - -
+     - 5 router violations after the second route stage
      - 50,459 synthesized
      - -
 

@@ -43,8 +43,9 @@ none of the changes has run to a final layout, so the misses stand in
 of hold on the estimate) and reached its second route stage, and its build
 folder did not survive. r39, the flow at 18cc93f from an empty build
 folder, gave r38's figures up to its first route stage (11,525 markers)
-and was in its second route stage at this commit; its ECO chain, spare
-pieces, fill, GDS and sign-off have not run. r37's repair round read
+and ended its second route stage with 5 violations (M6 against VDD at two
+SRAMs' read data nets); it was in its ECO stage at this commit, and its ECO
+chain, spare pieces, fill, GDS and sign-off have not run. r37's repair round read
 -215.43 ps of setup on its extraction after a route restart, and the cause
 is not known. The record holds r31's 7,732 excepted endpoints, and
 8ae6887 has 7,944, which only a passing sign-off of 8ae6887 can record.
