@@ -150,6 +150,10 @@ with the same 14 threads and the same markers.
      - 0 violations
      - 22 violations near its end when the build folder was lost
      - 5 violations after its last pass, 1 h 1 min: three shorts and two spacing markers on M6 between VDD and the read data nets of u_comb_sram[7] and u_comb_sram[3], at x = 269.1 to 273.8 um, y = 6.3 to 6.5 um
+   * - ECO stage, on the routed layout's extraction before its repair
+     - -37.18 ps setup (after the repair, on its routed layout)
+     - not reached
+     - -46.38 ps setup, -2.99 ps hold, TNS -1,388 ps; port registers -51.0 to +50.8 ps about the mean, 0 of 1,814 over; -85.42 ps on the repair's estimate after legalization, route running
 
 Not run
 -------
